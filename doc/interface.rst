@@ -1,0 +1,654 @@
+fraser-roi interface
+====================
+
+This page gives what is seen at the ports of both levels and at the APB registers. All logic is
+rising-edge. A cycle is one period of the core clock, which is clk_a in mode A and clk_b in mode B,
+and a sample period is 64 cycles.
+
+
+Top ports
+---------
+
+``fraser_roi`` has the ports below, in this order in its module header. Input and output delays are
+counted from the mean clock arrival at the registers, mode A / mode B.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 6 14 14 40
+
+   * - Port
+     - Dir
+     - Width
+     - Timing
+     - Edge
+     - Function
+   * - clk_a
+     - in
+     - 1
+     - 8.333 ns
+     - west
+     - mode A clock, and mux control in every mode
+   * - clk_b
+     - in
+     - 1
+     - 10.416 ns
+     - west
+     - mode B clock, and mux control in every mode
+   * - pclk
+     - in
+     - 1
+     - 40 ns
+     - west
+     - APB clock
+   * - scan_clk
+     - in
+     - 1
+     - 40 ns
+     - west
+     - scan shift clock
+   * - clk_sel
+     - in
+     - 1
+     - asynchronous
+     - west
+     - high selects clk_b as the core clock
+   * - rst_n
+     - in
+     - 1
+     - asynchronous
+     - west
+     - core and clock control reset, active low
+   * - presetn
+     - in
+     - 1
+     - asynchronous
+     - west
+     - APB reset, active low
+   * - test_mode
+     - in
+     - 1
+     - static
+     - west
+     - scan test mode, puts scan_clk on the core and pclk trees
+   * - scan_en
+     - in
+     - 1
+     - 16 ns, scan_clk
+     - west
+     - scan shift enable, also the clock gates' test enable
+   * - scan_in
+     - in
+     - 20
+     - 16 ns, scan_clk
+     - west
+     - chain inputs, [4g+i] chain i of partition g, [16+i] top chain i
+   * - scan_out
+     - out
+     - 20
+     - 16 ns, scan_clk
+     - west
+     - chain outputs, numbered as ``scan_in``
+   * - adc0_data .. adc3_data
+     - in
+     - 12
+     - 3.3 / 4.2 ns
+     - south
+     - sample of group g, below partition g
+   * - adc0_valid .. adc3_valid
+     - in
+     - 1
+     - 3.3 / 4.2 ns
+     - south
+     - sample strobe of group g, at most one every two cycles
+   * - adc0_sof .. adc3_sof
+     - in
+     - 1
+     - 3.3 / 4.2 ns
+     - south
+     - with ``adc{g}_valid``, this sample is channel 0 of group g
+   * - prim_data
+     - out
+     - 64
+     - 4.2 / 5.2 ns
+     - north
+     - primitive, format below
+   * - prim_valid
+     - out
+     - 1
+     - 4.2 / 5.2 ns
+     - north
+     - primitive stream valid
+   * - prim_ready
+     - in
+     - 1
+     - 3.7 / 4.7 ns
+     - north
+     - primitive stream ready
+   * - wave_data
+     - out
+     - 32
+     - 4.2 / 5.2 ns
+     - north
+     - header or data word, format below
+   * - wave_valid
+     - out
+     - 1
+     - 4.2 / 5.2 ns
+     - north
+     - waveform stream valid
+   * - wave_last
+     - out
+     - 1
+     - 4.2 / 5.2 ns
+     - north
+     - last data word of a window
+   * - wave_ready
+     - in
+     - 1
+     - 3.7 / 4.7 ns
+     - north
+     - waveform stream ready
+   * - paddr
+     - in
+     - 12
+     - 16 ns, pclk
+     - west
+     - APB3 byte address
+   * - psel, penable, pwrite
+     - in
+     - 1
+     - 16 ns, pclk
+     - west
+     - APB3 control
+   * - pwdata
+     - in
+     - 32
+     - 16 ns, pclk
+     - west
+     - APB3 write data
+   * - prdata
+     - out
+     - 32
+     - 16 ns, pclk
+     - west
+     - APB3 read data
+   * - pready, pslverr
+     - out
+     - 1
+     - 16 ns, pclk
+     - west
+     - APB3 response
+   * - irq
+     - out
+     - 1
+     - 16 ns, pclk
+     - west
+     - interrupt, active high level from a flop
+
+The two output streams use the ordinary handshake. A word is transferred at an edge where valid and
+ready are both high, and valid, data and ``wave_last`` hold until then. Valid and data come from
+flops. The path from a ready port reaches only the output register stage behind it.
+
+In scan_shift every port that scan_clk times has 16 ns each way.
+
+
+Partition ports
+---------------
+
+``roi_partition`` has one clock port, and every signal is timed on it. Every output is driven
+straight by a flop and every input goes straight into a flop, except ``clk``, ``rst_n``,
+``test_mode``, ``scan_en`` and the static ``cfg_*`` buses. The budget across the boundary is
+therefore one wire and its buffers on each side, and the partition's timing views give the figures
+once it is laid out. Signals to the top leave on the north edge and the ADC inputs enter on the
+south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 6 68
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - clk
+     - in
+     - 1
+     - clock from the top's trunk (clk_a, clk_b or scan_clk)
+   * - rst_n
+     - in
+     - 1
+     - core reset, already released synchronously on ``clk`` by the top
+   * - test_mode
+     - in
+     - 1
+     - scan test mode, static
+   * - scan_en
+     - in
+     - 1
+     - scan shift enable and clock-gate test enable
+   * - scan_in
+     - in
+     - 4
+     - chain inputs, stitched in layout
+   * - scan_out
+     - out
+     - 4
+     - chain outputs, 0 in RTL and stitched in layout
+   * - adc_data
+     - in
+     - 12
+     - sample
+   * - adc_valid
+     - in
+     - 1
+     - sample strobe, at most one every two cycles
+   * - adc_sof
+     - in
+     - 1
+     - with ``adc_valid``, this sample is channel 0
+   * - cfg_threshold
+     - in
+     - 12
+     - hit threshold, unsigned
+   * - cfg_coef0, cfg_coef1, cfg_coef2
+     - in
+     - 8 each
+     - FIR coefficients, signed
+   * - period_phase
+     - in
+     - 6
+     - the top's phase count, one cycle ahead of the partition's registered copy
+   * - period_count
+     - in
+     - 16
+     - the top's period count, likewise
+   * - hit_flags
+     - out
+     - 32
+     - flag of each local channel (bit i = channel i) for the period that has just ended, all zero
+       unless that period was complete
+   * - hit_strobe
+     - out
+     - 1
+     - one-cycle strobe, flags valid, at registered phase 16
+   * - prim_data
+     - out
+     - 62
+     - primitive bits [61:0], with the local channel in [61:57]
+   * - prim_valid
+     - out
+     - 1
+     - boundary stream valid
+   * - prim_ready
+     - in
+     - 1
+     - boundary stream ready, from the top
+   * - desc_channel
+     - in
+     - 5
+     - local channel of a window
+   * - desc_start
+     - in
+     - 16
+     - first period of the window, even
+   * - desc_words
+     - in
+     - 4
+     - data words minus one, so the window covers 2 x (``desc_words`` + 1) periods
+   * - desc_valid
+     - in
+     - 1
+     - boundary stream valid, from the top
+   * - desc_ready
+     - out
+     - 1
+     - boundary stream ready
+   * - wave_data
+     - out
+     - 32
+     - data word
+   * - wave_last
+     - out
+     - 1
+     - last data word of a window
+   * - wave_valid
+     - out
+     - 1
+     - boundary stream valid
+   * - wave_ready
+     - in
+     - 1
+     - boundary stream ready, from the top
+   * - stat_sof
+     - out
+     - 1
+     - pulse, a sample with ``adc_sof`` was captured (high after the edge that follows its capture)
+   * - stat_in_step
+     - out
+     - 1
+     - level, the last period was complete
+   * - stat_step_lost
+     - out
+     - 1
+     - pulse, ``stat_in_step`` fell
+   * - stat_prim_drop
+     - out
+     - 1
+     - pulse, a primitive was dropped because the FIFO was full
+   * - stat_order_err
+     - out
+     - 1
+     - pulse, a sample's channel did not match the prefetched filter state
+
+The partition is instantiated four times with no parameter override. Its group number is known only
+at the top, which prepends it to the channel.
+
+
+Boundary streams
+----------------
+
+Every valid/ready pair that crosses the partition edge (``prim_*``, ``desc_*`` and ``wave_*``)
+follows the same rules, because ready is registered at the receiver and again at the sender.
+
+* The sender's valid and data are flop outputs. The receiver's ready is a flop output.
+* The sender keeps a flop copy of ready, and it may load a new word into its output flop at an edge
+  only if that copy was high before the edge.
+* Valid is high only in the cycles that carry a new word, and the receiver takes the word in every
+  cycle in which valid is high. There is no same-cycle handshake.
+* The receiver holds up to 4 words. After each edge it drives ready low if it then holds 2 or more,
+  and high otherwise.
+* Reset leaves both sides empty with valid and ready low. Ready rises at the first edge after reset.
+
+After ready falls, at most two words are still in flight, so the receiver never overflows. With the
+receiver's output taken every cycle it holds one word and ready stays high, so the stream carries one
+word a cycle. The example below has the receiver's output stalled from the start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 24 22
+
+   * - Edge
+     - Receiver takes
+     - Words held after
+     - Ready after
+     - Sender loads
+   * - 1
+     - w0
+     - 1
+     - high
+     - w1
+   * - 2
+     - w1
+     - 2
+     - low
+     - w2
+   * - 3
+     - w2
+     - 3
+     - low
+     - w3
+   * - 4
+     - w3
+     - 4
+     - low
+     - nothing
+   * - 5
+     - nothing
+     - 4
+     - low
+     - nothing
+
+
+Formats
+-------
+
+.. list-table:: Primitive (``prim_data``)
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [63:57]
+     - channel, 32 x group + local channel (0 to 127)
+   * - [56:41]
+     - start period, the period of the first sample over threshold
+   * - [40:33]
+     - time over threshold in samples, saturating at 255
+   * - [32:21]
+     - peak, min(largest y of the hit, 4095)
+   * - [20:0]
+     - sum of y over the hit's samples, saturating at 2^21 - 1
+
+Here y is the filtered sample, y = sat16((c0 x + c1 x1 + c2 x2) >>> 6), where x is the sample
+minus the channel's pedestal and x1, x2 are the channel's two previous values of x. A sample is over
+threshold when y, as a signed value, is greater than the unsigned threshold. A hit ends with its
+first sample that is not over threshold.
+
+A window is sent as one header word followed by its data words. ``wave_last`` is high on the last
+data word only, never on the header.
+
+.. list-table:: Header word (``wave_data``)
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [31:25]
+     - channel (0 to 127)
+   * - [24:21]
+     - number of data words minus one (0 to 15)
+   * - [20:16]
+     - 0
+   * - [15:0]
+     - start period, even
+
+.. list-table:: Data word i, from 0 (``wave_data``)
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [31:16]
+     - sample of period start + 2i + 1
+   * - [15:0]
+     - sample of period start + 2i
+
+.. list-table:: Sample half
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [15]
+     - lost mark
+   * - [14:12]
+     - 0
+   * - [11:0]
+     - raw ADC sample, or 0 when lost
+
+Samples are raw ADC values, not filtered ones. A sample is good, and sent with its lost mark clear,
+when its period q is 1 to 63 periods older than the current period W, counted modulo 65536, and q
+was a complete period of its group. Any other sample is sent with the lost mark set. In particular a
+sample overwritten while the window waited, one from a period in which the samples were idle or the
+group was out of step, and one from before the first period after reset are all sent as lost.
+
+A window covers at most 32 periods (16 data words). It starts no earlier than the first period after
+the timer locked following reset.
+
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - From
+     - To, without contention
+   * - capture edge of the sample that ends a hit
+     - ``prim_valid`` high with its primitive after edge 8
+   * - capture edge of a sample of period W
+     - its hit flag leaves the partition at phase 16 of period W+1
+   * - ``rst_n`` rising
+     - samples taken after the core reset release and a 64-cycle memory clear
+   * - a write to THRESHOLD, FIR or COINC
+     - in use in the core within 10 pclk periods of ``pready``
+
+The limit on primitive latency is 11 cycles. Window readout has no fixed latency. A window is issued
+once its last flag has been judged, and it is good as long as the first sample is younger than 64
+periods when it is read.
+
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Retrieval read and sample write to the same SRAM word in one cycle
+     - The write goes ahead and the read waits one cycle. The read then returns the word with the
+       new half, and the age of each sample is judged in the cycle the read is issued.
+   * - Filter state read and write of one channel
+     - The state of channel c+1 is read while c is processed, and c is written back after. A
+       channel's read and write follow in this fixed order, 64 cycles apart, so they never meet.
+   * - APB write to THRESHOLD, FIR or COINC during a configuration transfer
+     - The write waits with ``pready`` low until the transfer completes, then takes effect in the
+       APB register, and the next transfer carries it. The wait is at most 10 pclk periods while
+       ``rst_n`` is high, and lasts as long as ``rst_n`` is low.
+   * - W1C write to IRQ_STATUS in the pclk cycle a snapshot sets the same bit
+     - The set wins, so the event is not lost.
+   * - APB read of a status register in the cycle a snapshot lands
+     - All status registers load at one pclk edge, so a read returns the old or the new snapshot,
+       never a mix.
+   * - Primitives from several partitions in one cycle
+     - One is taken a cycle, round robin. After serving group g the arbiter starts its search at
+       group g+1 (mod 4), and after reset at group 0. Each group's own order is kept.
+   * - Waveform words from several partitions
+     - Windows leave in descriptor order. A partition whose window is not at the head waits with its
+       ready low.
+   * - Two descriptors in one cycle
+     - Channel k is pushed before channel k+64.
+   * - Descriptor queue full
+     - A new descriptor is dropped and counted in DESC_DROP[15:0]. With one entry free and two
+       pushes, channel k is kept and channel k+64 dropped.
+   * - Queue head 64 or more periods older than its start
+     - The head is dropped and counted in DESC_DROP[31:16].
+   * - Merger order FIFO full
+     - Dispatch waits.
+   * - Primitive FIFO full
+     - The new primitive is dropped and counted in PRIM_DROP.
+   * - ``clk_sel`` changes while a switch is in progress
+     - The new value is taken after the switch has finished, as a switch of its own.
+
+
+APB registers
+-------------
+
+The registers follow APB3 on pclk with no wait states, except for the configuration write wait
+above. Registers sit at the word addresses below. Any other address, including one with
+``paddr[1:0]`` not zero, is unmapped and answers with ``pslverr`` high and ``prdata`` 0, and a write
+there has no effect. A write to a read-only register is ignored without error. Unused bits read 0.
+
+While ``presetn`` is low, and until its release has passed the APB side's reset synchronizer,
+``pready`` is low and no transfer is accepted. An access that starts in the first cycle after
+``presetn`` rises is held with ``pready`` low until then, and completes normally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 64
+
+   * - Address
+     - Name
+     - Access
+     - Fields (default)
+   * - 0x000
+     - ID
+     - RO
+     - [31:0] 0x524F4931
+   * - 0x004
+     - THRESHOLD
+     - RW
+     - [11:0] hit threshold (0x040)
+   * - 0x008
+     - FIR
+     - RW
+     - [7:0] c0 (0x40), [15:8] c1 (0x00), [23:16] c2 (0x00), each signed
+   * - 0x00C
+     - COINC
+     - RW
+     - [1:0] R (1), [5:4] T (1), [11:8] PRE (4), [15:12] POST (4)
+   * - 0x010
+     - STATUS
+     - RO
+     - [3:0] in step, one bit per group, [4] timer locked
+   * - 0x014
+     - STEP_LOST
+     - RO
+     - [7:0] group 0, [15:8] group 1, [23:16] group 2, [31:24] group 3, step-lost counts
+   * - 0x018
+     - PRIM_DROP
+     - RO
+     - [15:0] primitives dropped, all groups
+   * - 0x01C
+     - DESC_DROP
+     - RO
+     - [15:0] descriptors dropped on a full queue, [31:16] descriptors dropped for age
+   * - 0x020
+     - ORDER_ERR
+     - RO
+     - [15:0] channel order errors, all groups
+   * - 0x024
+     - IRQ_STATUS
+     - W1C
+     - [0] step lost, [1] primitive drop, [2] descriptor drop, [3] order error (0)
+   * - 0x028
+     - IRQ_ENABLE
+     - RW
+     - [3:0] one enable per IRQ_STATUS bit (0)
+
+R is the channel radius (0 turns windows off), T the time radius in periods, clamped to
+(``MAP_DEPTH`` - 2) / 2, and PRE and POST the periods added before the first and after the last
+coincident flag.
+
+The counters live in the core, saturate, are cleared only by ``rst_n`` and are not cleared by a
+read. STATUS and the counters are snapshots of the core, at most one round trip (10 pclk periods)
+old. The registers that are read-write hold what software wrote, and the core uses them after the
+next configuration transfer.
+
+An IRQ_STATUS bit is set when a snapshot of its counters differs from the previous snapshot. Note
+that a reset also changes a counter. After ``rst_n`` the first snapshot with a counter cleared from
+a non-zero value sets its bit, and after ``presetn`` the first snapshot with a non-zero counter
+does. ``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE bit by bit, from a flop, and is low while
+``presetn`` is low.
+
+
+Ports in reset
+--------------
+
+No port takes a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Port
+     - While ``rst_n`` is low
+     - While ``presetn`` is low
+   * - ``adc*``
+     - ignored, and after release until the memory clear ends
+     - taken as usual
+   * - ``prim_*``, ``wave_*``
+     - valid low
+     - as usual
+   * - APB
+     - configuration writes wait, all else as usual
+     - ``pready`` low, nothing accepted
+   * - ``irq``
+     - as usual
+     - low
+   * - boundary streams
+     - empty, valid and ready low
+     - as usual

@@ -1,0 +1,655 @@
+fraser-roi specification
+========================
+
+fraser-roi is the digital back end of a 128-channel liquid-argon TPC readout chip. It filters
+every ADC sample, finds hits, sends a trigger primitive for each hit, keeps the last 64
+samples of every channel in SRAM, and reads back the windows around hits that have neighbours
+in nearby channels and samples. It is built in IHP SG13G2 at 120 MHz, closed in two
+sample-rate modes and in scan shift.
+
+The design has two levels. The partition ``roi_partition`` handles one 32-channel ADC group.
+It is hardened once and placed four times (``u_part0`` to ``u_part3``, west to east). The top
+``fraser_roi`` holds the coincidence map, the descriptor queue, the readout merger, the APB
+registers, the period timer and the clock control. Ports, registers and formats are given in
+*fraser-roi interface*.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 20 20 48
+
+   * - Clock
+     - Period
+     - Source
+     - Use
+   * - clk_a
+     - 8.333 ns (120 MHz)
+     - west pad
+     - core clock in mode A, mux control in every mode
+   * - clk_b
+     - 10.416 ns (96 MHz)
+     - west pad
+     - core clock in mode B, mux control in every mode
+   * - pclk
+     - 40 ns (25 MHz)
+     - west pad
+     - APB3 registers
+   * - scan_clk
+     - 40 ns (25 MHz)
+     - west pad
+     - scan shift of every scan flop
+
+A sample period is 64 core cycles in both modes, which gives 1.875 MS/s on clk_a and 1.5 MS/s
+on clk_b. The logic is therefore cycle for cycle the same in both modes, and only the clock
+period changes.
+
+
+Data flow
+---------
+
+Each ADC group delivers one 12-bit sample every two cycles, channels 0 to 31 in order, with
+``adc_sof`` marking channel 0. The four groups are sampled together, so their ``adc_sof``
+inputs rise in the same cycle. The top keeps the one period count of the chip and sends it to
+the partitions, and each partition checks its own ``adc_sof`` against it.
+
+Inside a partition each sample goes two ways. The raw sample is written into the circular
+sample buffer, and it also goes through the pedestal filter and the hit finder. The hit finder
+sends a 64-bit primitive when a hit ends, and once a period it sends one hit flag per channel
+to the top.
+
+At the top the coincidence map collects the flags of all 128 channels over the last
+``MAP_DEPTH`` periods. A flag that has a flag on another channel nearby, in channel and in
+time, is coincident. Runs of coincident flags on one channel become a window, which the map
+turns into a descriptor {channel, start period, length}. The descriptor queue dispatches the
+descriptors in order to the partition that owns the channel. That partition's retrieval engine
+reads the window from its sample buffer, and the readout merger sends it out as a header word
+followed by the data words.
+
+As an example, take a muon track that crosses channels 40 and 41 of group 1 in period 1000,
+with threshold 64 and the default filter. Both channels go over threshold in period 1000 and
+drop below it in period 1003. The two below-threshold samples of period 1003 end the hits, and
+their primitives appear on ``prim_data`` 8 cycles after each of those samples is captured. The
+flags of 1000 to 1002 are coincident with each other at channel radius 1. With PRE = 4 and
+POST = 4 both channels get a window that starts at period 996 and ends at 1007, six data words
+each.
+
+
+Partition units
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - adc_capture
+     - Input registers, channel counter, check of ``adc_sof`` against the top's period count
+   * - ped_filter
+     - Frugal-median pedestal, subtraction and three-tap FIR, with its state in a 256x32 SRAM
+   * - hit_finder
+     - Per-channel hit state in flops, primitives into a 16-entry FIFO, hit flags to the top
+   * - sample_buffer
+     - Two 512x32 SRAMs holding 64 periods of every channel, with one valid bit per period
+   * - retrieval
+     - Reads windows back word by word and marks samples that are no longer good as lost
+
+**Capture.** The ADC inputs are registered, and the edge that registers a sample is called its
+capture edge. A valid in the cycle right after a captured valid is ignored, since a group
+delivers at most one sample every two cycles. The channel counter goes to 0 on ``adc_sof`` and
+otherwise counts up, wrapping from 31 to 0. A sample takes the period and phase that the
+partition's registered copy of the top's counters shows at its capture edge.
+
+A period W is complete when a sample with ``adc_sof`` is captured at phase 0 of W, exactly 32
+valid samples are captured in phases 0 to 63, and no other ``adc_sof`` arrives in W. At phase 63
+the partition sets ``stat_in_step`` to whether W was complete, and ``stat_step_lost`` pulses when
+it falls. The flags of an incomplete period are sent as zeros, so an out-of-step group drops out
+of the map until it is back in step.
+
+**Filter.** The 256x32 SRAM holds two words per channel, the pedestal with a seeded bit and the
+previous filter input x1 in one, and the input before that, x2, in the other. For a sample s of
+channel c the filter forms x = s - ped and moves the pedestal one count toward s. The output is
+y = sat16((c0 x + c1 x1 + c2 x2) >>> 6) with signed 8-bit coefficients. The default c0 = 64
+gives y = x. The first sample of a channel after reset seeds its pedestal, so x = 0 for that
+sample.
+
+Because the channel order is fixed, the state of channel c+1 is read while c is processed and
+written back after. The prefetched state carries its channel number. A sample whose channel does
+not match (an early ``adc_sof``) is written to the buffer but not filtered, its state is left
+alone, and ``stat_order_err`` pulses.
+
+**Hit finder.** A sample is over threshold when y is greater than the threshold. A channel in a
+hit keeps its start period, time over threshold, peak and sum in flops. The first sample below
+threshold ends the hit and produces a primitive. The primitives go into a 16-entry FIFO that is
+bypassed when empty, and a primitive that finds the FIFO full is dropped and counted.
+
+The FIFO depth follows from the worst period. A track that ends a hit on all 128 channels in one
+period produces 32 primitives per partition at one every two cycles, while the round robin at the
+top serves each partition once every four cycles. A partition's backlog therefore grows by
+1/2 - 1/4 = 1/4 primitive a cycle for 64 cycles, which is 16 primitives. The top's 4-entry
+receive buffer and the output flop add margin on top of the 16 entries.
+
+**Sample buffer.** A 32-bit word holds two samples of one channel, the even period in bits
+[15:0] and the odd period in bits [31:16], written half by half through the bit mask. SRAM k
+holds channels 16k to 16k+15 at address {channel[3:0], period[5:1]}, so 16 channels x 32 words
+fill its 512 words and 64 periods of every channel are kept. Every captured sample is written,
+also when its group is out of step.
+
+Next to the SRAMs, ``slot_valid`` holds one bit per buffered period. The bit of period W
+(index W mod 64) is cleared at phase 0 of W and set at phase 63 only if W was complete. A period
+that was not captured in step, because the samples were idle, the group lost step or the clock
+was being switched, therefore never looks valid, even though its slot still holds a sample of
+some older period.
+
+**Retrieval.** Windows are taken one at a time in order. A window of n words starting at even
+period s reads word i (0 to n-1) at address {channel[3:0], (s[5:1] + i) mod 32}, one read a
+cycle. The read data is registered straight at the SRAM outputs, then formatted, then sent. The
+engine issues a read only when the word has room downstream, so it never overruns.
+
+Each sample's age is judged in the cycle its read is issued. With W the current period and q the
+sample's period, d = (W - q) mod 65536, and the sample is good when 1 <= d <= 63 and
+``slot_valid[q mod 64]`` is set. Any other sample is sent as lost. For example, if the samples
+were idle after period 100 and capture resumes at 120, slot 114 mod 64 = 50 still holds period
+50's sample, but its valid bit was cleared at the start of period 114. A window that covers 114
+therefore sends that sample marked lost.
+
+If port A writes the same SRAM and address in the cycle a read would be issued, the read waits
+one cycle. The SRAM has no collision handling, and a same-word access returns undefined data.
+
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - period_timer
+     - Phase (6 bits) and period (16 bits) counters, locked to the first ``adc_sof``
+   * - coinc_map
+     - Hit flags of all 128 channels over ``MAP_DEPTH`` periods, coincidence test, window forming
+   * - desc_queue
+     - 32-entry descriptor FIFO with a saturating age per entry, dispatch to the partitions
+   * - readout_merger
+     - Round-robin primitive merge and in-order window readout
+   * - apb_regs
+     - APB3 registers on pclk, configuration and status transfers to and from the core
+   * - clk_ctrl
+     - Glitch-free clk_a/clk_b mux, scan clock muxes, reset synchronizers
+
+**Period timer.** The timer runs one cycle ahead of the partitions, so that a partition's
+registered copy equals the phase and period of the sample it captures at the same edge. After
+reset the timer is unlocked. The first ``stat_sof`` from any partition aligns the phase so that
+the sample's capture phase was 0, starts a new period and locks the timer. Once locked, the
+phase runs freely. After two whole periods in which no partition reports a sample with
+``adc_sof`` at phase 0, the timer unlocks and waits for the next one. The period count wraps at
+65536.
+
+**Coincidence map.** The flags of period p arrive with the partitions' ``hit_strobe`` at phase
+16 of period p+1 and become the newest of ``MAP_DEPTH`` columns. The map then judges column p - T
+for all channels, channels k and k+64 in cycle k after the strobe. Flag (c, j) is coincident when
+some flag (c', j') in the map has 1 <= \|c - c'\| <= R and \|j' - j\| <= T. Boundaries between
+partitions are not special, so channels 31 and 32 are neighbours. A flag on the same channel
+never counts, so a lone hit on one channel, however long, opens no window.
+
+R and T range from 0 to 3, with R = 0 turning windows off and T clamped to
+(``MAP_DEPTH`` - 2) / 2, so that every flag the test needs is still in the map. At the planned
+depth of 8 the clamp is 3, and the map reads columns p - 6 to p.
+
+Each channel keeps one window state. A coincident flag opens a window at
+max(j - PRE, first period after reset) rounded down to even, or extends an open one. The window
+closes when the judged period reaches the last coincident period plus POST, or when it reaches
+32 periods. It covers the even start up to the next odd period, at most 32 periods, so it is
+always a whole number of words. A window that closed full while more was wanted is followed by a
+new one from the next period. Closing pushes a descriptor. Two descriptors can be pushed in one
+cycle.
+
+Note that with T = 0 a window can end on the period being captured when it is judged. Its last
+sample is then read before that period ends and goes out marked lost.
+
+**Descriptor queue.** The queue holds 32 entries and takes up to two pushes a cycle, channel k
+before k+64. Each entry carries an age, set at push to the current period minus its start and
+increased once a period, saturating at 127, so an old entry never looks fresh when the period
+count wraps. A head whose age has reached 64 has lost its first sample and is dropped and
+counted. Otherwise it is dispatched to the owning partition and its header fields go into the
+merger's 16-entry order FIFO. Dispatch waits while that FIFO is full.
+
+**Readout merger.** The primitive side takes one primitive a cycle from the partitions that have
+one, round robin, and adds the group number. The waveform side takes the window at the head of
+the order FIFO, sends its header and then that partition's data words up to ``wave_last``, and
+moves straight to the next window. With data waiting, it sends one word every cycle.
+
+**APB registers.** The registers live on pclk. Configuration crosses into the core by a
+four-phase request and acknowledge into shadow registers, and status and counters cross back the
+same way. Both transfers repeat continuously, so the core's configuration and the APB side's
+status lag the other side by at most one round trip. The shadows and the status hold registers
+have no reset. Only the request and acknowledge flops, and the registers that APB software sees,
+are reset. Until the first configuration transfer after ``rst_n`` completes, the core uses the
+reset defaults.
+
+
+Memories
+--------
+
+Each partition has two ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77 um) for the sample
+buffer and one ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 x 136.97 um) for the filter state,
+12 SRAMs in all. Each sits behind a wrapper that ties the delay inputs to 1 and the BIST pins
+off. Port A writes and port B reads.
+
+The sample buffer needs 32 channels x 64 periods x 16 bits = 32 kbit, which is exactly the two
+512x32 macros. The filter state uses 64 of the 256 words.
+
+After ``rst_n`` ends, port A writes the 64 used words of the 256x32 to zero, which takes 64
+cycles, and no sample is taken until it has finished. Nothing is cleared in the sample buffer,
+because ``slot_valid`` starts cleared and no window can start before the first period written
+after reset.
+
+The simulation models of both macros drive X on the read data of a same-word read and write. The
+kit's own model returns clean old data there, which would hide a missing collision wait.
+
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Mode
+     - Core clock
+     - Notes
+   * - func_a
+     - clk_a, 8.333 ns
+     - ``clk_sel`` low, ``test_mode`` low
+   * - func_b
+     - clk_b, 10.416 ns
+     - ``clk_sel`` high, ``test_mode`` low
+   * - scan_shift
+     - scan_clk, 40 ns
+     - ``test_mode`` high, scan_clk on the core and pclk trees
+
+The partition has one clock port, ``clk``, which is constrained at 8.333, 10.416 and 40 ns in
+the three modes. In func_a and func_b the unused side of the mux is blocked by case analysis, so
+the core registers see clk_a or clk_b directly and no generated clock is needed. clk_a and clk_b
+stay defined in every mode, because the mux control runs on them.
+
+**Glitch-free mux.** The mux has one side per clock, each a clock gate on its raw clock, and the
+two gated clocks are ORed. ``clk_sel`` is synchronized on clk_a into a request. The current
+selection takes a new request only when the previous switch has finished, which means the side
+that should be on is on, the other is off, and both domains have seen the resulting on states.
+Side A is enabled while the selection is clk_a and A sees B off. Side B is enabled while B sees
+the selection at clk_b and sees A off. Each side's on state is taken one edge after its gate
+enable, once the gate's latch holds it, and crosses into the other domain through two flops.
+
+A switch from A to B therefore runs as follows. A's enable falls, and A stops after its current
+pulse. B sees A off and the new selection two or three clk_b edges later, and B's first pulse
+follows its enable. The core clock is low for at least two clk_b periods (20.8 ns) between the
+last A pulse and the first B pulse. By the synchronizer depths a switch takes about 100 ns
+(estimate), and a new ``clk_sel`` value is taken about 30 ns after that. A ``clk_sel`` that
+toggles twice inside a switch is handled as two switches, one after the other.
+
+We register ``clk_sel`` and wait for the finished switch because the cross-coupling alone does
+not stop both sides turning on. For example, clk_sel rises and side A stops, and B sees it and
+captures a 1 in its first flop at 0 ns. clk_sel falls at 1 ns and A's first flop also captures a
+1 at 2 ns. Both sides then come on, and the OR output is low only from 26.04 to 27.00 ns.
+
+The mux control flops run on the raw pad clocks and are the only flops left out of scan. The
+scan muxes put scan_clk on the core root and on the pclk tree when ``test_mode`` is high.
+
+**Mode switch.** A switch is made with the samples idle and without a reset. The core clock stops
+for a few cycles and restarts at the new rate. The pipelines keep their state. The period timer
+unlocks two periods after the last ``adc_sof`` at phase 0 and locks again on the first
+``adc_sof`` that follows. If the samples restart before the timer has unlocked, the groups are out
+of step until it has locked again, at most three periods. Periods without a complete capture keep their ``slot_valid`` bits cleared, so windows
+across the gap mark those samples lost. Capture needs no set-up after a switch and resumes with
+the first sample that the ADC bank delivers on the new clock. Within 64 periods of the new clock,
+counted from the last change of ``clk_sel``, the core clock must run at the new period and a
+sample offered with ``adc_sof`` must have been captured.
+
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through a two-flop synchronizer on the clock
+of the logic it releases. In ``test_mode`` the synchronizers are bypassed and the reset pins
+follow the port directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 25 25
+
+   * - Reset
+     - Clears
+     - Keeps
+     - Minimum length
+   * - rst_n
+     - every partition, the map, queue, merger, timer and counters, the core side of both
+       transfers, the clock control
+     - shadow registers, status hold registers, SRAM contents
+     - 120 ns
+   * - presetn
+     - APB registers to their defaults, IRQ_STATUS, the APB side of both transfers
+     - the core's counters, status hold registers and configuration shadows
+     - 120 ns
+
+**rst_n alone.** While ``rst_n`` is low the ADC inputs are ignored, ``prim_valid`` and
+``wave_valid`` are low, and every boundary stream is empty with ready low. Both clock gates close
+within one period of their raw clocks, so the core clock stops without a short pulse. A write to
+a configuration register waits with ``pready`` low, because the core cannot take it. Reads and
+the other APB registers work as usual, and the status registers keep their last snapshot.
+
+When ``rst_n`` rises, the clock control takes the synchronized ``clk_sel`` as its selection and
+turns that side on, the core reset is released two core edges later, and the 256x32 clear takes
+64 cycles. The first sample is then taken, and the timer locks on the first ``adc_sof``. The
+configuration transfer resumes at once. Its round trip is at most 10 pclk periods (400 ns), which
+is shorter than the clear (533 ns in mode A, 667 ns in mode B), so the first sample after reset
+is filtered with the programmed configuration. The first status snapshot after reset shows the
+counters cleared.
+
+**presetn alone.** While ``presetn`` is low, ``pready`` is low, no APB transfer is accepted and
+``irq`` is low. The core keeps running on its shadows. When ``presetn`` rises, the next
+configuration transfer carries the reset defaults into the core. The core copies the APB
+registers two or three core edges after the request rises, and the APB registers return to their
+defaults as soon as ``presetn`` falls. A ``presetn`` that falls within the setup window of that
+copy can therefore leave a shadow register with some old and some default bits. The next transfer, complete within
+10 pclk periods of ``presetn`` rising, replaces it.
+
+**Both together.** From any start state both sides come up empty, the core on the reset defaults
+until the first transfer, and the APB registers on their defaults. The order in which the two
+resets rise is free.
+
+**Minimum lengths.** Asynchronous assertion clears every reset flop at once, so a minimum length
+comes from what still needs clock edges or a handshake while the reset is held.
+
+For ``rst_n`` the longest need is the status transfer. The APB side copies a snapshot when its
+two-flop synchronizer shows the core's request, so it can still copy up to two pclk periods after
+that request falls with the reset. The core writes a new snapshot no earlier than two core edges
+after the reset ends. Holding ``rst_n`` for two pclk periods plus one for the synchronizer's
+phase, 3 x 40 = 120 ns, keeps that write after the last possible copy and lets the APB side see
+the request low, so the handshake starts clean. The clock gates' latches need one period of
+their raw clocks (10.4 ns at most) and the clock control's crossings need three clk_b periods
+(31.2 ns), both well within 120 ns.
+
+For ``presetn`` the core must see the APB request low and drop its acknowledge before the APB
+side, out of reset, starts a new transfer. That takes three periods of the slower core clock for
+the synchronizer and one for the acknowledge, 4 x 10.416 = 41.7 ns. The minimum is set at 3 pclk
+periods, 120 ns, which covers this with margin and matches ``rst_n``.
+
+The resets are tested at these lengths, alone and together, from a random start state, in each
+cycle of a transfer between clocks, and with an access in the first cycle after each ends.
+
+
+Floorplan
+---------
+
+The die is a 3:1 rectangle with the four partitions in a row along the south edge and the top's
+logic in a band above them. Utilization means standard-cell area at the start of placement, scan
+flops included, plus SRAM area, over core area.
+
+.. list-table:: Partition area at 52% (estimate)
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Area
+   * - 3,600 scan flops at 63.5 um²
+     - 228,600 um²
+   * - 13,000 other cells at 9 um²
+     - 117,000 um²
+   * - two 512x32 at 685.49 x 219.77 um
+     - 301,300 um²
+   * - one 256x32 at 702.83 x 136.97 um
+     - 96,267 um²
+   * - total
+     - 743,167 um²
+   * - core at 52%
+     - 1,429,167 um² (1.43 mm²)
+
+The partition outline is 1,150 x 1,245 um (1,431,750 um²), which starts at 51.9%. The flop count
+includes the 1,024 flops of the primitive FIFO. These figures are estimates until the first
+synthesis, which sets the outline, the die and the trunk lengths again.
+
+Inside a partition the three SRAMs stack along the west edge, unrotated so that their Metal4
+supply pins stay vertical under the Metal5 straps. From south to north:
+
+#. the 256x32, flipped so its pins face north into a 60 um channel that holds the filter's
+   interface flops,
+#. the first 512x32, flipped likewise,
+#. a 60 um channel shared by both 512x32 pin rows, which holds the write registers, the read-data
+   flops and the hold delay cells,
+#. the second 512x32, unflipped, its pins facing that channel.
+
+The stack is 136.97 + 60 + 219.77 + 60 + 219.77 = 696.5 um tall. Metal5 is the only routing
+layer over an SRAM, and it runs east-west, so the north-south data flow runs beside and above the
+stack. The logic column east of it is 1,150 - 702.8 = 447 um wide and the block above it is
+1,245 - 696.5 = 548.5 um tall. ADC samples enter at the south-east corner and the boundary
+signals to the top leave on the north edge.
+
+Four partitions with 30 um channels between them and 20 um margins west and east give
+4 x 1,150 + 3 x 30 + 2 x 20 = 4,730 um. The die is therefore 4,730 x 1,577 um (7.46 mm²). A 20 um
+strip along the south edge holds the top's ADC port buffers, which leaves
+1,577 - 20 - 1,245 = 312 um from the partitions' north edge to the die edge for the top band. Each
+partition's slice of the coincidence map is placed above that partition, so boundary neighbours
+stay local. The descriptor queue, readout merger and clock control sit in the centre under the
+stream pins, and apb_regs in the west near its pins. The channels between partitions are 30 um
+wide along their whole length, so they meet the 30 um limit where no SRAM borders them.
+
+
+Clocking
+--------
+
+clk_a and clk_b run from the west pads along the top band to the clock control at the band's
+centre (x = 2,365 um). From the mux an H-shaped trunk on the upper metals reaches the four
+partition clock pins, which sit at the same point of each partition's north edge. With the pins
+at the middle of the edge they lie at x = 595, 1,775, 2,955 and 4,135 um. The trunk runs 1,180 um from the centre to
+each branch point (x = 1,185 and 3,545 um) and 590 um on to each pin, so every pin is
+1,770 um from the mux. The top's own registers hang on the trunk's taps through leaf trees that
+are balanced to the partitions' internal latency.
+
+.. list-table:: Insertion delay at slow (estimate)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Segment
+     - Delay
+   * - pad to mux
+     - 1.1 ns
+   * - glitch-free mux and scan mux
+     - 0.6 ns
+   * - trunk
+     - 0.9 ns
+   * - inside a partition
+     - 1.3 ns
+   * - total, from either pad
+     - 3.9 ns
+
+The limit is 5.1 ns from either clock port, so 1.2 ns is left. Skew across the partitions and
+the top must stay within 0.7 ns. Our own script measures both on the flat layout.
+
+At the top, each partition's clock pin leads the partition's registers by the partition's
+internal tree, which its Liberty view carries in its arcs. The top's sign-off configuration lists
+the partitions as registers clocked apart, so the port-register check does not compare those pins
+with the top's flops.
+
+
+Power
+-----
+
+A partition has Metal1 rails, Metal5 straps east-west, which also cross the SRAMs' Metal4 supply
+pins, and TopMetal1 straps north-south, which are its supply pins. The top adds TopMetal1 straps
+in the band and TopMetal2 straps east-west over the whole die, joined to the partitions'
+TopMetal1 pins.
+
+The static drop limit is 3% per rail. Because the drops of the two levels add, it is split into
+2.0% inside a partition and 1.0% in the top's grid (24 mV and 12 mV of a 1.2 V supply). The
+SRAM Liberty views carry no internal power, only leakage, so the drop figures leave out SRAM
+switching current and are estimates for the memory rows.
+
+Where either of two TopMetal2 lines is wider than 5 um and they run side by side for more than
+50 um, they must be at least 5 um apart (the PDK's TM2.bR). This holds for straps and rings alike.
+Our own script measures it on the final layout.
+
+
+Timing budgets
+--------------
+
+**Primitive latency.** Latency is counted from the edge that captures the hit-ending sample at
+``adc{g}_data`` to the cycle in which its primitive is first presented on ``prim_data`` with
+``prim_valid``, with no contention.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Stage
+   * - 0
+     - input register
+   * - 1
+     - pedestal subtract
+   * - 2, 3
+     - FIR products, then sum, shift and saturation
+   * - 4
+     - threshold and hit state
+   * - 5
+     - primitive register
+   * - 6
+     - partition output flop, FIFO bypassed
+   * - 7
+     - top receive buffer
+   * - 8
+     - ``prim_data`` and ``prim_valid`` register
+
+That is 8 cycles against the limit of 11, so 3 cycles are spare.
+
+**SRAM read.** The 512x32 read is the slowest macro path. At the slow corner the kit's Liberty
+gives 6.56 to 6.70 ns from clock to ``B_DOUT`` for short loads and clock slews up to 0.2 ns. The
+read data is registered in flops within about 50 um of the pins, on the SRAM's own clock branch,
+with no logic in between. In mode A that leaves
+
+   8.333 - 0.25 (uncertainty) - 6.70 x 1.05 (derate) - 0.33 (scan flop setup) = 0.72 ns,
+
+and about 0.6 ns once the 5% derate on the unshared clock path to the macro and the flop is
+counted. In mode B the same sum gives 2.74 ns.
+
+SRAM inputs need 0.85 ns (address) to 1.03 ns (data and mask) of hold at slow, and their setup is
+negative by about as much, so hold repair adds delay cells on about 260 inputs per partition
+(9 address, 32 data and 32 mask bits, and the enables, on each write port, and the read address
+and enables). We budget 500 cells for it.
+
+**Ports.** Every partition output is driven by a flop and every input goes straight to a flop,
+except the clock, reset, test and static configuration inputs. The boundary budget is therefore
+one wire and its buffers on each side. The top's port delays, counted from the mean clock arrival
+at the registers, leave the following for the path inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Interface
+     - Outside
+     - Inside, mode A
+     - Inside, mode B
+   * - ADC inputs
+     - 3.3 / 4.2 ns
+     - 4.78 ns
+     - 5.90 ns
+   * - ``prim_*``, ``wave_*`` outputs
+     - 4.2 / 5.2 ns
+     - 3.88 ns
+     - 4.90 ns
+   * - ``prim_ready``, ``wave_ready``
+     - 3.7 / 4.7 ns
+     - 4.38 ns
+     - 5.40 ns
+   * - APB, on pclk
+     - 16 ns
+     - 22.8 ns
+     - 22.8 ns
+
+**Synthesis target.** Synthesis must meet the clock with scan flops, clock gates, 5% OCV and
+0.25 ns uncertainty at the slow corner. Setup uncertainty is 3% of each period (0.25, 0.3125 and
+1.2 ns) and hold uncertainty is 50 ps. A long path is mended in the RTL while the placed slack is
+short by more than 5% of the period.
+
+
+Scan and clock gating
+---------------------
+
+Every flop except the mux control flops is a mux-D scan flop. A partition has 4 chains and the top
+has 4, and no top chain mixes the core tree with the pclk tree. The chain of about 900 flops in a
+partition shifts in 36 us at 25 MHz (estimate from the flop count). Clock gates are
+``sg13g2_slgcp_1`` behind a wrapper, with the test enable on ``scan_en``. They gate each hit-finder
+channel's state, the primitive FIFO entries, each map row group, each descriptor queue entry and
+the configuration shadows.
+
+
+Size
+----
+
+The planned size is 16,000 cells a partition and 15,000 at the top, 79,000 in all. The top's
+coincidence map is about 128 x ``MAP_DEPTH`` flag flops plus 128 channel window states and the
+neighbour logic, roughly 7,000 cells at depth 8. ``MAP_DEPTH`` is chosen by the first synthesis as
+the even value from 4 to 12 that comes nearest 79,000 cells, and is pending that synthesis until
+then. Its record gives the counts at the neighbouring even depths.
+
+
+Verification
+------------
+
+The top-level testbench checks every output against the reference model and this specification.
+The partition is tested where it stands, by the top's testbench. Each run ends with a pass or fail
+line, and two runs print figures that sign-off collects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Covers
+   * - ``+test=workload``
+     - all channels busy with long windows and ``wave_ready`` high, prints
+       ``FIGURE wave_words_per_kcycle N`` (at least 990 once the queue is full), and gives the
+       activity for power
+   * - ``+test=latency``
+     - isolated hits without contention, prints ``FIGURE prim_latency_cycles N`` (at most 11), a
+       lone long hit (no window) and pairs across channels 31/32, 63/64 and 95/96 (windows)
+   * - ``+test=collision``
+     - a retrieval read on the word that port A writes in the same cycle
+   * - ``+test=burst``
+     - all 128 channels ending a hit in one period with no loss, then an overflow that is counted
+   * - ``+test=age``
+     - a long ``wave_ready`` stall at the age limit, a queue entry held past the period count
+       wrap, and queue overflow
+   * - ``+test=random_ready``
+     - random ``prim_ready`` and ``wave_ready``, checked word for word
+   * - ``+test=skew``
+     - one group's ``adc_sof`` out of step, step-lost count and masking
+   * - ``+test=mode_switch``
+     - the core on clk_b, switches in both directions with the samples idle, and windows across
+       the gap marked lost
+   * - ``+test=reset_core``
+     - ``rst_n`` alone at 120 ns in mid-traffic and in each cycle of both transfers, and an access
+       in the first cycle after
+   * - ``+test=reset_apb``
+     - ``presetn`` alone, likewise
+   * - ``+test=reset_both``
+     - both resets together from a random start state
+   * - ``+test=apb``
+     - register map, ``pslverr``, a configuration write during a transfer, W1C and ``irq``
+
+The gate-level runs of sign-off start from random memory contents and from all ones, so every run
+also checks that the outputs match the model from the first sample after reset.
+
+The clock-switch testbench stands on its own around the whole top, because it probes the mux
+output, which no port carries. It switches between modes A and B in both directions with the
+samples idle, at many phases of ``clk_sel`` against both clocks and with double toggles. It
+checks that no high or low pulse at the mux output is shorter than half the applied clk_a period
+(4.1667 ns at 8.333 ns) and that capture resumes within 64 cycles.
+
+Our own scripts also cover a scan shift simulation through every chain, a short four-state
+simulation in which no control output is unknown after reset, flat timing across the two levels,
+the insertion delay and skew, and the TopMetal2 spacing. A floorplan check holds the placed design
+to the partition's 52% starting utilization, keep-outs, pin sides, macro orientation, chains and
+routing layers.
