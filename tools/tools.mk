@@ -1,0 +1,98 @@
+# Tool calls for synthesis (gatesyn), layout (laypnr) and equivalence (eqcheck).
+# Every stage redoes only when the content of its inputs changes: a stage depends on a .sig file
+# that holds the SHA-256 of its inputs and is rewritten only when one of them differs.
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+SIGNOFF ?= signoff
+
+BUILD ?= build
+export FLOW_BUILD := $(BUILD)
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+SYNTH_THREADS ?= 4
+MAP_DEPTH ?= 8
+
+# The partition's slow timing view, which the top's synthesis and layout read
+PARTITION_VIEW = $(BUILD)/roi_partition/roi_partition_slow.lib
+
+.PHONY: FORCE
+FORCE:
+
+# $(call content_sig,SIG,INPUTS)
+define content_sig
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+# Synthesis
+COMMON_RTL = $(sort $(wildcard rtl/common/*.sv))
+PARTITION_RTL = $(sort $(wildcard rtl/partition/*.sv))
+TOP_RTL = $(sort $(wildcard rtl/top/*.sv))
+
+# $(call synthesize,LEVEL,CLOCK,UNCERTAINTY,FILES,BLACKBOXES,PARAMETERS,BLOCK_LIBS)
+define synthesize
+	SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_CLOCK=$(2) SYNTH_UNCERTAINTY=$(3) SYNTH_FILES="$(4)" SYNTH_BLACKBOX="$(5)" \
+	SYNTH_PARAMETERS="$(6)" SYNTH_INCLUDE="" SYNTH_BLOCK_LIBS="$(7)" \
+	SYNTH_SDC=constraints/$(1)/func_a.sdc \
+	$(GATESYN) tools/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth.log; exit 1)
+	@grep -h "FLOW-040" $(BUILD)/$(1)/synth.log || true
+endef
+
+$(BUILD)/roi_partition/synth.sig: FORCE
+	$(call content_sig,$@,$(COMMON_RTL) $(PARTITION_RTL) tools/synth.tcl constraints/roi_partition/func_a.sdc)
+
+$(BUILD)/roi_partition/synth.v: $(BUILD)/roi_partition/synth.sig
+	$(call synthesize,roi_partition,clk,0.25,$(COMMON_RTL) $(PARTITION_RTL),,)
+
+$(BUILD)/fraser_roi/synth.sig: $(PARTITION_VIEW) FORCE
+	$(call content_sig,$@,$(COMMON_RTL) $(TOP_RTL) rtl/partition/roi_partition.sv $(PARTITION_VIEW) tools/synth.tcl constraints/fraser_roi/func_a.sdc)
+	@echo "MAP_DEPTH=$(MAP_DEPTH)" | cmp -s - $@.depth || echo "MAP_DEPTH=$(MAP_DEPTH)" > $@.depth
+
+$(BUILD)/fraser_roi/synth.v: $(BUILD)/fraser_roi/synth.sig $(BUILD)/fraser_roi/synth.sig.depth
+	$(call synthesize,fraser_roi,clk_a,0.25,$(COMMON_RTL) $(TOP_RTL) rtl/partition/roi_partition.sv,roi_partition,MAP_DEPTH=$(MAP_DEPTH),$(PARTITION_VIEW))
+
+$(BUILD)/fraser_roi/synth.sig.depth: $(BUILD)/fraser_roi/synth.sig
+
+# Layout stages
+FLOW_COMMON = $(sort $(wildcard flow/common/*.tcl))
+
+# $(call layout_stage,LEVEL,STAGE)
+define layout_stage
+	$(LAYPNR) -exit flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2).log; exit 1)
+endef
+
+# $(call stage_rules,LEVEL,STAGE,INPUTS)
+define stage_rules
+$(BUILD)/$(1)/$(2).sig: $(3) FORCE
+	$$(call content_sig,$$@,$(3) $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl constraints/$(1)/func_a.sdc)
+
+$(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).sig
+	$$(call layout_stage,$(1),$(2))
+endef
+
+$(eval $(call stage_rules,roi_partition,floorplan,$(BUILD)/roi_partition/synth.v))
+$(eval $(call stage_rules,roi_partition,pdn,$(BUILD)/roi_partition/floorplan.def))
+$(eval $(call stage_rules,roi_partition,place,$(BUILD)/roi_partition/pdn.def))
+$(BUILD)/roi_partition/roi_partition.lef: $(BUILD)/roi_partition/place.def
+
+
+$(BUILD)/roi_partition/view.sig: $(BUILD)/roi_partition/place.def FORCE
+	$(call content_sig,$@,$(BUILD)/roi_partition/place.def $(FLOW_COMMON) flow/roi_partition/setup.tcl flow/roi_partition/view.tcl constraints/roi_partition/func_a.sdc)
+
+$(BUILD)/roi_partition/roi_partition_%.lib: $(BUILD)/roi_partition/view.sig
+	VIEW_CORNER=$* $(LAYPNR) -exit flow/roi_partition/view.tcl > $(BUILD)/roi_partition/view_$*.log 2>&1 || (tail -20 $(BUILD)/roi_partition/view_$*.log; exit 1)
+
+views-roi_partition: $(foreach corner,slow typ fast,$(BUILD)/roi_partition/roi_partition_$(corner).lib)
+
+$(eval $(call stage_rules,fraser_roi,floorplan,$(BUILD)/fraser_roi/synth.v $(BUILD)/roi_partition/roi_partition.lef $(PARTITION_VIEW)))
+$(eval $(call stage_rules,fraser_roi,pdn,$(BUILD)/fraser_roi/floorplan.def))
+$(eval $(call stage_rules,fraser_roi,place,$(BUILD)/fraser_roi/pdn.def))
+
+# Early sign-off of each level's constraints on its placed layout
+early-%: $(BUILD)/%/place.def
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/place.def --out $(BUILD)/$*/early
