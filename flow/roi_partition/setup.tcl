@@ -1,0 +1,40 @@
+# roi_partition settings by stage
+
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+foreach part {kit stage scan report} {
+    source $flow_dir/common/$part.tcl
+}
+
+set level roi_partition
+set netlist $build/$level/synth.v
+set sdc constraints/$level/func_a.sdc
+
+# Floorplan
+# The width is the SRAM stack (702.83 um) and the 447 um logic column beside it; the height follows
+# from the cell area at the starting utilization.
+set utilization 0.52
+set core_width 1150.0
+set core_margin_x 4.8
+set core_margin_y 3.78
+set sram_channel 60.0
+set macro_halo 4.0
+
+# Pins
+set pin_layer Metal4
+set adc_pins {adc_data* adc_valid adc_sof}
+set adc_span 200.0
+set clock_pin clk
+set clock_pin_x 575.04
+
+# Grid
+set rail_width 0.44
+set sram_strap_width 2.2
+set sram_strap_pitch 25.2
+set strap_top_width 4.0
+set strap_top_pitch 75.6
+set strap_top_offset 13.6
+
+# Routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set place_density 0.60

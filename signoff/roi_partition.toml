@@ -1,0 +1,62 @@
+include = "signoff/roi_partition.limits.toml"
+design = "designs/roi_partition.json"
+
+[files]
+synth = "build/roi_partition/synth.v"
+def = "build/roi_partition/final.def"
+gds = "build/roi_partition/final.gds"
+
+# Port budgets. Every output leaves a flop and every input enters one, so a path across the edge is
+# a flop, a wire with its buffers on each side, and a flop. Each side gets half of the period less
+# setup uncertainty. The ADC inputs take the top's ADC port budget plus 0.5 ns for the top's port
+# buffer and its short wire to the south edge.
+[[timing.port]]
+name = ["adc_*"]
+modes = ["func_a"]
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = ["adc_*"]
+modes = ["func_b"]
+input_ns = [0.0, 4.7]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func_a"]
+input_ns = [0.0, 4.04]
+output_ns = [0.0, 4.04]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func_b"]
+input_ns = [0.0, 5.05]
+output_ns = [0.0, 5.05]
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 19.4]
+output_ns = [0.0, 19.4]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[mode]]
+name = "func_a"
+sdc = ["constraints/roi_partition/func_a.sdc"]
+
+[[mode]]
+name = "func_b"
+sdc = ["constraints/roi_partition/func_b.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/roi_partition/scan_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after placement"
