@@ -1,5 +1,6 @@
 // Reset synchronizer: asynchronous assert, release after two edges of clk.
-// In test mode the raw reset passes straight through, so scan controls it.
+// In test mode the raw reset passes straight through, so scan controls it. The bypass is a kit
+// mux, so synthesis cannot rebuild it from gates that might glitch on the reset net.
 module reset_sync (
     input  logic clk,
     input  logic rst_n,
@@ -20,6 +21,11 @@ module reset_sync (
         end
     end
 
-    assign rst_n_sync = test_mode ? rst_n : stage2;
+    sg13g2_mux2_1 u_bypass (
+        .A0 (stage2),
+        .A1 (rst_n),
+        .S  (test_mode),
+        .X  (rst_n_sync)
+    );
 
 endmodule

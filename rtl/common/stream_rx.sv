@@ -43,6 +43,9 @@ module stream_rx #(
             count <= '0;
             in_ready <= 1'b0;
         end else begin
+            // overrun would mean the sender broke the protocol
+            assert (!(push && !pop && count == 3'd4)) else $error("stream_rx overrun");
+
             if (push) begin
                 write_ptr <= write_ptr + 2'd1;
             end
@@ -56,12 +59,5 @@ module stream_rx #(
 
     assign out_valid = (count != 3'd0);
     assign out_data = entry[read_ptr];
-
-    // overrun would mean the sender broke the protocol
-    always_ff @(posedge clk) begin
-        if (rst_n && push && !pop) begin
-            assert (count != 3'd4) else $error("stream_rx overrun");
-        end
-    end
 
 endmodule

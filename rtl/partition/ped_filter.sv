@@ -1,0 +1,367 @@
+// Pedestal subtraction and three-tap FIR of one group, with the per-channel state in a
+// 256x32 SRAM (seeded, x1 and pedestal in word 0, x2 in word 1). Two slots hold the state of
+// the next two channels, read ahead because the channel order is fixed. A sample whose
+// channel is not in the head slot is an order error. The read-ahead then restarts two
+// channels past it, since the next channel can no longer be read in time.
+module ped_filter (
+    input  logic               clk,
+    input  logic               rst_n,
+
+    input  logic [7:0]         cfg_coef0,
+    input  logic [7:0]         cfg_coef1,
+    input  logic [7:0]         cfg_coef2,
+
+    input  logic               sample_valid,
+    input  logic [4:0]         sample_channel,
+    input  logic [11:0]        sample_data,
+    input  logic [15:0]        sample_period,
+
+    output logic               ready,
+    output logic               stat_order_err,
+
+    output logic               filtered_valid,
+    output logic [4:0]         filtered_channel,
+    output logic [15:0]        filtered_period,
+    output logic signed [15:0] filtered_value
+);
+
+    // state slots
+    logic                head;
+    logic [1:0]          slot_ready;
+    logic [4:0]          slot_channel [2];
+    logic                slot_seeded [2];
+    logic [11:0]         slot_pedestal [2];
+    logic signed [12:0]  slot_history1 [2];
+    logic signed [12:0]  slot_history2 [2];
+
+    // read sequencer
+    logic [4:0]          fetch_channel;
+    logic                fetch_slot;
+    logic                fetch_word;
+    logic [1:0]          fetch_count;
+    logic [1:0]          fetch_pending;
+    logic                issue;
+    logic                issue_slot;
+    logic [4:0]          issue_channel;
+    logic                issue_word;
+
+    // reads in flight
+    logic                read_enable;
+    logic [7:0]          read_address;
+    logic                read_valid;
+    logic                read_slot;
+    logic                read_word;
+    logic                access_valid;
+    logic                access_slot;
+    logic                access_word;
+    logic                data_valid;
+    logic                data_slot;
+    logic                data_word;
+    logic [31:0]         sram_data;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0]         read_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic                load;
+
+    // sample checks
+    logic [4:0]          head_channel;
+    logic [4:0]          channel_next;
+    logic [4:0]          channel_skip;
+    logic [4:0]          channel_after;
+    logic                match;
+    logic                consume;
+    logic                restart;
+
+    // clear and write port
+    logic [5:0]          clear_index;
+    logic                write_enable;
+    logic [7:0]          write_address;
+    logic [31:0]         write_data;
+
+    // pipeline
+    logic [11:0]         base;
+    logic signed [12:0]  difference;
+    logic                diff_valid;
+    logic                diff_slot;
+    logic [4:0]          diff_channel;
+    logic [15:0]         diff_period;
+    logic signed [12:0]  diff_value;
+    logic [11:0]         diff_base;
+    logic signed [12:0]  diff_history1;
+    logic [11:0]         pedestal_new;
+    logic signed [7:0]   coef0;
+    logic signed [7:0]   coef1;
+    logic signed [7:0]   coef2;
+    logic signed [12:0]  history2;
+    logic                prod_valid;
+    logic [4:0]          prod_channel;
+    logic [15:0]         prod_period;
+    logic signed [20:0]  prod0;
+    logic signed [20:0]  prod1;
+    logic signed [20:0]  prod2;
+    logic signed [12:0]  prod_history1;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [21:0]  sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic signed [15:0]  shifted;
+
+    // head slot against the sample
+    assign head_channel = slot_channel[head];
+    assign channel_next = sample_channel + 5'd1;
+    assign channel_skip = sample_channel + 5'd2;
+    assign channel_after = sample_channel + 5'd3;
+    assign match = slot_ready[head] && head_channel == sample_channel;
+    assign consume = sample_valid && match;
+    assign restart = sample_valid && !match && head_channel != channel_next;
+
+    // read sequencer, one SRAM read a cycle, word 0 before word 1
+    assign fetch_pending = fetch_count + {1'b0, consume};
+    assign issue = restart || fetch_pending != 2'd0;
+    assign issue_slot = restart ? 1'b0 : fetch_slot;
+    assign issue_channel = restart ? channel_skip : fetch_channel;
+    assign issue_word = restart ? 1'b0 : fetch_word;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_channel <= 5'd2;
+            fetch_slot <= 1'b0;
+            fetch_word <= 1'b0;
+            fetch_count <= 2'd0;
+        end else if (restart) begin
+            fetch_channel <= channel_skip;
+            fetch_slot <= 1'b0;
+            fetch_word <= 1'b1;
+            fetch_count <= 2'd2;
+        end else if (issue) begin
+            fetch_word <= !fetch_word;
+            if (fetch_word) begin
+                fetch_channel <= fetch_channel + 5'd1;
+                fetch_slot <= !fetch_slot;
+                fetch_count <= fetch_pending - 2'd1;
+            end else begin
+                fetch_count <= fetch_pending;
+            end
+        end
+    end
+
+    // read registers and the tags of reads in flight
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_enable <= 1'b0;
+            read_valid <= 1'b0;
+            access_valid <= 1'b0;
+            data_valid <= 1'b0;
+        end else begin
+            read_enable <= issue;
+            read_valid <= issue;
+            access_valid <= read_valid && !restart;
+            data_valid <= access_valid && !restart;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (issue) begin
+            read_address <= {2'b00, issue_channel, issue_word};
+            read_slot <= issue_slot;
+            read_word <= issue_word;
+        end
+        access_slot <= read_slot;
+        access_word <= read_word;
+        data_slot <= access_slot;
+        data_word <= access_word;
+    end
+
+    sram_256x32 u_sram (
+        .clk           (clk),
+        .write_enable  (write_enable),
+        .write_address (write_address),
+        .write_data    (write_data),
+        .write_mask    ({32{1'b1}}),
+        .read_enable   (read_enable),
+        .read_address  (read_address),
+        .read_data     (sram_data)
+    );
+
+    // read data register, nothing between it and the macro pins
+    always_ff @(posedge clk) begin
+        read_data <= sram_data;
+    end
+
+    assign load = data_valid && !restart;
+
+    // slot control
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head <= 1'b0;
+            slot_ready <= 2'b11;
+            slot_channel[0] <= 5'd0;
+            slot_channel[1] <= 5'd1;
+        end else if (restart) begin
+            head <= 1'b0;
+            slot_ready <= 2'b00;
+            slot_channel[0] <= channel_skip;
+            slot_channel[1] <= channel_after;
+        end else begin
+            if (consume) begin
+                head <= !head;
+                slot_ready[head] <= 1'b0;
+                slot_channel[head] <= channel_skip;
+            end
+            if (load && !data_word) begin
+                slot_ready[data_slot] <= 1'b1;
+            end
+        end
+    end
+
+    // slot state, zero after reset like the cleared SRAM words
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < 2; i++) begin
+                slot_seeded[i] <= 1'b0;
+                slot_pedestal[i] <= '0;
+                slot_history1[i] <= '0;
+                slot_history2[i] <= '0;
+            end
+        end else if (load) begin
+            if (data_word) begin
+                slot_history2[data_slot] <= read_data[12:0];
+            end else begin
+                slot_seeded[data_slot] <= read_data[31];
+                slot_history1[data_slot] <= read_data[24:12];
+                slot_pedestal[data_slot] <= read_data[11:0];
+            end
+        end
+    end
+
+    // order error
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stat_order_err <= 1'b0;
+        end else begin
+            stat_order_err <= sample_valid && !match;
+        end
+    end
+
+    // subtract, an unseeded channel taking the sample as its pedestal
+    assign base = slot_seeded[head] ? slot_pedestal[head] : sample_data;
+    assign difference = {1'b0, sample_data} - {1'b0, base};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            diff_valid <= 1'b0;
+        end else begin
+            diff_valid <= consume;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (consume) begin
+            diff_slot <= head;
+            diff_channel <= sample_channel;
+            diff_period <= sample_period;
+            diff_value <= difference;
+            diff_base <= base;
+            diff_history1 <= slot_history1[head];
+        end
+    end
+
+    // pedestal step toward the sample
+    always_comb begin
+        if (diff_value > 13'sd0) begin
+            pedestal_new = diff_base + 12'd1;
+        end else if (diff_value < 13'sd0) begin
+            pedestal_new = diff_base - 12'd1;
+        end else begin
+            pedestal_new = diff_base;
+        end
+    end
+
+    // FIR products
+    // x2 is read from the slot a cycle after the sample, because word 1 arrives last.
+    assign coef0 = cfg_coef0;
+    assign coef1 = cfg_coef1;
+    assign coef2 = cfg_coef2;
+    assign history2 = slot_history2[diff_slot];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prod_valid <= 1'b0;
+        end else begin
+            prod_valid <= diff_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (diff_valid) begin
+            prod_channel <= diff_channel;
+            prod_period <= diff_period;
+            prod0 <= coef0 * diff_value;
+            prod1 <= coef1 * diff_history1;
+            prod2 <= coef2 * history2;
+            prod_history1 <= diff_history1;
+        end
+    end
+
+    // FIR sum and shift
+    // Three products of at most 4,095 x 128 sum to under 2^21, so the sum fits 22 bits and the
+    // shifted result 16 bits with no saturation.
+    assign sum = {prod0[20], prod0} + {prod1[20], prod1} + {prod2[20], prod2};
+    assign shifted = sum[21:6];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            filtered_valid <= 1'b0;
+        end else begin
+            filtered_valid <= prod_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (prod_valid) begin
+            filtered_channel <= prod_channel;
+            filtered_period <= prod_period;
+            filtered_value <= shifted;
+        end
+    end
+
+    // clear after reset, then state write-back: word 0 then word 1
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear_index <= '0;
+            ready <= 1'b0;
+            write_enable <= 1'b0;
+        end else begin
+            write_enable <= !ready || diff_valid || prod_valid;
+            if (!ready) begin
+                clear_index <= clear_index + 6'd1;
+                if (clear_index == 6'd63) begin
+                    ready <= 1'b1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!ready) begin
+            write_address <= {2'b00, clear_index};
+            write_data <= '0;
+        end else if (diff_valid) begin
+            write_address <= {2'b00, diff_channel, 1'b0};
+            write_data <= {1'b1, 6'b000000, diff_value, pedestal_new};
+        end else if (prod_valid) begin
+            write_address <= {2'b00, prod_channel, 1'b1};
+            write_data <= {19'd0, prod_history1};
+        end
+    end
+
+    // checks
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (rst_n) begin
+            no_write_overlap: assert (!(diff_valid && prod_valid));
+            if (read_valid) begin
+                read_matches_slot: assert (slot_channel[read_slot] == read_address[5:1]);
+            end
+        end
+    end
+
+endmodule
