@@ -322,7 +322,7 @@ south edge.
    * - stat_sof
      - out
      - 1
-     - pulse, a sample with ``adc_sof`` was captured (high after the edge that follows its capture)
+     - pulse, a sample with ``adc_sof`` was taken (high after the edge that follows its capture); samples ignored during the clear after reset or in the cycle after a taken one do not count
    * - stat_in_step
      - out
      - 1
@@ -419,8 +419,9 @@ Formats
    * - [20:0]
      - sum of y over the hit's samples, saturating at 2^21 - 1
 
-Here y is the filtered sample, y = sat16((c0 x + c1 x1 + c2 x2) >>> 6), where x is the sample
-minus the channel's pedestal and x1, x2 are the channel's two previous values of x. A sample is over
+Here y is the filtered sample, y = (c0 x + c1 x1 + c2 x2) >>> 6, where x is the sample
+minus the channel's pedestal and x1, x2 are the channel's two previous values of x. With x within
++-4095 and coefficients within -128 to 127, y stays within +-24,570 and needs no saturation. A sample is over
 threshold when y, as a signed value, is greater than the unsigned threshold. A hit ends with its
 first sample that is not over threshold.
 
@@ -579,7 +580,7 @@ While ``presetn`` is low, and until its release has passed the APB side's reset 
    * - 0x00C
      - COINC
      - RW
-     - [1:0] R (1), [5:4] T (1), [11:8] PRE (4), [15:12] POST (4)
+     - [1:0] R (1), [6:4] T (1), [11:8] PRE (4), [15:12] POST (4)
    * - 0x010
      - STATUS
      - RO

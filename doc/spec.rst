@@ -108,7 +108,8 @@ of the map until it is back in step.
 **Filter.** The 256x32 SRAM holds two words per channel, the pedestal with a seeded bit and the
 previous filter input x1 in one, and the input before that, x2, in the other. For a sample s of
 channel c the filter forms x = s - ped and moves the pedestal one count toward s. The output is
-y = sat16((c0 x + c1 x1 + c2 x2) >>> 6) with signed 8-bit coefficients. The default c0 = 64
+y = (c0 x + c1 x1 + c2 x2) >>> 6 with signed 8-bit coefficients. The sum of three products
+of at most 4,095 x 128 fits 22 bits, so y fits 16 bits and needs no saturation. The default c0 = 64
 gives y = x. The first sample of a channel after reset seeds its pedestal, so x = 0 for that
 sample.
 
@@ -187,15 +188,17 @@ phase runs freely. After two whole periods in which no partition reports a sampl
 65536.
 
 **Coincidence map.** The flags of period p arrive with the partitions' ``hit_strobe`` at phase
-16 of period p+1 and become the newest of ``MAP_DEPTH`` columns. The map then judges column p - T
+16 of period p+1 and become the newest of ``MAP_DEPTH`` - 1 stored columns. The column being
+filled is the partitions' own flag registers, so ``MAP_DEPTH`` counts it. The map then judges column p - T
 for all channels, channels k and k+64 in cycle k after the strobe. Flag (c, j) is coincident when
 some flag (c', j') in the map has 1 <= \|c - c'\| <= R and \|j' - j\| <= T. Boundaries between
 partitions are not special, so channels 31 and 32 are neighbours. A flag on the same channel
 never counts, so a lone hit on one channel, however long, opens no window.
 
-R and T range from 0 to 3, with R = 0 turning windows off and T clamped to
-(``MAP_DEPTH`` - 2) / 2, so that every flag the test needs is still in the map. At the planned
-depth of 8 the clamp is 3, and the map reads columns p - 6 to p.
+R ranges from 0 to 3, with R = 0 turning windows off. T ranges from 0 to 7 and is clamped to
+(``MAP_DEPTH`` - 2) / 2, so that every flag the test needs is still in the map and every stored
+column is read at the largest T. At a depth of 8 the clamp is 3, and the map reads columns p - 6
+to p.
 
 Each channel keeps one window state. A coincident flag opens a window at
 max(j - PRE, first period after reset) rounded down to even, or extends an open one. The window
@@ -509,7 +512,7 @@ Timing budgets
    * - 1
      - pedestal subtract
    * - 2, 3
-     - FIR products, then sum, shift and saturation
+     - FIR products, then sum and shift
    * - 4
      - threshold and hit state
    * - 5
