@@ -60,3 +60,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_start[0]", "test_mode"]
+reason = "windows start on even periods, so the start's bit 0 is never read; test_mode is a port of every copy for the top's test wiring and has no function inside"

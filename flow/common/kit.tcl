@@ -11,8 +11,9 @@ set scan_flop sg13g2_sdfrbpq_1
 
 set_thread_count 8
 
-# Views of one corner, with the SRAMs and any hardened block given as LEF and Liberty
-proc read_kit {corner {block_lefs {}} {block_libs {}}} {
+# Views of one corner or several, with the SRAMs and any hardened block given as LEF and Liberty.
+# Block views come as a dict of corner and file, or as one file for a single corner.
+proc read_kit {corners {block_lefs {}} {block_libs {}}} {
     global kit sram_masters
     global platform
     read_lef $platform/lef/sg13g2_tech.lef
@@ -23,14 +24,23 @@ proc read_kit {corner {block_lefs {}} {block_libs {}}} {
     foreach lef $block_lefs {
         read_lef $lef
     }
-    set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib
-    set macro_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-    foreach macro $sram_masters {
-        read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_suffix.lib
+    set several [expr {[llength $corners] > 1}]
+    if {$several} {
+        define_corners {*}$corners
     }
-    foreach lib $block_libs {
-        read_liberty $lib
+    foreach corner $corners {
+        set option [expr {$several ? [list -corner $corner] : {}}]
+        set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+        read_liberty {*}$option $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib
+        set macro_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+        foreach macro $sram_masters {
+            read_liberty {*}$option $kit/sg13g2_sram/lib/${macro}_$macro_suffix.lib
+        }
+        if {[llength $block_libs] == 1} {
+            read_liberty {*}$option [lindex $block_libs 0]
+        } elseif {[dict exists $block_libs $corner]} {
+            read_liberty {*}$option [dict get $block_libs $corner]
+        }
     }
 }
 
@@ -47,6 +57,14 @@ proc make_kit_tracks {} {
 proc set_kit_wires {} {
     global platform
     source $platform/setRC.tcl
+}
+
+# Extraction rules, which sign-off uses too. Once they are set, estimates foretell extraction: the
+# platform's wire values alone made clock and data wires twice as slow, and hold repair then left
+# the SRAM inputs short after routing.
+proc set_kit_extraction {} {
+    global platform
+    set_extraction_rules_file $platform/IHP_rcx_patterns.rules
 }
 
 proc dbu {microns} {

@@ -17,6 +17,7 @@ proc utilization_figures {} {
     set macros 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[string match sg13g2_fill_* [$master getName]]} continue
         set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
         if {[$master isBlock]} {
             set macros [expr {$macros + $area}]

@@ -6,6 +6,22 @@ open_stage $level pdn $sdc [list $partition_lef] [list $partition_lib]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_kit_wires
 
+# Clock control at the band's centre
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set partition_height [microns [[[ord::get_db] findMaster $partition] getHeight]]
+set band_bottom [expr {$south_strip + $partition_height}]
+set row_height 3.78
+set centre_x [expr {round([microns [$die xMax]] / 2 / 0.48) * 0.48}]
+set centre_y [expr {$core_margin + round(([microns [$die yMax]] + $band_bottom) / 2 / $row_height - $core_margin / $row_height) * $row_height}]
+set orientation [expr {round(($centre_y - $core_margin) / $row_height) % 2 ? "MX" : "R0"}]
+set x $centre_x
+foreach name $clock_cells {
+    set inst [$block findInst $name]
+    set x [expr {$x - [microns [[$inst getMaster] getWidth]] - 0.96}]
+    place_inst -name $name -location [list $x $centre_y] -orientation $orientation -status FIRM
+}
+
 # Placement
 global_placement -timing_driven -density $place_density
 detailed_placement

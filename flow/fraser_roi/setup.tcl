@@ -44,3 +44,41 @@ set tm2_strap_offset 20.0
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
 set place_density 0.50
+set partition_libs [dict create slow $partition_lib fast $build/$partition/${partition}_fast.lib]
+
+# Clock control
+# The core clock mux, its OR and both gates sit at the centre of the top band, where the trunk
+# starts. The APB test mux stays free, near the APB registers in the west.
+set clock_cells {u_clk_ctrl.u_core_mux.u_cell u_clk_ctrl.u_or.u_cell u_clk_ctrl.u_gate_a.u_cell u_clk_ctrl.u_gate_b.u_cell}
+
+# Scan
+set scan_chains 4
+set scan_first 16
+set scan_band 40.0
+
+# Clock trunk
+# Buffers at the root, at the two bar centres and above each partition's clock pin. The bar runs
+# east-west 16 um above the partitions and the trunk keeps to Metal5 and TopMetal1.
+set trunk_buffer sg13g2_buf_16
+set trunk_offset 16.0
+set trunk_layers Metal5-TopMetal1
+
+# Clock tree
+set cts_cluster 8
+set cts_max_skew 0.15
+set cts_max_slew 0.20
+
+# Timing repair
+set hold_margin 0.1
+set setup_margin 0.05
+
+# Global route
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set diode sg13g2_antennanp
+set antenna_margin 30
+
+# Fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO on the routed top
+set eco_rounds 2

@@ -13,6 +13,3 @@ detailed_placement
 estimate_parasitics -placement
 report_stage $level place
 save_stage $level place
-
-# Abstract for the top
-write_abstract_lef -bloat_occupied_layers $build/$level/$level.lef

@@ -38,3 +38,31 @@ set strap_top_offset 13.6
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set place_density 0.60
+
+# Scan
+set scan_chains 4
+set scan_band 40.0
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks. Slew is
+# aimed at the slow corner, which leaves the typical corner well under the 150 ps clock-pin limit.
+set cts_cluster 8
+set cts_max_skew 0.15
+set cts_max_slew 0.20
+
+# Timing repair
+# The SRAM inputs need about 1 ns of hold at the slow corner, and a smaller margin left misses at
+# sign-off, so every hold end is padded to 0.1 ns.
+set hold_margin 0.1
+set setup_margin 0.05
+
+# Global route
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set diode sg13g2_antennanp
+set antenna_margin 30
+
+# Fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO on the routed block
+set eco_rounds 2
