@@ -17,6 +17,7 @@ MAP_DEPTH ?= 8
 
 # The partition's slow timing view, which the top's synthesis and layout read
 PARTITION_VIEW = $(BUILD)/roi_partition/roi_partition_slow.lib
+PARTITION_LIBS = $(PARTITION_VIEW) $(BUILD)/roi_partition/roi_partition_fast.lib
 
 .PHONY: FORCE
 FORCE:
@@ -78,20 +79,51 @@ endef
 $(eval $(call stage_rules,roi_partition,floorplan,$(BUILD)/roi_partition/synth.v))
 $(eval $(call stage_rules,roi_partition,pdn,$(BUILD)/roi_partition/floorplan.def))
 $(eval $(call stage_rules,roi_partition,place,$(BUILD)/roi_partition/pdn.def))
-$(BUILD)/roi_partition/roi_partition.lef: $(BUILD)/roi_partition/place.def
+$(eval $(call stage_rules,roi_partition,scan,$(BUILD)/roi_partition/place.def))
+$(eval $(call stage_rules,roi_partition,cts,$(BUILD)/roi_partition/scan.def))
+$(eval $(call stage_rules,roi_partition,grt,$(BUILD)/roi_partition/cts.def))
+$(eval $(call stage_rules,roi_partition,route,$(BUILD)/roi_partition/grt.def))
+$(eval $(call stage_rules,roi_partition,eco,$(BUILD)/roi_partition/route.def))
+$(eval $(call stage_rules,roi_partition,finish,$(BUILD)/roi_partition/eco.def))
 
+# Hand-off views of the partition: abstract, one Liberty view a corner, GDS. They come from the routed
+# block; VIEW_STAGE=place gives views of the placed block, for the top's first floorplan.
+VIEW_STAGE ?= finish
+export VIEW_STAGE
+PARTITION_SOURCE = $(BUILD)/roi_partition/$(VIEW_STAGE).def
 
-$(BUILD)/roi_partition/view.sig: $(BUILD)/roi_partition/place.def FORCE
-	$(call content_sig,$@,$(BUILD)/roi_partition/place.def $(FLOW_COMMON) flow/roi_partition/setup.tcl flow/roi_partition/view.tcl constraints/roi_partition/func_a.sdc)
+$(BUILD)/roi_partition/view.sig: $(PARTITION_SOURCE) FORCE
+	$(call content_sig,$@,$(PARTITION_SOURCE) $(FLOW_COMMON) flow/roi_partition/setup.tcl flow/roi_partition/view.tcl flow/roi_partition/abstract.tcl constraints/roi_partition/func_a.sdc)
+
+$(BUILD)/roi_partition/roi_partition.lef: $(BUILD)/roi_partition/view.sig
+	$(LAYPNR) -exit flow/roi_partition/abstract.tcl > $(BUILD)/roi_partition/abstract.log 2>&1 || (tail -20 $(BUILD)/roi_partition/abstract.log; exit 1)
 
 $(BUILD)/roi_partition/roi_partition_%.lib: $(BUILD)/roi_partition/view.sig
 	VIEW_CORNER=$* $(LAYPNR) -exit flow/roi_partition/view.tcl > $(BUILD)/roi_partition/view_$*.log 2>&1 || (tail -20 $(BUILD)/roi_partition/view_$*.log; exit 1)
 
-views-roi_partition: $(foreach corner,slow typ fast,$(BUILD)/roi_partition/roi_partition_$(corner).lib)
+views-roi_partition: $(BUILD)/roi_partition/roi_partition.lef $(foreach corner,slow typ fast,$(BUILD)/roi_partition/roi_partition_$(corner).lib)
+
+$(BUILD)/roi_partition/gds.sig: $(BUILD)/roi_partition/finish.def FORCE
+	$(call content_sig,$@,$(BUILD)/roi_partition/final.def $(FLOW_COMMON) flow/roi_partition/setup.tcl flow/roi_partition/gds.tcl)
+
+$(BUILD)/roi_partition/final.gds: $(BUILD)/roi_partition/gds.sig
+	$(call layout_stage,roi_partition,gds)
 
 $(eval $(call stage_rules,fraser_roi,floorplan,$(BUILD)/fraser_roi/synth.v $(BUILD)/roi_partition/roi_partition.lef $(PARTITION_VIEW)))
 $(eval $(call stage_rules,fraser_roi,pdn,$(BUILD)/fraser_roi/floorplan.def))
 $(eval $(call stage_rules,fraser_roi,place,$(BUILD)/fraser_roi/pdn.def))
+$(eval $(call stage_rules,fraser_roi,scan,$(BUILD)/fraser_roi/place.def))
+$(eval $(call stage_rules,fraser_roi,cts,$(BUILD)/fraser_roi/scan.def $(PARTITION_LIBS)))
+$(eval $(call stage_rules,fraser_roi,grt,$(BUILD)/fraser_roi/cts.def))
+$(eval $(call stage_rules,fraser_roi,route,$(BUILD)/fraser_roi/grt.def))
+$(eval $(call stage_rules,fraser_roi,eco,$(BUILD)/fraser_roi/route.def))
+$(eval $(call stage_rules,fraser_roi,finish,$(BUILD)/fraser_roi/eco.def))
+
+$(BUILD)/fraser_roi/gds.sig: $(BUILD)/fraser_roi/finish.def $(BUILD)/roi_partition/final.gds FORCE
+	$(call content_sig,$@,$(BUILD)/fraser_roi/final.def $(BUILD)/roi_partition/final.gds $(FLOW_COMMON) flow/fraser_roi/setup.tcl flow/fraser_roi/gds.tcl)
+
+$(BUILD)/fraser_roi/final.gds: $(BUILD)/fraser_roi/gds.sig
+	$(call layout_stage,fraser_roi,gds)
 
 # Early sign-off of each level's constraints on its placed layout
 early-%: $(BUILD)/%/place.def
