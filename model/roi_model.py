@@ -1,0 +1,431 @@
+#!/usr/bin/env python3
+"""Reference model of fraser-roi.
+
+Primitive content and timing are exact to the cycle. Windows are exact as descriptors and in their
+order; which of them a full queue drops, and in which period a word is read, are left to the testbench.
+Periods count from the one the timer locks on; the design's own count adds an offset per lock.
+"""
+
+import argparse
+import sys
+from dataclasses import dataclass, field
+
+CHANNELS = 128
+GROUP_CHANNELS = 32
+PERIOD_CYCLES = 64
+PRIM_LATENCY = 8
+MAP_DEPTH = 8
+WINDOW_MAX = 32
+QUEUE_ENTRIES = 32
+AGE_LIMIT = 64
+
+
+# configuration words as the APB registers hold them
+@dataclass
+class Config:
+    threshold: int = 0x040
+    fir: int = 0x000040
+    coinc: int = 0x4411
+
+    @property
+    def coefficients(self):
+        return [signed(self.fir >> shift & 0xFF, 8) for shift in (0, 8, 16)]
+
+    @property
+    def radius(self):
+        return self.coinc & 0x3
+
+    @property
+    def time_radius(self):
+        return min(self.coinc >> 4 & 0x7, (MAP_DEPTH - 2) // 2)
+
+    @property
+    def pre(self):
+        return self.coinc >> 8 & 0xF
+
+    @property
+    def post(self):
+        return self.coinc >> 12 & 0xF
+
+
+def set_map_depth(depth):
+    """The time radius is clamped to (depth - 2) / 2; the cases keep T at 3 or less, which every depth from 8 on allows."""
+    global MAP_DEPTH
+    if depth % 2 or not 4 <= depth <= 12:
+        raise ValueError(f"map depth {depth} is not an even number from 4 to 12")
+    MAP_DEPTH = depth
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def saturate(value, low, high):
+    return max(low, min(high, value))
+
+
+@dataclass
+class Hit:
+    channel: int
+    period: int
+    length: int
+    amplitude: int
+
+
+@dataclass
+class Case:
+    """Stimulus of one epoch: every period is driven in full unless the case says otherwise."""
+    name: str = "case"
+    periods: int = 0
+    config: Config = field(default_factory=Config)
+    hits: list = field(default_factory=list)
+    idle: set = field(default_factory=set)          # (group, period)
+    nosof: set = field(default_factory=set)         # (group, period)
+    skews: dict = field(default_factory=dict)       # group -> [(from period, cycles)]
+    relocks: list = field(default_factory=list)     # periods at which the timer locks again
+
+    def skew(self, group, period):
+        cycles = 0
+        for start, value in sorted(self.skews.get(group, [])):
+            if period >= start:
+                cycles = value
+        return cycles
+
+    def epoch(self, period):
+        return sum(1 for start in self.relocks if period >= start)
+
+    def epoch_start(self, period):
+        return max([0] + [start for start in self.relocks if period >= start])
+
+
+def parse_case(text, name="case"):
+    case = Case(name=name)
+    for number, raw in enumerate(text.splitlines(), 1):
+        words = raw.split("#")[0].split()
+        if not words:
+            continue
+        key = words[0]
+        groups = range(4) if words[1:2] == ["*"] else None
+        if key == "config":
+            values = [int(word, 16) for word in words[1:]]
+        else:
+            values = [0 if word == "*" else int(word) for word in words[1:]]
+        if key == "periods":
+            case.periods = values[0]
+        elif key == "config":
+            case.config = Config(*values)
+        elif key == "hit":
+            case.hits.append(Hit(*values))
+        elif key == "idle":
+            for group in groups or [values[0]]:
+                for period in range(values[1], values[2]):
+                    case.idle.add((group, period))
+        elif key == "nosof":
+            for group in groups or [values[0]]:
+                case.nosof.add((group, values[1]))
+        elif key == "skew":
+            case.skews.setdefault(values[0], []).append((values[1], values[2]))
+        elif key == "relock":
+            case.relocks.append(values[0])
+        elif key in ("run", "reset", "stall", "ready", "apb", "note"):
+            pass  # testbench directives
+        else:
+            raise ValueError(f"{name}:{number}: unknown line {raw!r}")
+    return case
+
+
+def base_level(channel):
+    return 500 + 5 * channel
+
+
+def noise(channel, period):
+    return (channel * 37 + period * 11) % 7 - 3
+
+
+def sample_value(case, channel, period):
+    """The ADC value that the testbench drives for a channel in a period (relative)."""
+    value = base_level(channel) + noise(channel, period)
+    for hit in case.hits:
+        if hit.channel == channel and hit.period <= period < hit.period + hit.length:
+            value += hit.amplitude
+    return saturate(value, 0, 4095)
+
+
+@dataclass
+class Capture:
+    edge: int       # capture edge, cycles after the lock edge of its epoch's first period
+    period: int     # relative period of the capture (by edge)
+    phase: int
+    local: int      # channel that the testbench means
+    value: int
+    sof: bool
+    driven_period: int
+
+
+def captures(case, group):
+    """Samples of one group in capture order. A period's samples sit at phases 2c + skew."""
+    found = []
+    for period in range(case.periods):
+        if (group, period) in case.idle:
+            continue
+        skew = case.skew(group, period)
+        for local in range(GROUP_CHANNELS):
+            edge = period * PERIOD_CYCLES + 2 * local + skew
+            found.append(Capture(edge, edge // PERIOD_CYCLES, edge % PERIOD_CYCLES, local,
+                                 sample_value(case, GROUP_CHANNELS * group + local, period),
+                                 local == 0 and (group, period) not in case.nosof, period))
+    edges = [capture.edge for capture in found]
+    if any(later - earlier < 2 for earlier, later in zip(edges, edges[1:])):
+        raise ValueError(f"{case.name}: group {group} has two samples closer than two cycles")
+    return found
+
+
+def complete_periods(case, group, caps=None):
+    """{period: True/False/None}; None where the testbench can't know (a lock period)."""
+    caps = captures(case, group) if caps is None else caps
+    result = {}
+    for period in range(case.periods + 1):
+        inside = [capture for capture in caps if capture.period == period]
+        sofs = [capture for capture in inside if capture.sof]
+        result[period] = (len(inside) == GROUP_CHANNELS and len(sofs) == 1 and sofs[0].phase == 0)
+    for start in [0] + case.relocks:
+        result[start] = None
+    return result
+
+
+@dataclass
+class Primitive:
+    group: int
+    local: int
+    start: int
+    tot: int
+    peak: int
+    total: int
+    end_edge: int
+    epoch: int
+
+    @property
+    def channel(self):
+        return GROUP_CHANNELS * self.group + self.local
+
+    def word(self, offset):
+        """prim_data[63:0] with the design's period = relative start + offset."""
+        return (self.channel << 57 | ((self.start + offset) & 0xFFFF) << 41 | self.tot << 33
+                | self.peak << 21 | self.total)
+
+
+def filter_output(state, value, coefficients):
+    """One sample through pedestal and FIR; state is [seeded, ped, x1, x2]. Returns y."""
+    seeded, pedestal, x1, x2 = state
+    if not seeded:
+        pedestal = value
+    x = signed(value - pedestal, 13)
+    if value > pedestal:
+        new_pedestal = pedestal + 1
+    elif value < pedestal:
+        new_pedestal = pedestal - 1
+    else:
+        new_pedestal = pedestal
+    c0, c1, c2 = coefficients
+    y = (c0 * x + c1 * x1 + c2 * x2) >> 6
+    state[:] = [1, new_pedestal, x, x1]
+    return y
+
+
+def run_partition(case, group, config_at=None):
+    """Primitives and over flags (by channel and period) of one group."""
+    config_at = config_at or (lambda period: case.config)
+    caps = captures(case, group)
+    states = [[0, 0, 0, 0] for _ in range(GROUP_CHANNELS)]
+    hits = [None] * GROUP_CHANNELS
+    over = {}
+    prims = []
+    channel = GROUP_CHANNELS - 1
+    for capture in caps:
+        channel = 0 if capture.sof else (channel + 1) % GROUP_CHANNELS
+        if channel != capture.local:
+            raise ValueError(f"{case.name}: group {group} period {capture.driven_period} would give an order error")
+        config = config_at(capture.period)
+        y = filter_output(states[channel], capture.value, config.coefficients)
+        is_over = y > config.threshold
+        over[channel, capture.period] = is_over
+        hit = hits[channel]
+        if is_over:
+            if hit is None:
+                hits[channel] = [capture.period, 1, min(y, 4095), y]
+            else:
+                hit[1] = min(hit[1] + 1, 255)
+                hit[2] = max(hit[2], min(y, 4095))
+                hit[3] = min(hit[3] + y, (1 << 21) - 1)
+        elif hit is not None:
+            prims.append(Primitive(group, channel, hit[0], hit[1], hit[2], hit[3], capture.edge,
+                                   case.epoch(capture.period)))
+            hits[channel] = None
+    return prims, over, caps
+
+
+def flags_of(case, results):
+    """{(channel, period): 1} of the flags that reach the map, masked by the group's step check."""
+    flags = set()
+    for group, (_, over, caps) in enumerate(results):
+        complete = complete_periods(case, group, caps)
+        for (local, period), value in over.items():
+            if value and complete.get(period):
+                flags.add((GROUP_CHANNELS * group + local, period))
+    return flags
+
+
+@dataclass
+class Window:
+    channel: int
+    start: int      # relative
+    words: int      # data words minus one
+    push: int       # relative period in which the map pushes it (judged period + T + 1)
+    epoch: int
+    parity: int
+
+    @property
+    def end(self):
+        return self.start + 2 * (self.words + 1) - 1
+
+
+def coincident(flags, channel, period, radius, time_radius):
+    if (channel, period) not in flags:
+        return False
+    for other in range(channel - radius, channel + radius + 1):
+        if other == channel or not 0 <= other < CHANNELS:
+            continue
+        for moment in range(period - time_radius, period + time_radius + 1):
+            if (other, moment) in flags:
+                return True
+    return False
+
+
+def run_map(case, flags, parity, config_at=None):
+    """Descriptors in push order, for a design offset of the given parity (the lock period's)."""
+    config_at = config_at or (lambda period: case.config)
+    windows = []
+    state = [None] * CHANNELS   # [start, last] of an open window
+    last_period = case.periods + 16
+    for judged in range(-8, last_period):
+        config = config_at(judged)
+        time_radius = config.time_radius
+        epoch = case.epoch(judged)
+        first = case.epoch_start(judged) if epoch == 0 else None
+        shift = parity
+
+        def even_below(period):
+            return ((period + shift) & ~1) - shift
+
+        for k in range(CHANNELS // 2):
+            for channel in (k, k + CHANNELS // 2):
+                hit = coincident(flags, channel, judged, config.radius, time_radius) if config.radius else False
+                window = state[channel]
+                if hit and window is None:
+                    start = judged - config.pre
+                    if first is not None:
+                        start = max(start, first)
+                    window = state[channel] = [even_below(start), judged, epoch]
+                elif hit:
+                    window[1] = judged
+                if window is None:
+                    continue
+                end = window[1] + config.post
+                full = judged - window[0] + 1 >= WINDOW_MAX
+                if judged >= end or full:
+                    closing = min(odd_closing(end, shift), window[0] + WINDOW_MAX - 1)
+                    windows.append(Window(channel, window[0], (closing - window[0] + 1) // 2 - 1,
+                                          judged + time_radius + 1, window[2], parity))
+                    if full and window[1] + config.post > closing:
+                        window[0] = closing + 1
+                    else:
+                        state[channel] = None
+    return windows
+
+
+def odd_closing(end, shift):
+    """end | 1 on the design's count, which is the relative period plus an offset of this parity."""
+    return end if (end + shift) % 2 else end + 1
+
+
+def run_case(case):
+    results = [run_partition(case, group) for group in range(4)]
+    flags = flags_of(case, results)
+    prims = [prim for result in results for prim in result[0]]
+    windows = {parity: run_map(case, flags, parity) for parity in (0, 1)}
+    complete = [complete_periods(case, group, result[2]) for group, result in enumerate(results)]
+    return prims, windows, complete, flags
+
+
+def merge_order(prims):
+    """Primitives in the order the merger presents them with prim_ready high: by the cycle each reaches
+    the merger, ties broken round-robin from the group after the last one sent."""
+    pending = sorted(prims, key=lambda prim: (prim.end_edge, prim.group))
+    order = []
+    queues = {group: [prim for prim in pending if prim.group == group] for group in range(4)}
+    time = min((prim.end_edge for prim in pending), default=0)
+    last = 3
+    while any(queues.values()):
+        ready = [group for group in range(4) if queues[group] and queues[group][0].end_edge <= time]
+        if ready:
+            pick = min(ready, key=lambda group: (group - last - 1) % 4)
+            order.append((queues[pick].pop(0), time + PRIM_LATENCY))
+            last = pick
+        time += 1
+    return order
+
+
+def sample_good(read_period, sample_period, complete):
+    distance = (read_period - sample_period) % 65536
+    return 1 <= distance <= AGE_LIMIT - 1 and bool(complete)
+
+
+def window_data(case, window, complete, read_periods):
+    """Data words of a window, each read in the given relative period, with lost halves as the design sends them."""
+    words = []
+    group = window.channel // GROUP_CHANNELS
+    for index in range(window.words + 1):
+        halves = []
+        for period in (window.start + 2 * index, window.start + 2 * index + 1):
+            good = 0 <= period < case.periods and sample_good(read_periods[index], period, complete[group].get(period))
+            halves.append(sample_value(case, window.channel, period) if good else 0x8000)
+        words.append(halves[1] << 16 | halves[0])
+    return words
+
+
+def expected_lines(case, source):
+    prims, windows, complete, flags = run_case(case)
+    lines = [f"# generated by model/roi_model.py from {source}; regenerate with: python3 model/roi_model.py {source}"]
+    lines.append(f"periods {case.periods}")
+    for prim, at in merge_order(prims):
+        lines.append(f"prim {prim.group} {prim.local} {prim.start} {prim.tot} {prim.peak} {prim.total} "
+                     f"{prim.end_edge} {prim.epoch} {at - prim.end_edge}")
+    for parity in (0, 1):
+        for window in windows[parity]:
+            lines.append(f"win {parity} {window.channel} {window.start} {window.words} {window.push} {window.epoch}")
+    lines.append("end")
+    return lines
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="expected outputs of a fraser-roi case")
+    parser.add_argument("cases", nargs="+", help="case files (.case); NAME.exp is written beside each")
+    parser.add_argument("--stdout", action="store_true", help="print instead of writing NAME.exp")
+    parser.add_argument("--map-depth", type=int, default=MAP_DEPTH, help="coincidence map depth (even, 4 to 12)")
+    arguments = parser.parse_args(argv)
+    set_map_depth(arguments.map_depth)
+    for path in arguments.cases:
+        with open(path) as handle:
+            case = parse_case(handle.read(), path)
+        lines = expected_lines(case, path)
+        if arguments.stdout:
+            print("\n".join(lines))
+        else:
+            with open(path.rsplit(".", 1)[0] + ".exp", "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,1409 @@
+// Self-checking top-level testbench of fraser_roi
+`timescale 1ns/1ps
+
+module fraser_roi_tb;
+
+    localparam int CHANNELS = 128;
+    localparam int MAX_PERIODS = 1200;
+    localparam int MAX_PRIMS = 4096;
+    localparam int MAX_WINDOWS = 4096;
+    localparam int MAX_EPOCHS = 64;
+    localparam int MAX_HITS = 2048;
+    localparam int UNKNOWN = -100000;
+
+    localparam logic [11:0] ADDR_ID = 12'h000;
+    localparam logic [11:0] ADDR_THRESHOLD = 12'h004;
+    localparam logic [11:0] ADDR_FIR = 12'h008;
+    localparam logic [11:0] ADDR_COINC = 12'h00C;
+    localparam logic [11:0] ADDR_STATUS = 12'h010;
+    localparam logic [11:0] ADDR_STEP_LOST = 12'h014;
+    localparam logic [11:0] ADDR_PRIM_DROP = 12'h018;
+    localparam logic [11:0] ADDR_DESC_DROP = 12'h01C;
+    localparam logic [11:0] ADDR_ORDER_ERR = 12'h020;
+    localparam logic [11:0] ADDR_IRQ_STATUS = 12'h024;
+    localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h028;
+    localparam logic [31:0] ID_VALUE = 32'h524F4931;
+
+    // Clocks
+    real period_a = 8.333;
+    real period_b = 10.416;
+    real period_p = 40.0;
+    logic clk_a = 1'b0;
+    logic clk_b = 1'b0;
+    logic pclk = 1'b0;
+    logic scan_clk = 1'b0;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_a)) period_a = 8.333;
+    end
+
+    always #(period_a / 2.0) clk_a = ~clk_a;
+    always #(period_b / 2.0) clk_b = ~clk_b;
+    always #(period_p / 2.0) pclk = ~pclk;
+    always #(period_p / 2.0) scan_clk = ~scan_clk;
+
+    // The bench drives and watches the core ports on the clock that it selected.
+    logic use_b = 1'b0;
+    wire  drive_clk = use_b ? clk_b : clk_a;
+    longint cycle = 0;
+
+    always @(posedge drive_clk) cycle <= cycle + 1;
+
+    // Design ports
+    logic        clk_sel = 1'b0;
+    logic        rst_n = 1'b1;
+    logic        presetn = 1'b1;
+    logic        test_mode = 1'b0;
+    logic        scan_en = 1'b0;
+    logic [19:0] scan_in = '0;
+    wire  [19:0] scan_out;
+    logic [11:0] adc_data [4];
+    logic        adc_valid [4];
+    logic        adc_sof [4];
+    wire  [63:0] prim_data;
+    wire         prim_valid;
+    logic        prim_ready = 1'b0;
+    wire  [31:0] wave_data;
+    wire         wave_valid;
+    wire         wave_last;
+    logic        wave_ready = 1'b0;
+    logic [11:0] paddr = '0;
+    logic        psel = 1'b0;
+    logic        penable = 1'b0;
+    logic        pwrite = 1'b0;
+    logic [31:0] pwdata = '0;
+    wire  [31:0] prdata;
+    wire         pready;
+    wire         pslverr;
+    wire         irq;
+
+    initial begin
+        for (int g = 0; g < 4; g++) begin
+            adc_data[g] = '0;
+            adc_valid[g] = 1'b0;
+            adc_sof[g] = 1'b0;
+        end
+    end
+
+    fraser_roi dut (
+        .clk_a      (clk_a),
+        .clk_b      (clk_b),
+        .pclk       (pclk),
+        .scan_clk   (scan_clk),
+        .clk_sel    (clk_sel),
+        .rst_n      (rst_n),
+        .presetn    (presetn),
+        .test_mode  (test_mode),
+        .scan_en    (scan_en),
+        .scan_in    (scan_in),
+        .scan_out   (scan_out),
+        .adc0_data  (adc_data[0]),
+        .adc1_data  (adc_data[1]),
+        .adc2_data  (adc_data[2]),
+        .adc3_data  (adc_data[3]),
+        .adc0_valid (adc_valid[0]),
+        .adc1_valid (adc_valid[1]),
+        .adc2_valid (adc_valid[2]),
+        .adc3_valid (adc_valid[3]),
+        .adc0_sof   (adc_sof[0]),
+        .adc1_sof   (adc_sof[1]),
+        .adc2_sof   (adc_sof[2]),
+        .adc3_sof   (adc_sof[3]),
+        .prim_data  (prim_data),
+        .prim_valid (prim_valid),
+        .prim_ready (prim_ready),
+        .wave_data  (wave_data),
+        .wave_valid (wave_valid),
+        .wave_last  (wave_last),
+        .wave_ready (wave_ready),
+        .paddr      (paddr),
+        .psel       (psel),
+        .penable    (penable),
+        .pwrite     (pwrite),
+        .pwdata     (pwdata),
+        .prdata     (prdata),
+        .pready     (pready),
+        .pslverr    (pslverr),
+        .irq        (irq)
+    );
+
+    // Run bookkeeping
+    string test_name = "workload";
+    int    seed = 1;
+    int    errors = 0;
+    bit    verbose = 1'b0;
+    int    checks = 0;
+
+    task automatic fail(input string text);
+        errors++;
+        if (errors <= 20) $display("ERROR t=%0t cycle=%0d: %s", $realtime, cycle, text);
+    endtask
+
+    // Own generator for ready patterns, so that a seed gives the same run in every simulator
+    logic [31:0] lfsr = 32'h1;
+
+    function automatic logic [31:0] next_random();
+        lfsr = lfsr ^ (lfsr << 13);
+        lfsr = lfsr ^ (lfsr >> 17);
+        lfsr = lfsr ^ (lfsr << 5);
+        return lfsr;
+    endfunction
+
+    // Stimulus tables, by bench period (a run's periods count on across its cases)
+    int   amplitude [CHANNELS][MAX_PERIODS];
+    int   recorded [CHANNELS][MAX_PERIODS];
+    byte  idle_at [4][MAX_PERIODS];
+    byte  nosof_at [4][MAX_PERIODS];
+    int   skew_at [4][MAX_PERIODS];
+    byte  complete_at [4][MAX_PERIODS];   // 0 no, 1 yes, 2 unknown
+    int   bench_periods = 0;
+
+    // Epochs: stretches between locks, each with its own offset of the design's period count
+    int     epoch_count = 0;
+    int     epoch_first [MAX_EPOCHS];     // first bench period
+    int     epoch_end [MAX_EPOCHS];       // one past the last bench period
+    int     epoch_offset [MAX_EPOCHS];    // design period minus bench period, once learned
+    longint epoch_edge [MAX_EPOCHS];      // lock edge: capture edge of the first sample
+    int     epoch_config [MAX_EPOCHS][3];
+
+    // Expected primitives, in the model's merge order
+    int     prim_count = 0;
+    int     prim_group [MAX_PRIMS];
+    int     prim_local [MAX_PRIMS];
+    int     prim_start [MAX_PRIMS];
+    int     prim_tot [MAX_PRIMS];
+    int     prim_peak [MAX_PRIMS];
+    int     prim_sum [MAX_PRIMS];
+    longint prim_end_edge [MAX_PRIMS];
+    int     prim_epoch [MAX_PRIMS];
+    int     prim_latency [MAX_PRIMS];
+    byte    prim_state [MAX_PRIMS];       // 0 waiting, 1 seen, 2 written off
+    int     prim_next [4];
+
+    // Expected windows
+    int  window_count = 0;
+    int  window_parity [MAX_WINDOWS];
+    int  window_channel [MAX_WINDOWS];
+    int  window_start [MAX_WINDOWS];
+    int  window_words [MAX_WINDOWS];
+    int  window_push [MAX_WINDOWS];
+    int  window_epoch [MAX_WINDOWS];
+    byte window_state [MAX_WINDOWS];
+    int  window_next [2] = '{0, 0};
+
+    // Checking modes, set by the tests
+    bit  prims_may_drop = 1'b0;
+    bit  windows_may_drop = 1'b0;
+    bit  exact_latency = 1'b0;
+    int  prims_seen = 0;
+    int  prims_skipped = 0;
+    int  windows_seen = 0;
+    int  windows_skipped = 0;
+    int  words_seen = 0;
+    int  lost_seen = 0;
+    int  worst_latency = 0;
+    int  unexpected_prims = 0;
+
+    // Driving state
+    bit     driving = 1'b0;
+    int     drive_epoch = 0;
+    bit     core_in_reset = 1'b1;
+    int     ready_mode_prim = 0;     // 0 high, 1 low, 2 random
+    int     ready_mode_wave = 0;
+    int     ready_duty = 50;
+    bit     stray_sample = 1'b0;
+    bit     reset_has_acted = 1'b0;
+    int     hold_channel = -1;       // mode 3: ready low while this channel's header waits at the output
+    longint take_at = -1;            // mode 4: take one word at this edge, then the next 129 cycles on
+    int     takes_left = 0;
+    bit     holding = 1'b0;
+    int     calibration_channel = -1;
+    int     calibration_good = 0;
+    bit     calibration_counting = 1'b0;
+
+    // Case files
+
+    task automatic load_case(input string name, output int first_epoch);
+        int    fd;
+        int    count;
+        string line;
+        string key;
+        int    v [10];
+        int    base;
+        int    periods;
+        int    relock [$];
+        int    config_words [3];
+        string path;
+
+        base = bench_periods;
+        config_words = '{32'h040, 32'h000040, 32'h4411};
+        path = {"tests/cases/", name, ".case"};
+        fd = $fopen(path, "r");
+        if (fd == 0) begin
+            fail({"cannot read ", path});
+            $display("BENCH FAIL missing case file");
+            $finish;
+        end
+        periods = 0;
+        while (!$feof(fd)) begin
+            count = $fgets(line, fd);
+            if (count <= 0) break;
+            key = "";
+            void'($sscanf(line, "%s", key));
+            if (key == "periods") begin
+                void'($sscanf(line, "%s %d", key, periods));
+                if (base + periods + 2 > MAX_PERIODS) begin
+                    $display("BENCH FAIL case %s too long for the tables", name);
+                    $finish;
+                end
+                for (int p = base; p < base + periods + 2; p++) begin
+                    for (int c = 0; c < CHANNELS; c++) begin
+                        amplitude[c][p] = 0;
+                        recorded[c][p] = -1;
+                    end
+                    for (int g = 0; g < 4; g++) begin
+                        idle_at[g][p] = 0;
+                        nosof_at[g][p] = 0;
+                        skew_at[g][p] = 0;
+                    end
+                end
+            end else if (key == "config") begin
+                void'($sscanf(line, "%s %h %h %h", key, v[0], v[1], v[2]));
+                config_words = '{v[0], v[1], v[2]};
+            end else if (key == "hit") begin
+                void'($sscanf(line, "%s %d %d %d %d", key, v[0], v[1], v[2], v[3]));
+                for (int p = v[1]; p < v[1] + v[2] && p < periods; p++) amplitude[v[0]][base + p] += v[3];
+            end else if (key == "idle") begin
+                if (line.substr(5, 5) == "*") begin
+                    void'($sscanf(line.substr(7, line.len() - 1), "%d %d", v[1], v[2]));
+                    for (int g = 0; g < 4; g++)
+                        for (int p = v[1]; p < v[2]; p++) idle_at[g][base + p] = 1;
+                end else begin
+                    void'($sscanf(line, "%s %d %d %d", key, v[0], v[1], v[2]));
+                    for (int p = v[1]; p < v[2]; p++) idle_at[v[0]][base + p] = 1;
+                end
+            end else if (key == "nosof") begin
+                void'($sscanf(line, "%s %d %d", key, v[0], v[1]));
+                nosof_at[v[0]][base + v[1]] = 1;
+            end else if (key == "skew") begin
+                void'($sscanf(line, "%s %d %d %d", key, v[0], v[1], v[2]));
+                for (int p = v[1]; p < periods + 2; p++) skew_at[v[0]][base + p] = v[2];
+            end else if (key == "relock") begin
+                void'($sscanf(line, "%s %d", key, v[0]));
+                relock.push_back(v[0]);
+            end
+        end
+        $fclose(fd);
+
+        // epochs of this case
+        first_epoch = epoch_count;
+        begin
+            int starts [$];
+            starts.push_back(0);
+            foreach (relock[i]) starts.push_back(relock[i]);
+            starts.push_back(periods);
+            for (int i = 0; i + 1 < starts.size(); i++) begin
+                epoch_first[epoch_count] = base + starts[i];
+                epoch_end[epoch_count] = base + starts[i + 1];
+                epoch_offset[epoch_count] = UNKNOWN;
+                epoch_edge[epoch_count] = -1;
+                epoch_config[epoch_count] = config_words;
+                epoch_count++;
+            end
+        end
+
+        // completeness, from the drive schedule
+        for (int p = base; p < base + periods; p++) begin
+            for (int g = 0; g < 4; g++) begin
+                bit spill;
+                spill = (p > base) && !idle_at[g][p - 1] && skew_at[g][p - 1] != 0;
+                complete_at[g][p] = (!idle_at[g][p] && skew_at[g][p] == 0 && !nosof_at[g][p] && !spill) ? 1 : 0;
+            end
+        end
+        for (int e = first_epoch; e < epoch_count; e++)
+            for (int g = 0; g < 4; g++) complete_at[g][epoch_first[e]] = 2;
+
+        // expected outputs from the model
+        path = {"tests/cases/", name, ".exp"};
+        fd = $fopen(path, "r");
+        if (fd == 0) begin
+            fail({"cannot read ", path});
+            $display("BENCH FAIL missing expected file");
+            $finish;
+        end
+        while (!$feof(fd)) begin
+            count = $fgets(line, fd);
+            if (count <= 0) break;
+            key = "";
+            void'($sscanf(line, "%s", key));
+            if (key == "prim") begin
+                void'($sscanf(line, "%s %d %d %d %d %d %d %d %d %d", key, v[0], v[1], v[2], v[3], v[4], v[5], v[6], v[7], v[8]));
+                prim_group[prim_count] = v[0];
+                prim_local[prim_count] = v[1];
+                prim_start[prim_count] = base + v[2];
+                prim_tot[prim_count] = v[3];
+                prim_peak[prim_count] = v[4];
+                prim_sum[prim_count] = v[5];
+                prim_end_edge[prim_count] = v[6];
+                prim_epoch[prim_count] = first_epoch + v[7];
+                prim_latency[prim_count] = v[8];
+                prim_state[prim_count] = 0;
+                prim_count++;
+            end else if (key == "win") begin
+                void'($sscanf(line, "%s %d %d %d %d %d %d", key, v[0], v[1], v[2], v[3], v[4], v[5]));
+                window_parity[window_count] = v[0];
+                window_channel[window_count] = v[1];
+                window_start[window_count] = base + v[2];
+                window_words[window_count] = v[3];
+                window_push[window_count] = base + v[4];
+                window_epoch[window_count] = first_epoch + v[5];
+                window_state[window_count] = 0;
+                window_count++;
+            end
+        end
+        $fclose(fd);
+        bench_periods = base + periods;
+    endtask
+
+    // Sample values, as the model defines them. Noise counts by the case's own period, which runs on over a relock.
+    int case_base [MAX_EPOCHS];
+
+    function automatic int sample_value(input int channel, input int period);
+        int value;
+        int relative;
+        relative = period - case_base[epoch_of_period(period)];
+        value = 500 + 5 * channel + ((channel * 37 + relative * 11) % 7) - 3 + amplitude[channel][period];
+        if (value < 0) value = 0;
+        if (value > 4095) value = 4095;
+        return value;
+    endfunction
+
+    function automatic int epoch_of_period(input int period);
+        for (int e = epoch_count - 1; e >= 0; e--)
+            if (period >= epoch_first[e]) return e;
+        return 0;
+    endfunction
+
+    // ADC drive, called at the falling edge before the capture edge
+    task automatic drive_adc(input longint capture);
+        int e;
+        e = drive_epoch;
+        for (int g = 0; g < 4; g++) begin
+            adc_valid[g] = 1'b0;
+            adc_sof[g] = 1'b0;
+            adc_data[g] = 12'(next_random());
+        end
+        // a full-scale sample with sof on every group, which a core just out of reset must not take
+        if (stray_sample) begin
+            stray_sample = 1'b0;
+            for (int g = 0; g < 4; g++) begin
+                adc_valid[g] = 1'b1;
+                adc_sof[g] = 1'b1;
+                adc_data[g] = 12'hFFF;
+            end
+            return;
+        end
+        if (!driving || epoch_edge[e] < 0) return;
+        for (int g = 0; g < 4; g++) begin
+            longint offset;
+            int     current;
+            offset = capture - epoch_edge[e];
+            if (offset < 0) continue;
+            current = epoch_first[e] + int'(offset / 64);
+            for (int p = current - 1; p <= current; p++) begin
+                longint k;
+                if (p < epoch_first[e] || p >= epoch_end[e] || idle_at[g][p]) continue;
+                k = offset - longint'(p - epoch_first[e]) * 64 - skew_at[g][p];
+                if (k >= 0 && k < 64 && k % 2 == 0) begin
+                    int local_channel;
+                    int channel;
+                    local_channel = int'(k / 2);
+                    channel = 32 * g + local_channel;
+                    adc_valid[g] = 1'b1;
+                    adc_sof[g] = (local_channel == 0) && !nosof_at[g][p];
+                    adc_data[g] = 12'(sample_value(channel, p));
+                    recorded[channel][p] = sample_value(channel, p);
+                end
+            end
+        end
+    endtask
+
+    // Design period of the current cycle, within the driving epoch
+    function automatic int design_period_now();
+        int e;
+        e = drive_epoch;
+        if (epoch_edge[e] < 0 || epoch_offset[e] == UNKNOWN) return UNKNOWN;
+        return epoch_first[e] + int'((cycle - epoch_edge[e]) / 64) + epoch_offset[e];
+    endfunction
+
+    // Bench period of a design period, or UNKNOWN where no epoch drove it
+    function automatic int bench_period(input int design_period);
+        for (int e = epoch_count - 1; e >= 0; e--) begin
+            int p;
+            if (epoch_offset[e] == UNKNOWN) continue;
+            p = design_period - epoch_offset[e];
+            if (p >= epoch_first[e] && p < epoch_end[e]) return p;
+        end
+        return UNKNOWN;
+    endfunction
+
+    // Primitive monitor
+    logic [63:0] last_prim_data;
+    bit          last_prim_valid = 1'b0;
+    bit          prim_taken = 1'b0;
+    longint      first_valid_edge = 0;
+
+    task automatic check_prim(input logic [63:0] word, input longint seen_edge);
+        int g;
+        int local_channel;
+        int start;
+        int tot;
+        int peak;
+        int sum;
+        int index;
+        int skipped;
+        g = int'(word[63:62]);
+        local_channel = int'(word[61:57]);
+        start = int'(word[56:41]);
+        tot = int'(word[40:33]);
+        peak = int'(word[32:21]);
+        sum = int'(word[20:0]);
+        prims_seen++;
+        index = -1;
+        skipped = 0;
+        for (int i = prim_next[g]; i < prim_count; i++) begin
+            if (prim_group[i] != g || prim_state[i] != 0) continue;
+            if (prim_local[i] == local_channel && prim_tot[i] == tot && prim_peak[i] == peak && prim_sum[i] == sum) begin
+                int e;
+                e = prim_epoch[i];
+                if (epoch_offset[e] == UNKNOWN) begin
+                    epoch_offset[e] = start - prim_start[i];
+                    $display("epoch %0d: design period = bench period + %0d", e, epoch_offset[e]);
+                end
+                if (((prim_start[i] + epoch_offset[e]) & 16'hFFFF) == start) begin
+                    index = i;
+                    break;
+                end
+            end
+            if (!prims_may_drop) break;
+            skipped++;
+        end
+        if (index < 0) begin
+            unexpected_prims++;
+            fail($sformatf("primitive %h (group %0d channel %0d start %0d tot %0d peak %0d sum %0d) not expected next",
+                           word, g, local_channel, start, tot, peak, sum));
+            return;
+        end
+        for (int i = prim_next[g]; i < index; i++)
+            if (prim_group[i] == g && prim_state[i] == 0) begin
+                prim_state[i] = 2;
+                prims_skipped++;
+            end
+        prim_state[index] = 1;
+        prim_next[g] = index + 1;
+        checks++;
+        begin
+            int     e;
+            int     latency;
+            e = prim_epoch[index];
+            latency = int'(seen_edge - capture_edge(index));
+            if (latency > worst_latency && !prims_may_drop) worst_latency = latency;
+            if (exact_latency && latency != prim_latency[index])
+                fail($sformatf("primitive of channel %0d: latency %0d cycles, model %0d", 32 * g + local_channel, latency,
+                               prim_latency[index]));
+        end
+    endtask
+
+    // The model counts capture edges from the case's first lock; the bench from each epoch's own lock
+    function automatic longint capture_edge(input int index);
+        int e;
+        e = prim_epoch[index];
+        return epoch_edge[e] + prim_end_edge[index] - longint'(epoch_first[e] - case_base[e]) * 64;
+    endfunction
+
+    // Primitives still owed: those whose hit ended long enough ago
+    task automatic settle_prims(input bit write_off, input longint margin);
+        for (int i = 0; i < prim_count; i++) begin
+            int e;
+            e = prim_epoch[i];
+            if (prim_state[i] != 0 || epoch_edge[e] < 0) continue;
+            if (capture_edge(i) + margin < cycle) begin
+                if (prims_may_drop) begin
+                    prim_state[i] = 2;
+                    prims_skipped++;
+                end else begin
+                    fail($sformatf("primitive of channel %0d (bench period %0d) never came", 32 * prim_group[i] + prim_local[i],
+                                   prim_start[i]));
+                    prim_state[i] = 2;
+                end
+            end else if (write_off) begin
+                prim_state[i] = 2;
+            end
+        end
+    endtask
+
+    // Waveform monitor
+    bit  in_window = 1'b0;
+    int  current_window = -1;
+    int  word_index = 0;
+    int  header_channel;
+    int  header_start;
+    int  header_words;
+
+    function automatic bit window_matches(input int i, input int channel, input int start, input int words);
+        int e;
+        e = window_epoch[i];
+        if (epoch_offset[e] == UNKNOWN) return 1'b0;
+        if (window_parity[i] != (epoch_offset[e] & 1)) return 1'b0;
+        return window_channel[i] == channel && ((window_start[i] + epoch_offset[e]) & 16'hFFFF) == start
+               && window_words[i] == words;
+    endfunction
+
+    task automatic check_header(input logic [31:0] word);
+        int index;
+        header_channel = int'(word[31:25]);
+        header_words = int'(word[24:21]);
+        header_start = int'(word[15:0]);
+        if (word[20:16] != 0) fail($sformatf("header %h has bits 20:16 set", word));
+        index = -1;
+        for (int i = 0; i < window_count; i++) begin
+            int e;
+            int parity;
+            e = window_epoch[i];
+            if (window_state[i] != 0 || epoch_offset[e] == UNKNOWN) continue;
+            parity = epoch_offset[e] & 1;
+            if (window_parity[i] != parity || i < window_next[parity]) continue;
+            if (window_matches(i, header_channel, header_start, header_words)) begin
+                index = i;
+                break;
+            end
+            if (!windows_may_drop) break;
+        end
+        if (index < 0) begin
+            fail($sformatf("window header %h (channel %0d start %0d words %0d) not expected next", word, header_channel,
+                           header_start, header_words + 1));
+            current_window = -1;
+        end else begin
+            int parity;
+            parity = window_parity[index];
+            for (int i = window_next[parity]; i < index; i++) begin
+                int e;
+                e = window_epoch[i];
+                if (window_state[i] == 0 && window_parity[i] == parity && epoch_offset[e] != UNKNOWN
+                    && (epoch_offset[e] & 1) == parity) begin
+                    window_state[i] = 2;
+                    windows_skipped++;
+                end
+            end
+            window_state[index] = 1;
+            window_next[parity] = index + 1;
+            current_window = index;
+            windows_seen++;
+        end
+        in_window = 1'b1;
+        word_index = 0;
+    endtask
+
+    // One half of a data word against the age rule and the bench's own record
+    task automatic check_half(input logic [15:0] half, input int design_period, input int channel, input int push_design);
+        int  bench_p;
+        int  g;
+        int  now;
+        bit  complete;
+        bit  maybe_complete;
+        bit  good_possible;
+        bit  lost_possible;
+        g = channel / 32;
+        now = design_period_now();
+        bench_p = bench_period(design_period);
+        complete = 1'b0;
+        maybe_complete = 1'b0;
+        if (bench_p != UNKNOWN) begin
+            complete = complete_at[g][bench_p] == 1;
+            maybe_complete = complete_at[g][bench_p] != 0;
+        end
+        good_possible = maybe_complete && (now == UNKNOWN || now >= design_period + 1) && push_design <= design_period + 63;
+        lost_possible = !complete || push_design <= design_period || now == UNKNOWN || now >= design_period + 64;
+        if (half[14:12] != 0) fail($sformatf("channel %0d period %0d: sample bits 14:12 set (%h)", channel, design_period, half));
+        if (half[15]) begin
+            lost_seen++;
+            if (half[11:0] != 0) fail($sformatf("channel %0d period %0d: lost sample carries %h", channel, design_period, half));
+            if (!lost_possible)
+                fail($sformatf("channel %0d period %0d marked lost, but it is complete and within age (now %0d, pushed %0d)",
+                               channel, design_period, now, push_design));
+        end else begin
+            if (!good_possible)
+                fail($sformatf("channel %0d period %0d sent as good, but it is %s (now %0d)", channel, design_period,
+                               maybe_complete ? "too old" : "not a complete period", now));
+            else if (int'(half[11:0]) != recorded[channel][bench_p])
+                fail($sformatf("channel %0d period %0d: sample %0d, driven %0d", channel, design_period, half[11:0],
+                               recorded[channel][bench_p]));
+        end
+        checks++;
+    endtask
+
+    task automatic check_data(input logic [31:0] word, input bit last);
+        int push_design;
+        int low_period;
+        push_design = UNKNOWN;
+        if (current_window >= 0) begin
+            int e;
+            e = window_epoch[current_window];
+            push_design = window_push[current_window] + epoch_offset[e];
+        end
+        low_period = header_start + 2 * word_index;
+        if (header_channel == calibration_channel) begin
+            if (calibration_counting && !word[15]) calibration_good++;
+            else calibration_counting = 1'b0;
+        end
+        if (push_design == UNKNOWN) push_design = low_period + 2;
+        check_half(word[15:0], low_period, header_channel, push_design);
+        check_half(word[31:16], low_period + 1, header_channel, push_design);
+        if (last != (word_index == header_words))
+            fail($sformatf("wave_last %0b on data word %0d of %0d (channel %0d)", last, word_index, header_words + 1,
+                           header_channel));
+        if (last) in_window = 1'b0;
+        word_index++;
+    endtask
+
+    // Windows still owed at the end, where none may be dropped
+    task automatic settle_windows(input int before_design_period);
+        for (int i = 0; i < window_count; i++) begin
+            int e;
+            e = window_epoch[i];
+            if (window_state[i] != 0 || epoch_offset[e] == UNKNOWN) continue;
+            if (window_parity[i] != (epoch_offset[e] & 1)) continue;
+            if (window_push[i] + epoch_offset[e] < before_design_period) begin
+                if (windows_may_drop) begin
+                    window_state[i] = 2;
+                    windows_skipped++;
+                end else begin
+                    fail($sformatf("window of channel %0d start %0d never came", window_channel[i],
+                                   window_start[i] + epoch_offset[e]));
+                    window_state[i] = 2;
+                end
+            end
+        end
+    endtask
+
+    // Forget what a reset cancels
+    task automatic write_off_epoch(input int e);
+        for (int i = 0; i < prim_count; i++)
+            if (prim_epoch[i] == e && prim_state[i] == 0) prim_state[i] = 2;
+        for (int i = 0; i < window_count; i++)
+            if (window_epoch[i] == e && window_state[i] == 0) window_state[i] = 2;
+        for (int g = 0; g < 4; g++) prim_next[g] = prim_count;
+        window_next = '{window_count, window_count};
+        in_window = 1'b0;
+    endtask
+
+    // Stream words accepted, for the throughput figure
+    longint wave_words_total = 0;
+
+    // Falling edge of the core clock: watch the outputs after the last edge, then drive for the next one
+    always @(negedge drive_clk) begin
+        // ready for the coming edge; a word moves at that edge when valid is high now
+        holding = wave_valid && !in_window && int'(wave_data[31:25]) == hold_channel;
+        prim_ready = ready_value(ready_mode_prim);
+        case (ready_mode_wave)
+            3: wave_ready = !holding;
+            4: wave_ready = (cycle + 1 == take_at);
+            default: wave_ready = ready_value(ready_mode_wave);
+        endcase
+        if (ready_mode_wave == 4 && wave_valid && wave_ready) begin
+            take_at += 129;
+            takes_left--;
+            if (takes_left == 0) ready_mode_wave = 3;
+        end
+
+        // time at which the present primitive first showed
+        if (prim_valid && !(last_prim_valid && !prim_taken)) first_valid_edge = cycle;
+        last_prim_valid = prim_valid;
+        prim_taken = prim_valid && prim_ready;
+
+        if (!core_in_reset) begin
+            if (prim_valid && prim_ready) begin
+                if (verbose) $display("cycle %0d prim %h", cycle, prim_data);
+                if (^prim_data === 1'bx) fail("prim_data unknown while valid");
+                check_prim(prim_data, first_valid_edge);
+            end
+            if (wave_valid && wave_ready) begin
+                if (verbose) $display("cycle %0d wave %h last %0b", cycle, wave_data, wave_last);
+                wave_words_total++;
+                words_seen++;
+                if (!in_window) begin
+                    if (wave_last) fail("wave_last on a header word");
+                    check_header(wave_data);
+                end else begin
+                    check_data(wave_data, wave_last);
+                end
+            end
+        end
+        if (!rst_n && reset_has_acted) begin
+            if (prim_valid) fail("prim_valid high while rst_n is low");
+            if (wave_valid) fail("wave_valid high while rst_n is low");
+        end
+
+        drive_adc(cycle + 1);
+    end
+
+    function automatic logic ready_value(input int mode);
+        case (mode)
+            0: return 1'b1;
+            1: return 1'b0;
+            default: return (next_random() % 100) < ready_duty;
+        endcase
+    endfunction
+
+    // APB master
+    task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data,
+                                output bit error, input bit first_cycle = 1'b0);
+        int waited;
+        if (!first_cycle) @(negedge pclk);
+        psel = 1'b1;
+        penable = 1'b0;
+        pwrite = write;
+        paddr = address;
+        pwdata = data;
+        @(negedge pclk);
+        penable = 1'b1;
+        waited = 0;
+        while (pready !== 1'b1) begin
+            @(negedge pclk);
+            waited++;
+            if (waited > 2000) begin
+                fail($sformatf("APB %s of %h never completed", write ? "write" : "read", address));
+                break;
+            end
+        end
+        read_data = prdata;
+        error = pslverr;
+        @(posedge pclk);
+        #1;
+        psel = 1'b0;
+        penable = 1'b0;
+        pwrite = 1'b0;
+    endtask
+
+    task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+        logic [31:0] unused;
+        bit error;
+        apb_transfer(1'b1, address, data, unused, error);
+        if (error) fail($sformatf("APB write of %h gave pslverr", address));
+    endtask
+
+    task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+        bit error;
+        apb_transfer(1'b0, address, '0, data, error);
+        if (error) fail($sformatf("APB read of %h gave pslverr", address));
+    endtask
+
+    task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = '1);
+        logic [31:0] data;
+        apb_read(address, data);
+        checks++;
+        if ((data & mask) !== (expected & mask))
+            fail($sformatf("APB read of %h gave %h, expected %h (mask %h)", address, data, expected, mask));
+    endtask
+
+    task automatic configure(input int e);
+        apb_write(ADDR_THRESHOLD, epoch_config[e][0]);
+        apb_write(ADDR_FIR, epoch_config[e][1]);
+        apb_write(ADDR_COINC, epoch_config[e][2]);
+        apb_expect(ADDR_THRESHOLD, epoch_config[e][0]);
+        apb_expect(ADDR_FIR, epoch_config[e][1]);
+        apb_expect(ADDR_COINC, epoch_config[e][2]);
+        // one more round trip so that the core holds the new values
+        repeat (40) @(posedge pclk);
+    endtask
+
+    // Core clock waits
+    task automatic core_cycles(input int count);
+        repeat (count) @(posedge drive_clk);
+    endtask
+
+    task automatic wait_until_cycle(input longint target);
+        while (cycle < target) @(posedge drive_clk);
+    endtask
+
+    // Resets at their minimum length, 120 ns each
+    task automatic pulse_core_reset(input real length_ns = 120.0);
+        rst_n = 1'b0;
+        core_in_reset = 1'b1;
+        driving = 1'b0;
+        #(length_ns);
+        rst_n = 1'b1;
+    endtask
+
+    task automatic pulse_apb_reset(input real length_ns = 120.0);
+        presetn = 1'b0;
+        #(length_ns);
+        presetn = 1'b1;
+    endtask
+
+    // Start driving epoch e; its lock edge lies `ahead` cycles on
+    task automatic start_epoch(input int e, input int ahead = 4);
+        @(negedge drive_clk);
+        epoch_edge[e] = cycle + ahead;
+        drive_epoch = e;
+        driving = 1'b1;
+    endtask
+
+    // Drive epoch e to its end
+    task automatic run_epoch(input int e, input int ahead = 4);
+        start_epoch(e, ahead);
+        wait_until_cycle(epoch_edge[e] + longint'(epoch_end[e] - epoch_first[e]) * 64);
+    endtask
+
+    task automatic drain(input int cycles);
+        longint last_word;
+        longint quiet_since;
+        quiet_since = cycle;
+        last_word = wave_words_total + prims_seen;
+        while (cycle - quiet_since < cycles) begin
+            @(posedge drive_clk);
+            if (wave_words_total + prims_seen != last_word) begin
+                last_word = wave_words_total + prims_seen;
+                quiet_since = cycle;
+            end
+        end
+    endtask
+
+    // Bring the design up from reset to its first epoch
+    // From a random start the reset synchronizer may already read 0, and then its output has no falling
+    // edge for flops on gated or stopped clocks. A first pulse lets the clocks run and the synchronizer
+    // read 1, so that the second one reaches every asynchronous reset.
+    task automatic power_on();
+        #1;
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        #(120.0);
+        rst_n = 1'b1;
+        presetn = 1'b1;
+        repeat (4) @(posedge pclk);
+        core_cycles(8);
+        reset_has_acted = 1'b1;
+    endtask
+
+    task automatic power_up(input int e);
+        power_on();
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        core_in_reset = 1'b1;
+        repeat (4) @(posedge pclk);
+        presetn = 1'b1;
+        #(13.0);
+        rst_n = 1'b1;
+        core_cycles(4);
+        core_in_reset = 1'b0;
+        apb_expect(ADDR_ID, ID_VALUE);
+        configure(e);
+        core_cycles(100);
+    endtask
+
+    task automatic case_epochs(input string name, output int first, output int last);
+        load_case(name, first);
+        last = epoch_count - 1;
+        for (int e = first; e <= last; e++) case_base[e] = epoch_first[first];
+    endtask
+
+    task automatic finish_run();
+        settle_prims(1'b0, 400);
+        if (in_window) fail("run ended inside a window");
+        $display("prims %0d (skipped %0d), windows %0d (skipped %0d), words %0d, lost samples %0d, checks %0d",
+                 prims_seen, prims_skipped, windows_seen, windows_skipped, words_seen, lost_seen, checks);
+        if (errors == 0 && checks == 0) fail("the run checked nothing");
+        if (errors == 0) $display("BENCH PASS");
+        else $display("BENCH FAIL %0d errors", errors);
+        $finish;
+    endtask
+
+    // Tests
+
+    function automatic longint period_edge(input int e, input int period);
+        return epoch_edge[e] + longint'(period) * 64;
+    endfunction
+
+    function automatic longint epoch_done(input int e);
+        return epoch_edge[e] + longint'(epoch_end[e] - epoch_first[e]) * 64;
+    endfunction
+
+    // All channels busy with coincident hits and long windows, both streams ready
+    task automatic test_workload();
+        int first;
+        int last;
+        longint measure_start;
+        longint words_start;
+        logic [31:0] drops;
+        case_epochs("workload", first, last);
+        power_up(first);
+        windows_may_drop = 1'b1;
+        start_epoch(first);
+
+        // measure once the queue has overflowed, which shows it full
+        measure_start = -1;
+        while (cycle < epoch_done(first) && measure_start < 0) begin
+            apb_read(ADDR_DESC_DROP, drops);
+            if (drops[15:0] != 0) begin
+                @(negedge drive_clk);
+                measure_start = cycle;
+                words_start = wave_words_total;
+            end
+        end
+        if (measure_start < 0) begin
+            fail("the descriptor queue never filled");
+        end else begin
+            longint words;
+            wait_until_cycle(measure_start + 3000);
+            @(negedge drive_clk);
+            words = wave_words_total - words_start;
+            // the figure's goal is judged by sign-off, so a short fall fails the goal and not this run
+            $display("FIGURE wave_words_per_kcycle %0d", words * 1000 / (cycle - measure_start));
+        end
+        wait_until_cycle(epoch_done(first));
+        drain(600);
+        settle_windows(design_period_now() - 4);
+        begin
+            logic [31:0] data;
+            apb_read(ADDR_DESC_DROP, data);
+            checks++;
+            $display("DESC_DROP overflow %0d aged %0d", data[15:0], data[31:16]);
+            if (int'(data[15:0]) + int'(data[31:16]) != windows_skipped)
+                fail($sformatf("DESC_DROP says %0d overflow and %0d aged, the stream lacks %0d windows", data[15:0],
+                               data[31:16], windows_skipped));
+            apb_expect(ADDR_PRIM_DROP, 0);
+        end
+        finish_run();
+    endtask
+
+    // Lone primitives with no contention: latency, content, and lone hits against neighbours across groups
+    task automatic test_latency();
+        int first;
+        int last;
+        case_epochs("latency", first, last);
+        power_up(first);
+        exact_latency = 1'b1;
+        start_epoch(first);
+        wait_until_cycle(period_edge(first, 60));
+        apb_expect(ADDR_STATUS, 32'h1F);
+        apb_expect(ADDR_STEP_LOST, 0);
+        wait_until_cycle(epoch_done(first));
+        drain(400);
+        settle_windows(design_period_now() - 2);
+        $display("FIGURE prim_latency_cycles %0d", worst_latency);
+        if (worst_latency > 11) fail($sformatf("worst primitive latency %0d cycles", worst_latency));
+        apb_expect(ADDR_PRIM_DROP, 0);
+        apb_expect(ADDR_DESC_DROP, 0);
+        apb_expect(ADDR_ORDER_ERR, 0);
+        finish_run();
+    endtask
+
+    // Every channel ends a hit in one period; then again with prim_ready low, which must drop and count
+    task automatic test_burst();
+        int first;
+        int last;
+        logic [31:0] data;
+        case_epochs("burst", first, last);
+        power_up(first);
+        windows_may_drop = 1'b1;
+        apb_write(ADDR_IRQ_ENABLE, 32'h2);
+        start_epoch(first);
+        wait_until_cycle(period_edge(first, 34));
+        settle_prims(1'b0, 200);
+        apb_expect(ADDR_PRIM_DROP, 0);
+        checks++;
+        if (prims_seen != 129) fail($sformatf("first burst: %0d primitives in all, expected 129", prims_seen));
+        if (irq) fail("irq high with no drop");
+
+        // second burst ends in period 40
+        prims_may_drop = 1'b1;
+        ready_mode_prim = 1;
+        wait_until_cycle(period_edge(first, 43));
+        ready_mode_prim = 0;
+        wait_until_cycle(epoch_done(first));
+        drain(600);
+        settle_prims(1'b0, 200);
+        apb_read(ADDR_PRIM_DROP, data);
+        checks++;
+        $display("second burst: PRIM_DROP %0d, missing at the output %0d", data[15:0], prims_skipped);
+        if (int'(data[15:0]) != prims_skipped || prims_skipped == 0)
+            fail($sformatf("PRIM_DROP %0d, missing primitives %0d", data[15:0], prims_skipped));
+        repeat (20) @(posedge pclk);
+        if (!irq) fail("irq low after primitive drops with IRQ_ENABLE[1] set");
+        apb_expect(ADDR_IRQ_STATUS, 32'h2, 32'h2);
+        apb_write(ADDR_IRQ_STATUS, 32'h2);
+        repeat (4) @(posedge pclk);
+        if (irq) fail("irq still high after IRQ_STATUS was cleared");
+        settle_windows(design_period_now() - 4);
+        apb_read(ADDR_DESC_DROP, data);
+        checks++;
+        if (int'(data[15:0]) + int'(data[31:16]) != windows_skipped)
+            fail($sformatf("DESC_DROP %h, the stream lacks %0d windows", data, windows_skipped));
+        finish_run();
+    endtask
+
+    // Random ready on both streams, checked word for word
+    task automatic test_random_ready();
+        int first;
+        int last;
+        case_epochs(seed % 2 ? "traffic" : "traffic_wide", first, last);
+        power_up(first);
+        ready_mode_prim = 2;
+        ready_mode_wave = 2;
+        ready_duty = 30 + seed * 20;
+        run_epoch(first);
+        ready_mode_prim = 0;
+        ready_mode_wave = 0;
+        drain(400);
+        settle_windows(design_period_now() - 4);
+        apb_expect(ADDR_DESC_DROP, 0);
+        apb_expect(ADDR_PRIM_DROP, 0);
+        finish_run();
+    endtask
+
+    // wave_ready held low at the age limit: samples read after their slot is written again must come out lost.
+    // Reads are released in random steps across the period in which the first words are rewritten, so that
+    // some fall on the cycle that port A writes the same word.
+    task automatic test_age();
+        int first;
+        int last;
+        logic [31:0] data;
+        case_epochs("age", first, last);
+        power_up(first);
+        windows_may_drop = 1'b1;
+        ready_mode_wave = 1;
+        start_epoch(first);
+        wait_until_cycle(period_edge(first, 72) + 20);
+        ready_mode_wave = 2;
+        ready_duty = 10;
+        wait_until_cycle(period_edge(first, 80));
+        ready_mode_wave = 0;
+        wait_until_cycle(period_edge(first, 104));
+        checks++;
+        if (lost_seen == 0) fail("no sample came out lost after the stall");
+        settle_windows(design_period_now() - 40);
+
+        // second set: held far past the queue's age limit
+        ready_mode_wave = 1;
+        wait_until_cycle(epoch_done(first));
+        ready_mode_wave = 0;
+        drain(600);
+        settle_windows(design_period_now() - 4);
+        apb_read(ADDR_DESC_DROP, data);
+        checks++;
+        $display("DESC_DROP overflow %0d aged %0d; windows missing %0d", data[15:0], data[31:16], windows_skipped);
+        if (data[31:16] == 0) fail("no descriptor was dropped as aged");
+        if (int'(data[15:0]) + int'(data[31:16]) != windows_skipped)
+            fail($sformatf("DESC_DROP %h, the stream lacks %0d windows", data, windows_skipped));
+        finish_run();
+    endtask
+
+    // Same-word read and write. Reads paced at one word every 129 cycles keep a constant age and step by
+    // one cycle of the period. Paced at age 64, each word's low half is written again in the period of its
+    // read, and the reads cross the write cycle of the window's channel. Twenty targets, every third channel
+    // of groups 1 and 3, move the write cycle by 6 cycles each, so some paced read lands on it whatever the
+    // design's pipeline offsets. A calibration window first counts the words the design reads ahead.
+    task automatic wait_for_hold(input int channel);
+        hold_channel = channel;
+        ready_mode_wave = 3;
+        do begin
+            @(negedge drive_clk);
+            #0.5;
+        end while (!(wave_valid && !in_window && int'(wave_data[31:25]) == channel));
+        if (verbose) $display("cycle %0d holding header %h", cycle, wave_data);
+    endtask
+
+    task automatic test_collision();
+        int first;
+        int last;
+        case_epochs("collision", first, last);
+        power_up(first);
+        start_epoch(first);
+
+        // calibration: hold the header, then read at ages past 64, so that only the words read ahead are good
+        wait_for_hold(60);
+        calibration_channel = 60;
+        calibration_counting = 1'b1;
+        calibration_good = 0;
+        wait_until_cycle(period_edge(first, header_bench_start() + 100));
+        wait_for_hold(32);
+        $display("the design reads %0d words of a window ahead of its header", calibration_good);
+        checks++;
+        // the longest window has 16 words, and at least one of them must be left to pace
+        if (calibration_good == 0 || calibration_good > 15) fail("read-ahead out of range");
+
+        for (int k = 0; k < 20; k++) begin
+            longint header_time;
+            wait_for_hold(target_channel(k));
+            header_time = period_edge(first, header_bench_start() + 64 + 2 * calibration_good) + 8;
+            if (verbose) $display("target %0d: header start %0d, take at %0d, now %0d", target_channel(k),
+                                  header_bench_start(), header_time, cycle);
+            if (cycle + 2 >= header_time) fail($sformatf("target window of channel %0d came too late", target_channel(k)));
+            take_at = header_time;
+            takes_left = header_words_waiting() - calibration_good + 1;
+            if (takes_left < 1) takes_left = 1;
+            hold_channel = k < 19 ? target_channel(k + 1) : -1;
+            ready_mode_wave = 4;
+            while (ready_mode_wave == 4) @(posedge drive_clk);
+        end
+        ready_mode_wave = 0;
+        wait_until_cycle(epoch_done(first));
+        drain(400);
+        settle_windows(design_period_now() - 2);
+        apb_expect(ADDR_DESC_DROP, 0);
+        finish_run();
+    endtask
+
+    function automatic int target_channel(input int k);
+        return k < 10 ? 32 + 3 * k : 97 + 3 * (k - 10);
+    endfunction
+
+    // Bench period of the start of the header waiting at the output
+    function automatic int header_bench_start();
+        return int'(wave_data[15:0]) - epoch_offset[drive_epoch];
+    endfunction
+
+    function automatic int header_words_waiting();
+        return int'(wave_data[24:21]);
+    endfunction
+
+    // Group 2 out of step for a while: its flags are masked and the loss is counted
+    task automatic test_skew();
+        int first;
+        int last;
+        case_epochs("skew", first, last);
+        power_up(first);
+        start_epoch(first);
+        wait_until_cycle(period_edge(first, 40));
+        apb_expect(ADDR_STATUS, 32'h1B);
+        wait_until_cycle(period_edge(first, 92));
+        apb_expect(ADDR_STEP_LOST, 32'h00010000);
+        apb_expect(ADDR_STATUS, 32'h1F);
+        apb_expect(ADDR_ORDER_ERR, 0);
+        wait_until_cycle(epoch_done(first));
+        drain(400);
+        settle_windows(design_period_now() - 4);
+        apb_expect(ADDR_DESC_DROP, 0);
+        finish_run();
+    endtask
+
+    // Counters read around a core reset must show the old value or zero, never a mix of both
+    task automatic read_counters_around_core_reset(input real offset_ns, input logic [31:0] previous);
+        logic [31:0] data;
+        fork
+            begin
+                #(offset_ns);
+                pulse_core_reset();
+            end
+            begin
+                repeat (10) begin
+                    apb_read(ADDR_STEP_LOST, data);
+                    checks++;
+                    if (data !== previous && data !== 32'h0)
+                        fail($sformatf("STEP_LOST read %h around a core reset, expected %h or 0", data, previous));
+                end
+            end
+        join
+    endtask
+
+    // rst_n alone: in mid-traffic, at several offsets against the status transfer, with an access right after
+    task automatic test_reset_core();
+        int first;
+        int last;
+        bit error;
+        case_epochs("reset_before", first, last);
+        power_up(first);
+        start_epoch(first);
+        wait_until_cycle(period_edge(first, 30) + 17);
+        settle_prims(1'b0, 200);
+
+        // mid-traffic reset, then a configuration write in the first pclk cycle after it
+        pulse_core_reset();
+        write_off_epoch(first);
+        fork
+            begin
+                logic [31:0] unused;
+                @(negedge pclk);
+                apb_transfer(1'b1, ADDR_COINC, 32'h4411, unused, error, 1'b1);
+                if (error) fail("COINC write after rst_n gave pslverr");
+            end
+            begin
+                stray_sample = 1'b1;
+                core_cycles(2);
+                core_in_reset = 1'b0;
+            end
+        join
+        apb_expect(ADDR_COINC, 32'h4411);
+        repeat (40) @(posedge pclk);
+        apb_expect(ADDR_PRIM_DROP, 0);
+        apb_expect(ADDR_STEP_LOST, 0);
+
+        // counter crossing, each offset from a fresh epoch
+        for (int i = 0; i < 8; i++) begin
+            int e;
+            int l;
+            case_epochs("reset_after", e, l);
+            core_cycles(100);
+            start_epoch(e);
+            wait_until_cycle(period_edge(e, 17));
+            settle_prims(1'b0, 200);
+            settle_windows(design_period_now() - 2);
+            apb_expect(ADDR_STEP_LOST, 32'h03000102);
+            read_counters_around_core_reset(7.0 + 20.0 * i, 32'h03000102);
+            write_off_epoch(e);
+            core_cycles(2);
+            core_in_reset = 1'b0;
+            repeat (60) @(posedge pclk);
+            apb_expect(ADDR_STEP_LOST, 0);
+        end
+        finish_run();
+    endtask
+
+    // presetn alone: core traffic goes on; configuration words that cross while it falls must never mix
+    task automatic test_reset_apb();
+        int first;
+        int last;
+        bit error;
+        case_epochs("reset_apb", first, last);
+        power_up(first);
+        apb_write(ADDR_IRQ_ENABLE, 32'hF);
+        start_epoch(first);
+
+        // mid-traffic presetn at default configuration; then an access in the first pclk cycle after it
+        wait_until_cycle(period_edge(first, 12));
+        pulse_apb_reset();
+        checks++;
+        if (irq) fail("irq high after presetn");
+        begin
+            logic [31:0] read_data;
+            @(negedge pclk);
+            apb_transfer(1'b0, ADDR_ID, '0, read_data, error, 1'b1);
+            checks++;
+            if (read_data !== ID_VALUE || error) fail($sformatf("first read after presetn gave %h", read_data));
+        end
+        apb_expect(ADDR_IRQ_ENABLE, 0);
+        apb_expect(ADDR_THRESHOLD, 32'h040);
+
+        // Quiet stretch: 0x780 and the default 0x040 share no bit, so a word mixed from the two could be 0
+        // and turn baseline noise into primitives that no case expects.
+        for (int i = 0; i < 12; i++) begin
+            apb_write(ADDR_THRESHOLD, 32'h780);
+            repeat (30 + i) @(posedge pclk);
+            #(5.0 + 10.0 * (i % 4));
+            pulse_apb_reset();
+            repeat (30) @(posedge pclk);
+        end
+        apb_expect(ADDR_THRESHOLD, 32'h040);
+        checks++;
+        if (cycle > period_edge(first, 92)) fail("the presetn sweep ran into the second set of hits");
+        wait_until_cycle(epoch_done(first));
+        drain(400);
+        settle_windows(design_period_now() - 4);
+        checks++;
+        if (unexpected_prims != 0) fail("primitives came that neither threshold allows");
+        finish_run();
+    endtask
+
+    // Both resets at their minimum length, together and overlapped, from a random start state
+    task automatic test_reset_both();
+        int first;
+        int second;
+        int third;
+        int last;
+        case_epochs("reset_both", first, last);
+        power_on();
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        #(120.0);
+        rst_n = 1'b1;
+        presetn = 1'b1;
+        core_cycles(3);
+        core_in_reset = 1'b0;
+        apb_expect(ADDR_ID, ID_VALUE);
+        configure(first);
+        core_cycles(80);
+        run_epoch(first);
+        drain(300);
+        settle_windows(design_period_now() - 4);
+        settle_prims(1'b0, 200);
+        write_off_epoch(first);
+
+        // overlapped, mid-traffic: presetn first, rst_n inside it
+        case_epochs("reset_both", second, last);
+        start_epoch(second);
+        wait_until_cycle(period_edge(second, 20) + 5);
+        settle_prims(1'b0, 200);
+        fork
+            pulse_apb_reset();
+            begin
+                #(30.0);
+                pulse_core_reset();
+                write_off_epoch(second);
+            end
+        join
+        core_cycles(3);
+        core_in_reset = 1'b0;
+        case_epochs("reset_both", third, last);
+        configure(third);
+        core_cycles(80);
+        run_epoch(third);
+        drain(300);
+        settle_windows(design_period_now() - 4);
+        finish_run();
+    endtask
+
+    // clk_a to clk_b with samples idle; windows afterwards reach back into the idle periods, which must be lost
+    task automatic test_mode_switch();
+        int first;
+        int last;
+        case_epochs("mode_switch", first, last);
+        power_up(first);
+        run_epoch(first);
+        // the idle periods at the end of the first epoch unlock the timer; switch in the middle of them
+        clk_sel = 1'b1;
+        core_cycles(40);
+        use_b = 1'b1;
+        core_cycles(150);
+        run_epoch(first + 1);
+        drain(400);
+        settle_windows(design_period_now() - 4);
+        checks++;
+        if (lost_seen == 0) fail("no window reached into the idle periods");
+        finish_run();
+    endtask
+
+    // Watchdog
+    initial begin
+        #(3_000_000.0);
+        $display("ERROR watchdog: run %s still going at %0t", test_name, $realtime);
+        $display("BENCH FAIL watchdog");
+        $finish;
+    end
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        verbose = $test$plusargs("verbose");
+        lfsr = 32'h9E3779B9 ^ seed;
+        for (int g = 0; g < 4; g++) prim_next[g] = 0;
+        $display("test %s seed %0d, clk_a %0.3f ns", test_name, seed, period_a);
+        case (test_name)
+            "workload": test_workload();
+            "latency": test_latency();
+            "burst": test_burst();
+            "random_ready": test_random_ready();
+            "age": test_age();
+            "skew": test_skew();
+            "collision": test_collision();
+            "reset_core": test_reset_core();
+            "reset_apb": test_reset_apb();
+            "reset_both": test_reset_both();
+            "mode_switch": test_mode_switch();
+            default: begin
+                $display("BENCH FAIL unknown test %s", test_name);
+                $finish;
+            end
+        endcase
+    end
+
+endmodule

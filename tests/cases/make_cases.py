@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+"""Writes the testbench's case files and their expected outputs from the reference model."""
+
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+import roi_model  # noqa: E402
+
+HEADER = "# written by tests/cases/make_cases.py; regenerate with: python3 tests/cases/make_cases.py"
+
+
+def pairs(lines, start, count, spacing, length, amplitude, first_channel=7, step=53):
+    for index in range(count):
+        channel = (first_channel + index * step) % 126
+        period = start + spacing * index
+        lines.append(f"hit {channel} {period} {length + index % 4} {amplitude + 10 * index}")
+        lines.append(f"hit {channel + 1} {period + index % 2} {length} {amplitude}")
+
+
+def workload():
+    # Groups of four channels share a 13-on, 7-off pattern, staggered over the 20-period cycle.
+    lines = ["periods 170"]
+    for channel in range(128):
+        offset = 2 * ((channel // 4) % 10)
+        for period in range(10 + offset, 160, 20):
+            lines.append(f"hit {channel} {period} 13 300")
+    return lines
+
+
+def latency():
+    lines = ["periods 64", "config 050 F81060 4411"]
+    for index in range(20):
+        channel = (index * 37 + 5) % 128
+        lines.append(f"hit {channel} {3 + 2 * index} {1 + index % 4} {min(200 + 150 * index, 3050)}")
+    # a lone long hit opens no window; neighbours across the group edges do
+    lines += ["hit 50 46 6 500", "hit 31 46 3 400", "hit 32 47 2 400", "hit 95 50 3 400", "hit 96 49 3 400"]
+    return lines
+
+
+def burst():
+    lines = ["periods 56", "hit 5 3 1 400"]
+    for channel in range(128):
+        lines.append(f"hit {channel} 10 2 {300 + channel}")
+        lines.append(f"hit {channel} 38 2 {350 + channel}")
+    return lines
+
+
+def traffic():
+    lines = ["periods 100", "hit 5 2 1 400"]
+    pairs(lines, 4, 22, 4, 2, 250)
+    return lines
+
+
+def traffic_wide():
+    # wider radii, other FIR and a lower threshold
+    lines = ["periods 100", "config 030 08F070 2623", "hit 5 2 1 400"]
+    for index in range(18):
+        channel = (11 + index * 41) % 124
+        period = 5 + 5 * index
+        lines.append(f"hit {channel} {period} {2 + index % 3} {260 + 7 * index}")
+        lines.append(f"hit {channel + 3} {period + 2} 2 280")
+    return lines
+
+
+def age():
+    lines = ["periods 186", "hit 5 2 1 400"]
+    for index in range(8):
+        channel = 16 + 12 * index
+        lines.append(f"hit {channel} 12 30 300")
+        lines.append(f"hit {channel + 1} 12 30 300")
+    for index in range(20):
+        channel = 2 + 6 * index
+        lines.append(f"hit {channel} 100 5 300")
+        lines.append(f"hit {channel + 1} 101 4 300")
+    return lines
+
+
+def skew():
+    lines = ["periods 100", "hit 5 3 1 400", "skew 2 20 10", "idle 2 60 61", "skew 2 61 0"]
+    # across both edges of group 2 and inside it, first while it is out of step, then back in step
+    for start in (30, 70):
+        lines += [f"hit 63 {start} 3 300", f"hit 64 {start} 3 300", f"hit 95 {start + 1} 3 300",
+                  f"hit 96 {start + 1} 2 300", f"hit 70 {start + 8} 3 300", f"hit 71 {start + 8} 3 300",
+                  f"hit 20 {start + 4} 2 300", f"hit 21 {start + 4} 2 300"]
+    return lines
+
+
+def reset_before():
+    lines = ["periods 40", "hit 5 2 1 400"]
+    pairs(lines, 4, 8, 4, 2, 260)
+    return lines
+
+
+def reset_after():
+    lines = ["periods 24", "hit 5 2 1 400", "nosof 0 5", "nosof 0 8", "nosof 1 5", "nosof 3 5", "nosof 3 8", "nosof 3 11",
+             "hit 40 9 2 300", "hit 41 9 2 300"]
+    return lines
+
+
+def reset_apb():
+    lines = ["periods 115", "hit 5 2 1 400"]
+    pairs(lines, 3, 2, 3, 2, 260)
+    pairs(lines, 96, 3, 3, 2, 260, first_channel=30)
+    return lines
+
+
+def reset_both():
+    lines = ["periods 30", "hit 5 2 1 400"]
+    pairs(lines, 5, 2, 3, 2, 270)
+    pairs(lines, 20, 2, 2, 2, 270, first_channel=60)
+    return lines
+
+
+def mode_switch():
+    # PRE of 15 makes windows after the switch reach back into the idle periods
+    lines = ["periods 60", "config 040 000040 4F11", "hit 5 3 1 400", "hit 44 10 4 300", "hit 45 11 3 300",
+             "idle * 24 34", "relock 34", "hit 9 36 1 400", "hit 70 40 3 300", "hit 71 40 3 300", "hit 100 44 2 300",
+             "hit 101 45 2 300"]
+    return lines
+
+
+def collision():
+    # Long windows: channel 60 first (calibration), then every third channel of groups 1 and 3, one every
+    # 48 periods. The neighbour one channel up is flagged every third period, which keeps the target coincident.
+    lines = ["periods 1090", "hit 40 3 1 400"]
+    targets = [32 + 3 * step for step in range(10)] + [97 + 3 * step for step in range(10)]
+    for index, channel in enumerate([60] + targets):
+        start = 8 + 48 * index
+        lines.append(f"hit {channel} {start + 4} 22 300")
+        for period in range(start + 4, start + 26, 3):
+            lines.append(f"hit {channel + 1} {period} 1 300")
+    return lines
+
+
+CASES = [workload, latency, burst, traffic, traffic_wide, age, skew, reset_before, reset_after, reset_apb,
+         reset_both, mode_switch, collision]
+
+
+def main():
+    root = os.path.abspath(os.path.join(HERE, "..", ".."))
+    os.chdir(root)
+    for make in CASES:
+        path = os.path.join("tests", "cases", make.__name__ + ".case")
+        with open(path, "w") as handle:
+            handle.write("\n".join([HEADER] + make()) + "\n")
+        roi_model.main([path])
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
