@@ -1,8 +1,11 @@
 // Receiver of a boundary stream. The sender only loads a word while its registered
-// copy of ready is high, so up to two words are still in flight after ready falls.
-// Four entries absorb them; ready falls once two or more are held.
+// copy of ready is high, so up to two words are still in flight after ready falls:
+// ready falls once DEPTH-2 or more words are held. For one word a cycle through a
+// stall the buffer must also cover the three cycles that ready takes to restart the
+// sender, so a stream that must not bubble needs a DEPTH of at least 6.
 module stream_rx #(
-    parameter int WIDTH = 32
+    parameter int WIDTH = 32,
+    parameter int DEPTH = 4
 ) (
     input  logic             clk,
     input  logic             rst_n,
@@ -16,17 +19,20 @@ module stream_rx #(
     input  logic             out_ready
 );
 
-    logic [WIDTH-1:0] entry [4];
-    logic [1:0]       read_ptr;
-    logic [1:0]       write_ptr;
-    logic [2:0]       count;
-    logic             push;
-    logic             pop;
-    logic [2:0]       count_next;
+    localparam int POINTER = $clog2(DEPTH);
+    localparam int COUNT = $clog2(DEPTH + 1);
+
+    logic [WIDTH-1:0]   entry [DEPTH];
+    logic [POINTER-1:0] read_ptr;
+    logic [POINTER-1:0] write_ptr;
+    logic [COUNT-1:0]   count;
+    logic               push;
+    logic               pop;
+    logic [COUNT-1:0]   count_next;
 
     assign push = in_valid;
     assign pop = out_valid && out_ready;
-    assign count_next = count + {2'b00, push} - {2'b00, pop};
+    assign count_next = count + COUNT'(push) - COUNT'(pop);
 
     // storage
     always_ff @(posedge clk) begin
@@ -44,20 +50,20 @@ module stream_rx #(
             in_ready <= 1'b0;
         end else begin
             // overrun would mean the sender broke the protocol
-            assert (!(push && !pop && count == 3'd4)) else $error("stream_rx overrun");
+            assert (!(push && !pop && count == COUNT'(DEPTH))) else $error("stream_rx overrun");
 
             if (push) begin
-                write_ptr <= write_ptr + 2'd1;
+                write_ptr <= (write_ptr == POINTER'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
             end
             if (pop) begin
-                read_ptr <= read_ptr + 2'd1;
+                read_ptr <= (read_ptr == POINTER'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
             end
             count <= count_next;
-            in_ready <= (count_next < 3'd2);
+            in_ready <= (count_next < COUNT'(DEPTH - 2));
         end
     end
 
-    assign out_valid = (count != 3'd0);
+    assign out_valid = (count != '0);
     assign out_data = entry[read_ptr];
 
 endmodule

@@ -159,8 +159,11 @@ module readout_merger (
     logic [31:0]      header;
 
     for (genvar g = 0; g < 4; g++) begin : wave_rx
+        // Eight entries: a window's partition stalls while others are read, and it must hold
+        // enough words to bridge the three cycles its restart takes.
         stream_rx #(
-            .WIDTH (33)
+            .WIDTH (33),
+            .DEPTH (8)
         ) u_rx (
             .clk       (clk),
             .rst_n     (rst_n),
