@@ -6,7 +6,7 @@
 // out as a descriptor. Window state lives in one 64-entry ring per lane that turns once per round,
 // holding the start and last flag as offsets from the next period to be judged.
 module coinc_map #(
-    parameter int MAP_DEPTH = 8
+    parameter int MAP_DEPTH = 12
 ) (
     input  logic             clk,
     input  logic             rst_n,

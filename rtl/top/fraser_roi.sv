@@ -1,7 +1,7 @@
 // fraser-roi top: four partitions, one per 32-channel ADC group, west to east, with the shared
 // period timer, coincidence map, descriptor queue, readout merger, APB registers and clock control.
 module fraser_roi #(
-    parameter int MAP_DEPTH = 8
+    parameter int MAP_DEPTH = 12
 ) (
     input  logic        clk_a,
     input  logic        clk_b,
