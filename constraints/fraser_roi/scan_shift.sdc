@@ -38,16 +38,12 @@ set_input_delay {*}$shift -min 0.0 $inputs
 set_output_delay {*}$shift -max 16.0 $outputs
 set_output_delay {*}$shift -min 0.0 $outputs
 
-# Asynchronous inputs
-# clk_sel enters a two-flop synchronizer on clk_a. Its wire is bounded to one clk_a period and has no hold check.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports clk_sel]
-set_false_path -hold -from [get_ports clk_sel]
-# With the synchronizers bypassed, rst_n and presetn reach the flops' clears directly. Assertion is
-# bounded to the fastest clock each one reaches, and both stay inactive while the chains shift.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports presetn]
-set_false_path -hold -from [get_ports presetn]
+# Static inputs
+# The tester holds clk_sel and both resets steady while the chains shift, so the mux select and the
+# reset nets carry no shift path.
+set_case_analysis 0 [get_ports clk_sel]
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports presetn]
 
 # Clock crossings
 # The mux control synchronizers pass select and on states between clk_a and clk_b.
