@@ -82,11 +82,11 @@ not been run yet.
        shadow kept a mix of old and new bits. The mirror case is ``rst_n`` alone during a counter
        snapshot.
      - medium
-     - Shadow and hold registers have no reset, only the handshake flops and the software-visible
-       registers do, and the transfers repeat continuously. ``rst_n`` lasts at least 120 ns so the
-       APB side finishes any snapshot copy before the core writes a new one. A ``presetn`` that falls
-       within the setup window of the core's copy can still mix old and default bits in a shadow,
-       until the next transfer replaces it within 10 pclk periods.
+     - The data that crosses sits in registers that no reset clears: a configuration transfer word,
+       loaded only while the handshake is idle and never during ``presetn``, the core's shadows and
+       its status hold registers. Only the request and acknowledge flops and the software-visible
+       registers are reset, and the transfers repeat continuously. ``rst_n`` lasts at least 120 ns
+       so the APB side finishes any snapshot copy before the core writes a new one.
      - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both`` (planned)
    * - DR-10
      - Half of 8.333 ns is 4.1667 ns, so a 4.17 ns pulse threshold failed every ordinary clk_a

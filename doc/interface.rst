@@ -473,8 +473,8 @@ was a complete period of its group. Any other sample is sent with the lost mark 
 sample overwritten while the window waited, one from a period in which the samples were idle or the
 group was out of step, and one from before the first period after reset are all sent as lost.
 
-A window covers at most 32 periods (16 data words). It starts no earlier than the first period after
-the timer locked following reset.
+A window covers at most 32 periods (16 data words). It starts on an even period, no earlier than the
+first period after the timer locked following reset rounded up to even, and it ends on an odd period.
 
 
 Latency
@@ -496,8 +496,8 @@ Latency
      - in use in the core within 10 pclk periods of ``pready``
 
 The limit on primitive latency is 11 cycles. Window readout has no fixed latency. A window is issued
-once its last flag has been judged, and it is good as long as the first sample is younger than 64
-periods when it is read.
+once the odd period that ends it has been judged, so its last sample has been written before it is
+read, and the window is good as long as the first sample is younger than 64 periods when it is read.
 
 
 Where requests meet

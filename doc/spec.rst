@@ -200,16 +200,27 @@ R ranges from 0 to 3, with R = 0 turning windows off. T ranges from 0 to 7 and i
 column is read at the largest T. At a depth of 8 the clamp is 3, and the map reads columns p - 6
 to p.
 
-Each channel keeps one window state. A coincident flag opens a window at
-max(j - PRE, first period after reset) rounded down to even, or extends an open one. The window
-closes when the judged period reaches the last coincident period plus POST, or when it reaches
-32 periods. It covers the even start up to the next odd period, at most 32 periods, so it is
-always a whole number of words. A window that closed full while more was wanted is followed by a
-new one from the next period. Closing pushes a descriptor. Two descriptors can be pushed in one
-cycle.
+Each channel keeps one window state. A coincident flag in period j opens a window, or extends an
+open one. The new window starts at j - PRE rounded down to even, but never before F, the first
+period after the lock that followed reset, rounded up to even. A window therefore never starts on a
+period that was not written after reset. When the lock period is 7, F is 8, and so is the start of
+every window that PRE would otherwise take below 8.
 
-Note that with T = 0 a window can end on the period being captured when it is judged. Its last
-sample is then read before that period ends and goes out marked lost.
+The end of a window is E = (last coincident period + POST) | 1, so a window is always a whole number
+of words. The window closes when the judged period j reaches E, or when it is full at 32 periods
+(j = start + 31), and covers the periods from its start to the smaller of E and start + 31. Because
+j never runs ahead of the newest stored column, the last sample of a window has always been written
+when the window is issued, also at T = 0. A window that closed full while E lay further on is
+followed by a new one from start + 32 with the same last coincident period, so a long run of
+coincident flags gives back-to-back windows of 32 periods.
+
+Closing pushes a descriptor, and two descriptors can be pushed in one cycle. Note that when the first
+period after the lock is odd, a flag in that period with POST = 0 gives E = F - 1, one period before
+the start. This empty window is dropped without a descriptor.
+
+As an example, take T = 0, PRE = 2, POST = 4 and coincident flags on two neighbouring channels in
+period 20 alone. The window starts at 18 and has E = 25. It is issued after period 25 is judged, in
+the round that follows the strobe of period 26, and covers 18 to 25 in four data words.
 
 **Descriptor queue.** The queue holds 32 entries and takes up to two pushes a cycle, channel k
 before k+64. Each entry carries an age, set at push to the current period minus its start and
@@ -352,11 +363,11 @@ counters cleared.
 
 **presetn alone.** While ``presetn`` is low, ``pready`` is low, no APB transfer is accepted and
 ``irq`` is low. The core keeps running on its shadows. When ``presetn`` rises, the next
-configuration transfer carries the reset defaults into the core. The core copies the APB
-registers two or three core edges after the request rises, and the APB registers return to their
-defaults as soon as ``presetn`` falls. A ``presetn`` that falls within the setup window of that
-copy can therefore leave a shadow register with some old and some default bits. The next transfer, complete within
-10 pclk periods of ``presetn`` rising, replaces it.
+configuration transfer carries the reset defaults into the core. The core does not copy the APB
+registers themselves, which ``presetn`` clears at once, but a transfer word that no reset clears.
+That word is loaded only while the handshake is idle and never while ``presetn`` is low, so a
+``presetn`` that falls while the core is still copying under a request it has not yet seen fall
+leaves the word unchanged, and no shadow ever holds a mix of old and default bits.
 
 **Both together.** From any start state both sides come up empty, the core on the reset defaults
 until the first transfer, and the APB registers on their defaults. The order in which the two

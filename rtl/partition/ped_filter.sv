@@ -355,7 +355,7 @@ module ped_filter (
     end
 
     // checks
-    always_ff @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (rst_n) begin
             no_write_overlap: assert (!(diff_valid && prod_valid));
             if (read_valid) begin

@@ -54,27 +54,29 @@ module coinc_map #(
     logic [10:0] judged_up_b;
     logic [15:0] since_first;
     logic        first_seen;
+    logic        first_ready;
     logic [15:0] first_period;
     logic        far_from_first;
-    logic [5:0]  clip;
-    logic [3:0]  lead;
-    logic [4:0]  open_offset;
+    logic [4:0]  pre_even;
+    logic        near_first;
+    logic [5:0]  open_offset;
     logic [15:0] pend_judged;
     logic [10:0] pend_up;
-    logic [4:0]  pend_offset;
+    logic [5:0]  pend_offset;
     logic [15:0] round_judged;
     logic [10:0] round_up;
-    logic [4:0]  round_offset;
+    logic [5:0]  round_offset;
 
     // lanes
     logic [1:0][LANE-1:0] coinc_bits;
     logic [1:0][LANE-1:0] ring_open;
     logic [4:0]           ring_start [2][LANE];
-    logic [3:0]           ring_last [2][LANE];
+    logic [4:0]           ring_last [2][LANE];
     logic [1:0]           next_open;
     logic [4:0]           next_start [2];
-    logic [3:0]           next_last [2];
+    logic [4:0]           next_last [2];
     logic [1:0]           close;
+    logic [1:0]           issue;
     logic [15:0]          window_start [2];
     logic [3:0]           window_words [2];
 
@@ -160,39 +162,50 @@ module coinc_map #(
         since_first <= judged_a - first_period;
     end
 
+    // first period after the lock, rounded up to even
     always_ff @(posedge clk) begin
         if (locked && !first_seen) begin
-            first_period <= period;
+            first_period[15:1] <= period[15:1] + {14'd0, period[0]};
+            first_period[0] <= 1'b0;
         end
     end
 
+    // The first period has no reset, so since_first is only used from the second cycle after it
+    // is loaded (first_ready). One cycle earlier it still holds a stale value, which could set the
+    // sticky far_from_first and turn the clip off.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             first_seen <= 1'b0;
+            first_ready <= 1'b0;
             far_from_first <= 1'b0;
         end else begin
             if (locked) begin
                 first_seen <= 1'b1;
             end
-            if (first_seen && !since_first[15] && (since_first >= 16'd63)) begin
+            first_ready <= first_seen;
+            if (first_ready && !since_first[15] && (since_first >= 16'd63)) begin
                 far_from_first <= 1'b1;
             end
         end
     end
 
+    // A new window starts at j - PRE rounded down to even, but not before the first period. The
+    // offset is j minus the start. It is -1 for a flag in the odd first period itself, whose
+    // window starts one period later.
+    assign pre_even = {1'b0, cfg_pre} + {4'd0, judged_b[0] ^ cfg_pre[0]};
+    assign near_first = !far_from_first && (since_first < 16'd16);
+
     always_comb begin
-        if (!first_seen || (since_first[15] && !far_from_first)) begin
-            clip = 6'd0;
-        end else if (far_from_first || (since_first >= 16'd63)) begin
-            clip = 6'd63;
+        if (!first_ready) begin
+            open_offset = {5'd0, judged_b[0]};
+        end else if (since_first[15] && !far_from_first) begin
+            open_offset = {6{judged_b[0]}};
+        end else if (near_first && (since_first[4:0] < pre_even)) begin
+            open_offset = {1'b0, since_first[4:0]};
         end else begin
-            clip = since_first[5:0];
+            open_offset = {1'b0, pre_even};
         end
     end
-
-    // a new window starts PRE periods early, clipped to the first period, rounded down to even
-    assign lead = ({2'b00, cfg_pre} < clip) ? cfg_pre : clip[3:0];
-    assign open_offset = {1'b0, lead} + {4'd0, judged_b[0] ^ lead[0]};
 
     // rounds
     assign round_last = active && (index == 6'd63);
@@ -259,11 +272,11 @@ module coinc_map #(
         logic [GROUP_ROWS-1:0] bits;
         logic [GROUP_ROWS-1:0] open;
         logic [4:0]            start [GROUP_ROWS];
-        logic [3:0]            last [GROUP_ROWS];
+        logic [4:0]            last [GROUP_ROWS];
         logic [GROUP_ROWS-1:0] bits_in;
         logic [GROUP_ROWS-1:0] open_in;
         logic [4:0]            start_in [GROUP_ROWS];
-        logic [3:0]            last_in [GROUP_ROWS];
+        logic [4:0]            last_in [GROUP_ROWS];
 
         for (genvar j = 0; j < GROUP_ROWS; j++) begin : entry
             if (BASE + j == LANE - 1) begin : tail
@@ -311,9 +324,10 @@ module coinc_map #(
         logic       coinc;
         logic       opening;
         logic       is_open;
-        logic [4:0] since_start;
-        logic [3:0] since_last;
+        logic [5:0] since_start;
+        logic [4:0] since_last;
         logic       full;
+        logic       odd_end;
         logic       ended;
         logic [6:0] extent;
         logic       reopen;
@@ -322,33 +336,33 @@ module coinc_map #(
         assign coinc = coinc_bits[l][0];
         assign opening = coinc && !ring_open[l][0];
         assign is_open = coinc || ring_open[l][0];
-        assign since_start = opening ? round_offset : ring_start[l][0];
-        assign since_last = coinc ? 4'd0 : ring_last[l][0];
-        assign full = (since_start == 5'd31);
-        assign ended = (since_last >= cfg_post);
+        assign since_start = opening ? round_offset : {1'b0, ring_start[l][0]};
+        assign since_last = coinc ? 5'd0 : ring_last[l][0];
+        assign full = (since_start == 6'd31);
+
+        // Close once j >= (last + POST) | 1, so the last sample is written before the window is
+        // issued. At j = last + POST that holds only for odd j.
+        assign odd_end = (since_last == {1'b0, cfg_post}) && round_judged[0];
+        assign ended = (since_last > {1'b0, cfg_post}) || odd_end;
         assign close[l] = is_open && (full || ended);
 
         // window length in periods minus one, from its start to the last flag plus POST
-        assign extent = {2'b00, since_start} + {3'b000, cfg_post} - {3'b000, since_last};
+        assign extent = {since_start[5], since_start} + {3'b000, cfg_post} - {2'b00, since_last};
         assign reopen = !extent[6] && (extent >= 7'd32);
 
-        always_comb begin
-            if (extent[6]) begin
-                window_words[l] = 4'd0;
-            end else if (extent >= 7'd32) begin
-                window_words[l] = 4'd15;
-            end else begin
-                window_words[l] = extent[4:1];
-            end
-        end
+        // A window that would end before its start, from a flag in the odd first period with
+        // POST = 0, is dropped without a descriptor.
+        assign issue[l] = close[l] && !extent[6];
+
+        assign window_words[l] = reopen ? 4'd15 : extent[4:1];
 
         // A full window that has not reached last+POST goes on as a new window 32 periods later.
         assign next_open[l] = is_open && (!close[l] || reopen);
-        assign next_start[l] = since_start + 5'd1;
-        assign next_last[l] = since_last + 4'd1;
+        assign next_start[l] = since_start[4:0] + 5'd1;
+        assign next_last[l] = since_last + 5'd1;
 
         // start period = judged period - offset
-        assign start_low = {1'b0, round_judged[4:0]} - {1'b0, since_start};
+        assign start_low = {1'b0, round_judged[4:0]} - {1'b0, since_start[4:0]};
         assign window_start[l][4:0] = start_low[4:0];
         assign window_start[l][15:5] = start_low[5] ? round_up : round_judged[15:5];
     end
@@ -358,7 +372,7 @@ module coinc_map #(
         if (!rst_n) begin
             desc_valid <= 2'b00;
         end else begin
-            desc_valid <= close & {2{active}};
+            desc_valid <= issue & {2{active}};
         end
     end
 

@@ -288,7 +288,7 @@ module fraser_roi #(
     assign scan_out[19:16] = 4'd0;
 
     // every partition strobes in the same cycle; u_part0's strobe serves the map
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    always @(posedge core_clk) begin
         if (core_rst_n && !test_mode) begin
             strobes_agree: assert (hit_strobe == {4{hit_strobe[0]}});
         end

@@ -36,14 +36,20 @@ module output_stage #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (out_free) begin
+    // The output word is reset too, because wave_last travels in it and must be known after reset.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_data <= '0;
+        end else if (out_free) begin
             if (skid_valid) begin
                 out_data <= skid_data;
             end else if (take) begin
                 out_data <= in_data;
             end
         end
+    end
+
+    always_ff @(posedge clk) begin
         if (take) begin
             skid_data <= in_data;
         end
