@@ -14,7 +14,7 @@ CHANNELS = 128
 GROUP_CHANNELS = 32
 PERIOD_CYCLES = 64
 PRIM_LATENCY = 8
-MAP_DEPTH = 8
+MAP_DEPTH = 12
 WINDOW_MAX = 32
 QUEUE_ENTRIES = 32
 AGE_LIMIT = 64
@@ -49,7 +49,7 @@ class Config:
 
 
 def set_map_depth(depth):
-    """The time radius is clamped to (depth - 2) / 2; the cases keep T at 3 or less, which every depth from 8 on allows."""
+    """The time radius is clamped to (depth - 2) / 2."""
     global MAP_DEPTH
     if depth % 2 or not 4 <= depth <= 12:
         raise ValueError(f"map depth {depth} is not an even number from 4 to 12")
@@ -83,6 +83,7 @@ class Case:
     idle: set = field(default_factory=set)          # (group, period)
     nosof: set = field(default_factory=set)         # (group, period)
     skews: dict = field(default_factory=dict)       # group -> [(from period, cycles)]
+    cuts: dict = field(default_factory=dict)        # (group, period) -> channels driven
     relocks: list = field(default_factory=list)     # periods at which the timer locks again
 
     def skew(self, group, period):
@@ -124,6 +125,8 @@ def parse_case(text, name="case"):
         elif key == "nosof":
             for group in groups or [values[0]]:
                 case.nosof.add((group, values[1]))
+        elif key == "cut":
+            case.cuts[values[0], values[1]] = values[2]
         elif key == "skew":
             case.skews.setdefault(values[0], []).append((values[1], values[2]))
         elif key == "relock":
@@ -161,6 +164,7 @@ class Capture:
     value: int
     sof: bool
     driven_period: int
+    order_error: bool = False
 
 
 def captures(case, group):
@@ -170,7 +174,7 @@ def captures(case, group):
         if (group, period) in case.idle:
             continue
         skew = case.skew(group, period)
-        for local in range(GROUP_CHANNELS):
+        for local in range(case.cuts.get((group, period), GROUP_CHANNELS)):
             edge = period * PERIOD_CYCLES + 2 * local + skew
             found.append(Capture(edge, edge // PERIOD_CYCLES, edge % PERIOD_CYCLES, local,
                                  sample_value(case, GROUP_CHANNELS * group + local, period),
@@ -242,10 +246,21 @@ def run_partition(case, group, config_at=None):
     over = {}
     prims = []
     channel = GROUP_CHANNELS - 1
+    head = 0
     for capture in caps:
         channel = 0 if capture.sof else (channel + 1) % GROUP_CHANNELS
         if channel != capture.local:
-            raise ValueError(f"{case.name}: group {group} period {capture.driven_period} would give an order error")
+            raise ValueError(f"{case.name}: group {group} period {capture.driven_period} puts a sample on another channel")
+
+        # A sample that misses the prefetched state is neither filtered nor judged. The prefetch then
+        # restarts two channels on, unless it already holds the next channel.
+        if channel != head:
+            capture.order_error = True
+            if head != (channel + 1) % GROUP_CHANNELS:
+                head = (channel + 2) % GROUP_CHANNELS
+            continue
+        head = (channel + 1) % GROUP_CHANNELS
+
         config = config_at(capture.period)
         y = filter_output(states[channel], capture.value, config.coefficients)
         is_over = y > config.threshold
@@ -313,40 +328,47 @@ def run_map(case, flags, parity, config_at=None):
         time_radius = config.time_radius
         epoch = case.epoch(judged)
         first = case.epoch_start(judged) if epoch == 0 else None
-        shift = parity
-
-        def even_below(period):
-            return ((period + shift) & ~1) - shift
 
         for k in range(CHANNELS // 2):
             for channel in (k, k + CHANNELS // 2):
                 hit = coincident(flags, channel, judged, config.radius, time_radius) if config.radius else False
                 window = state[channel]
                 if hit and window is None:
-                    start = judged - config.pre
+                    start = even_below(judged - config.pre, parity)
                     if first is not None:
-                        start = max(start, first)
-                    window = state[channel] = [even_below(start), judged, epoch]
+                        start = max(start, even_above(first, parity))
+                    window = state[channel] = [start, judged, epoch]
                 elif hit:
                     window[1] = judged
                 if window is None:
                     continue
-                end = window[1] + config.post
-                full = judged - window[0] + 1 >= WINDOW_MAX
-                if judged >= end or full:
-                    closing = min(odd_closing(end, shift), window[0] + WINDOW_MAX - 1)
-                    windows.append(Window(channel, window[0], (closing - window[0] + 1) // 2 - 1,
-                                          judged + time_radius + 1, window[2], parity))
-                    if full and window[1] + config.post > closing:
+
+                # close at the odd end, so that the last sample is written before the window is read
+                end = odd_end(window[1] + config.post, parity)
+                closing = min(end, window[0] + WINDOW_MAX - 1)
+                if judged >= closing:
+                    # a flag in an odd first period with POST 0 ends before the clipped start: no descriptor
+                    if closing > window[0]:
+                        windows.append(Window(channel, window[0], (closing - window[0] + 1) // 2 - 1,
+                                              judged + time_radius + 1, window[2], parity))
+                    if end > closing:
                         window[0] = closing + 1
                     else:
                         state[channel] = None
     return windows
 
 
-def odd_closing(end, shift):
-    """end | 1 on the design's count, which is the relative period plus an offset of this parity."""
-    return end if (end + shift) % 2 else end + 1
+# Rounding on the design's count, which is the relative period plus an offset of the given parity
+def even_below(period, parity):
+    return ((period + parity) & ~1) - parity
+
+
+def even_above(period, parity):
+    return even_below(period + 1, parity)
+
+
+def odd_end(period, parity):
+    return even_below(period, parity) + 1
 
 
 def run_case(case):
@@ -404,8 +426,13 @@ def expected_lines(case, source):
     for parity in (0, 1):
         for window in windows[parity]:
             lines.append(f"win {parity} {window.channel} {window.start} {window.words} {window.push} {window.epoch}")
+    lines.append(f"order {order_errors(case)}")
     lines.append("end")
     return lines
+
+
+def order_errors(case):
+    return sum(capture.order_error for group in range(4) for capture in run_partition(case, group)[2])
 
 
 def main(argv=None):

@@ -150,6 +150,33 @@ class MapTest(unittest.TestCase):
         # one period later on the design's count: start 7 (even there), end 15 + 1 = 16 (odd there)
         self.assertEqual((odd.start, odd.end), (7, 16))
 
+    def test_window_closes_at_the_odd_end(self):
+        case = case_of("periods 40\nhit 60 11 1 300\nhit 61 11 1 300")
+        _, windows, _, _ = model.run_case(case)
+        even = [window for window in windows[0] if window.channel == 60][0]
+        odd = [window for window in windows[1] if window.channel == 60][0]
+        # judged at T = 1 and pushed in the period after: closes at 15, or at 16 where last + POST is even
+        self.assertEqual(even.push, 15 + 1 + 1)
+        self.assertEqual(odd.push, 16 + 1 + 1)
+
+    def test_flag_at_the_odd_end_extends_the_window(self):
+        # T 0, PRE 0, POST 4: last + POST = 14 is even, so period 15 still belongs to the window
+        case = case_of("periods 40\nconfig 040 000040 4001\nhit 60 10 1 300\nhit 61 10 1 300\n"
+                       "hit 60 15 1 300\nhit 61 15 1 300")
+        _, windows, _, _ = model.run_case(case)
+        mine = [window for window in windows[0] if window.channel == 60]
+        self.assertEqual([(window.start, window.end, window.push) for window in mine], [(10, 19, 20)])
+
+    def test_last_sample_is_written_before_the_push(self):
+        for coinc in ("4001", "4011", "0301", "F031"):
+            text = f"periods 60\nconfig 040 000040 {coinc}\n" + "\n".join(
+                f"hit {channel} {period} 2 300" for channel in (20, 21, 50, 51) for period in range(6, 40, 7))
+            _, windows, _, _ = model.run_case(case_of(text))
+            for parity in (0, 1):
+                self.assertTrue(windows[parity])
+                for window in windows[parity]:
+                    self.assertGreater(window.push, window.end, f"COINC {coinc}, parity {parity}")
+
     def test_full_window_closes_and_reopens(self):
         case = case_of("periods 80\nhit 20 10 40 300\nhit 21 10 40 300")
         _, windows, _, _ = model.run_case(case)
@@ -161,8 +188,15 @@ class MapTest(unittest.TestCase):
         case = case_of("periods 20\nhit 8 2 1 300\nhit 9 2 1 300")
         _, windows, _, _ = model.run_case(case)
         self.assertEqual(min(window.start for window in windows[0]), 0)
-        # rounding after the clip can reach one period before the first one
-        self.assertEqual(min(window.start for window in windows[1]), -1)
+        # the first period is odd on the design's count, so the clip rounds up to the next one
+        self.assertEqual(min(window.start for window in windows[1]), 1)
+
+    def test_start_rounds_down_before_the_clip(self):
+        # PRE 3 from period 4 gives 1, rounded down to 0, which the clip keeps
+        case = case_of("periods 20\nconfig 040 000040 4311\nhit 8 4 1 300\nhit 9 4 1 300")
+        _, windows, _, _ = model.run_case(case)
+        self.assertEqual(min(window.start for window in windows[0]), 0)
+        self.assertEqual(min(window.start for window in windows[1]), 1)
 
     def test_judging_order_pairs_k_and_k_plus_64(self):
         case = case_of("periods 30\nhit 3 10 1 300\nhit 4 10 1 300\nhit 66 10 1 300\nhit 67 10 1 300")
@@ -170,17 +204,55 @@ class MapTest(unittest.TestCase):
         self.assertEqual([window.channel for window in windows[0]], [66, 3, 67, 4])
 
     def test_time_radius_field_and_clamp(self):
-        self.assertEqual(model.Config(coinc=0x4471).time_radius, 3)
-        model.set_map_depth(12)
+        self.assertEqual(model.Config(coinc=0x4471).time_radius, 5)
+        self.assertEqual(model.Config(coinc=0x4441).time_radius, 4)
+        model.set_map_depth(8)
         try:
-            self.assertEqual(model.Config(coinc=0x4471).time_radius, 5)
+            self.assertEqual(model.Config(coinc=0x4471).time_radius, 3)
         finally:
-            model.set_map_depth(8)
+            model.set_map_depth(12)
 
     def test_radius_zero_disables_windows(self):
         case = case_of("periods 30\nconfig 040 000040 4410\nhit 3 10 1 300\nhit 4 10 1 300")
         _, windows, _, _ = model.run_case(case)
         self.assertEqual(windows[0], [])
+
+
+class OrderErrorTest(unittest.TestCase):
+
+    def test_early_sof_costs_two_order_errors(self):
+        case = case_of("periods 10\ncut 1 4 20")
+        _, over, caps = model.run_partition(case, 1)
+        missed = [(capture.period, capture.local) for capture in caps if capture.order_error]
+        self.assertEqual(missed, [(5, 0), (5, 1)])
+        self.assertNotIn((0, 5), over)
+        self.assertNotIn((1, 5), over)
+        self.assertIn((2, 5), over)
+        self.assertEqual(model.order_errors(case), 2)
+
+    def test_one_order_error_when_the_next_channel_is_prefetched(self):
+        case = case_of("periods 10\ncut 2 4 1")
+        _, _, caps = model.run_partition(case, 2)
+        self.assertEqual([(capture.period, capture.local) for capture in caps if capture.order_error], [(5, 0)])
+
+    def test_missed_sample_leaves_hit_and_filter_state(self):
+        case = case_of("periods 12\ncut 1 4 20\nhit 32 4 3 300\nhit 33 3 1 300")
+        prims, _, _ = model.run_partition(case, 1)
+        channel0 = [prim for prim in prims if prim.local == 0][0]
+        # period 5 is skipped, so the hit counts periods 4 and 6 and ends on the sample of period 7
+        self.assertEqual((channel0.start, channel0.tot, channel0.end_edge), (4, 2, 7 * 64))
+        channel1 = [prim for prim in prims if prim.local == 1][0]
+        self.assertEqual((channel1.start, channel1.tot), (3, 1))
+
+    def test_cut_period_is_incomplete(self):
+        case = case_of("periods 10\ncut 3 4 20")
+        complete = model.complete_periods(case, 3)
+        self.assertFalse(complete[4])
+        self.assertTrue(complete[5])
+
+    def test_sample_on_another_channel_is_refused(self):
+        with self.assertRaises(ValueError):
+            model.run_partition(case_of("periods 10\ncut 0 4 20\nnosof 0 5"), 0)
 
 
 class BufferTest(unittest.TestCase):

@@ -154,6 +154,7 @@ module fraser_roi_tb;
     int   recorded [CHANNELS][MAX_PERIODS];
     byte  idle_at [4][MAX_PERIODS];
     byte  nosof_at [4][MAX_PERIODS];
+    byte  driven_at [4][MAX_PERIODS];     // channels driven, from channel 0
     int   skew_at [4][MAX_PERIODS];
     byte  complete_at [4][MAX_PERIODS];   // 0 no, 1 yes, 2 unknown
     int   bench_periods = 0;
@@ -190,6 +191,7 @@ module fraser_roi_tb;
     int  window_epoch [MAX_WINDOWS];
     byte window_state [MAX_WINDOWS];
     int  window_next [2] = '{0, 0};
+    int  order_errors_expected = 0;
 
     // Checking modes, set by the tests
     bit  prims_may_drop = 1'b0;
@@ -214,12 +216,13 @@ module fraser_roi_tb;
     bit     stray_sample = 1'b0;
     bit     reset_has_acted = 1'b0;
     int     hold_channel = -1;       // mode 3: ready low while this channel's header waits at the output
-    longint take_at = -1;            // mode 4: take one word at this edge, then the next 129 cycles on
+    longint take_at = -1;            // mode 4: take one word at this edge, then paced takes
     int     takes_left = 0;
     bit     holding = 1'b0;
     int     calibration_channel = -1;
     int     calibration_good = 0;
     bit     calibration_counting = 1'b0;
+    int     age_64_words = 0;         // low half lost, high half good: read in the period 64 after the low one
 
     // Case files
 
@@ -264,6 +267,7 @@ module fraser_roi_tb;
                     for (int g = 0; g < 4; g++) begin
                         idle_at[g][p] = 0;
                         nosof_at[g][p] = 0;
+                        driven_at[g][p] = 32;
                         skew_at[g][p] = 0;
                     end
                 end
@@ -285,6 +289,9 @@ module fraser_roi_tb;
             end else if (key == "nosof") begin
                 void'($sscanf(line, "%s %d %d", key, v[0], v[1]));
                 nosof_at[v[0]][base + v[1]] = 1;
+            end else if (key == "cut") begin
+                void'($sscanf(line, "%s %d %d %d", key, v[0], v[1], v[2]));
+                driven_at[v[0]][base + v[1]] = byte'(v[2]);
             end else if (key == "skew") begin
                 void'($sscanf(line, "%s %d %d %d", key, v[0], v[1], v[2]));
                 for (int p = v[1]; p < periods + 2; p++) skew_at[v[0]][base + p] = v[2];
@@ -317,7 +324,8 @@ module fraser_roi_tb;
             for (int g = 0; g < 4; g++) begin
                 bit spill;
                 spill = (p > base) && !idle_at[g][p - 1] && skew_at[g][p - 1] != 0;
-                complete_at[g][p] = (!idle_at[g][p] && skew_at[g][p] == 0 && !nosof_at[g][p] && !spill) ? 1 : 0;
+                complete_at[g][p] = (!idle_at[g][p] && skew_at[g][p] == 0 && !nosof_at[g][p] && driven_at[g][p] == 32
+                                     && !spill) ? 1 : 0;
             end
         end
         for (int e = first_epoch; e < epoch_count; e++)
@@ -359,6 +367,9 @@ module fraser_roi_tb;
                 window_epoch[window_count] = first_epoch + v[5];
                 window_state[window_count] = 0;
                 window_count++;
+            end else if (key == "order") begin
+                void'($sscanf(line, "%s %d", key, v[0]));
+                order_errors_expected += v[0];
             end
         end
         $fclose(fd);
@@ -414,7 +425,7 @@ module fraser_roi_tb;
                 longint k;
                 if (p < epoch_first[e] || p >= epoch_end[e] || idle_at[g][p]) continue;
                 k = offset - longint'(p - epoch_first[e]) * 64 - skew_at[g][p];
-                if (k >= 0 && k < 64 && k % 2 == 0) begin
+                if (k >= 0 && k < 2 * driven_at[g][p] && k % 2 == 0) begin
                     int local_channel;
                     int channel;
                     local_channel = int'(k / 2);
@@ -623,7 +634,7 @@ module fraser_roi_tb;
             maybe_complete = complete_at[g][bench_p] != 0;
         end
         good_possible = maybe_complete && (now == UNKNOWN || now >= design_period + 1) && push_design <= design_period + 63;
-        lost_possible = !complete || push_design <= design_period || now == UNKNOWN || now >= design_period + 64;
+        lost_possible = !complete || now == UNKNOWN || now >= design_period + 64;
         if (half[14:12] != 0) fail($sformatf("channel %0d period %0d: sample bits 14:12 set (%h)", channel, design_period, half));
         if (half[15]) begin
             lost_seen++;
@@ -652,11 +663,15 @@ module fraser_roi_tb;
             push_design = window_push[current_window] + epoch_offset[e];
         end
         low_period = header_start + 2 * word_index;
+        if (word[15] && !word[31]) age_64_words++;
         if (header_channel == calibration_channel) begin
             if (calibration_counting && !word[15]) calibration_good++;
             else calibration_counting = 1'b0;
         end
         if (push_design == UNKNOWN) push_design = low_period + 2;
+        else if (word_index == header_words && push_design <= low_period + 1)
+            fail($sformatf("window of channel %0d pushed in period %0d, before its last period %0d was written",
+                           header_channel, push_design, low_period + 1));
         check_half(word[15:0], low_period, header_channel, push_design);
         check_half(word[31:16], low_period + 1, header_channel, push_design);
         if (last != (word_index == header_words))
@@ -711,7 +726,7 @@ module fraser_roi_tb;
             default: wave_ready = ready_value(ready_mode_wave);
         endcase
         if (ready_mode_wave == 4 && wave_valid && wave_ready) begin
-            take_at += 129;
+            take_at += (takes_left % 3 == 1) ? 129 : 128;
             takes_left--;
             if (takes_left == 0) ready_mode_wave = 3;
         end
@@ -837,7 +852,9 @@ module fraser_roi_tb;
 
     task automatic pulse_apb_reset(input real length_ns = 120.0);
         presetn = 1'b0;
-        #(length_ns);
+        #1.0;
+        if (irq) fail("irq high while presetn is low");
+        #(length_ns - 1.0);
         presetn = 1'b1;
     endtask
 
@@ -938,6 +955,7 @@ module fraser_roi_tb;
         case_epochs("workload", first, last);
         power_up(first);
         windows_may_drop = 1'b1;
+        apb_write(ADDR_IRQ_ENABLE, 32'h4);
         start_epoch(first);
 
         // measure once the queue has overflowed, which shows it full
@@ -955,6 +973,8 @@ module fraser_roi_tb;
         end else begin
             longint words;
             wait_until_cycle(measure_start + 3000);
+            checks++;
+            if (!irq) fail("irq low after descriptor drops with IRQ_ENABLE[2] set");
             @(negedge drive_clk);
             words = wave_words_total - words_start;
             // the figure's goal is judged by sign-off, so a short fall fails the goal and not this run
@@ -976,13 +996,15 @@ module fraser_roi_tb;
         finish_run();
     endtask
 
-    // Lone primitives with no contention: latency, content, and lone hits against neighbours across groups
+    // Lone primitives with no contention: latency, content, and lone hits against neighbours across groups.
+    // prim_ready is random, because prim_valid must rise at edge 8 whatever ready does.
     task automatic test_latency();
         int first;
         int last;
         case_epochs("latency", first, last);
         power_up(first);
         exact_latency = 1'b1;
+        ready_mode_prim = 2;
         start_epoch(first);
         wait_until_cycle(period_edge(first, 60));
         apb_expect(ADDR_STATUS, 32'h1F);
@@ -995,6 +1017,25 @@ module fraser_roi_tb;
         apb_expect(ADDR_PRIM_DROP, 0);
         apb_expect(ADDR_DESC_DROP, 0);
         apb_expect(ADDR_ORDER_ERR, 0);
+
+        // unmapped addresses give an error and no effect, read-only registers ignore writes
+        begin
+            logic [31:0] data;
+            bit          error;
+            apb_transfer(1'b1, 12'h02C, 32'hFFFF_FFFF, data, error);
+            checks++;
+            if (!error) fail("write to the unmapped address 02C gave no pslverr");
+            apb_transfer(1'b0, 12'hFFC, '0, data, error);
+            checks++;
+            if (!error || data !== 0) fail($sformatf("read of the unmapped address FFC gave %h, pslverr %0b", data, error));
+            apb_read(ADDR_STEP_LOST, data);
+            apb_write(ADDR_ID, 32'h0);
+            apb_write(ADDR_STEP_LOST, ~data);
+            apb_expect(ADDR_ID, ID_VALUE);
+            apb_expect(ADDR_STEP_LOST, data);
+            apb_expect(ADDR_IRQ_ENABLE, 0);
+            apb_expect(ADDR_COINC, epoch_config[first][2]);
+        end
         finish_run();
     endtask
 
@@ -1098,11 +1139,15 @@ module fraser_roi_tb;
         finish_run();
     endtask
 
-    // Same-word read and write. Reads paced at one word every 129 cycles keep a constant age and step by
-    // one cycle of the period. Paced at age 64, each word's low half is written again in the period of its
-    // read, and the reads cross the write cycle of the window's channel. Twenty targets, every third channel
-    // of groups 1 and 3, move the write cycle by 6 cycles each, so some paced read lands on it whatever the
-    // design's pipeline offsets. A calibration window first counts the words the design reads ahead.
+    // Same-word read and write. While a target's header is held, the design reads a number of its words
+    // ahead, which a calibration window counts first. Paced takes then release the remaining reads in
+    // bursts of three, one burst for every three takes, because the merger's receiver lets three words in
+    // each time its ready rises. Three takes span 385 cycles, so the first read of each burst keeps its age
+    // and moves one cycle later in the period. The reads that reach the neighbour's window, which follows
+    // the target's, are placed at age 64, so the first word of a burst is written again in the period of
+    // its read, and four bursts cross four cycles around the write cycle of that channel. The first take
+    // moves by 4 cycles against the write cycle from one target to the next, so that twenty targets,
+    // every third channel of groups 1 and 3, cover the whole period whatever the pipeline offsets.
     task automatic wait_for_hold(input int channel);
         hold_channel = channel;
         ready_mode_wave = 3;
@@ -1132,21 +1177,35 @@ module fraser_roi_tb;
         // the longest window has 16 words, and at least one of them must be left to pace
         if (calibration_good == 0 || calibration_good > 15) fail("read-ahead out of range");
 
+        age_64_words = 0;
         for (int k = 0; k < 20; k++) begin
             longint header_time;
+            int     words;
+            int     lead;
             wait_for_hold(target_channel(k));
-            header_time = period_edge(first, header_bench_start() + 64 + 2 * calibration_good) + 8;
+
+            // Reads resume with the third take, once the merger's receiver is below its ready mark. The
+            // target's remaining words are read first, then the neighbour's.
+            words = header_words_waiting() + 1;
+            lead = 2 + words - calibration_good;
+            header_time = period_edge(first, header_bench_start() + 64 - 2 * lead) + 8
+                          + (2 * ((target_channel(k) + 1) % 32) + 4 * k) % 64;
             if (verbose) $display("target %0d: header start %0d, take at %0d, now %0d", target_channel(k),
                                   header_bench_start(), header_time, cycle);
-            if (cycle + 2 >= header_time) fail($sformatf("target window of channel %0d came too late", target_channel(k)));
+            if (cycle + 2 >= header_time) begin
+                fail($sformatf("target window of channel %0d came too late", target_channel(k)));
+                header_time = cycle + 2;
+            end
             take_at = header_time;
-            takes_left = header_words_waiting() - calibration_good + 1;
-            if (takes_left < 1) takes_left = 1;
+            takes_left = words + 1;
             hold_channel = k < 19 ? target_channel(k + 1) : -1;
             ready_mode_wave = 4;
             while (ready_mode_wave == 4) @(posedge drive_clk);
         end
         ready_mode_wave = 0;
+        $display("%0d words were read at age 64", age_64_words);
+        checks++;
+        if (age_64_words < 20) fail("too few paced reads at age 64");
         wait_until_cycle(epoch_done(first));
         drain(400);
         settle_windows(design_period_now() - 2);
@@ -1167,7 +1226,8 @@ module fraser_roi_tb;
         return int'(wave_data[24:21]);
     endfunction
 
-    // Group 2 out of step for a while: its flags are masked and the loss is counted
+    // Group 2 out of step for a while: its flags are masked and the loss is counted. Group 1 stops short
+    // in one period, so that the early sof after it costs order errors.
     task automatic test_skew();
         int first;
         int last;
@@ -1177,9 +1237,9 @@ module fraser_roi_tb;
         wait_until_cycle(period_edge(first, 40));
         apb_expect(ADDR_STATUS, 32'h1B);
         wait_until_cycle(period_edge(first, 92));
-        apb_expect(ADDR_STEP_LOST, 32'h00010000);
+        apb_expect(ADDR_STEP_LOST, 32'h00010100);
         apb_expect(ADDR_STATUS, 32'h1F);
-        apb_expect(ADDR_ORDER_ERR, 0);
+        apb_expect(ADDR_ORDER_ERR, order_errors_expected);
         wait_until_cycle(epoch_done(first));
         drain(400);
         settle_windows(design_period_now() - 4);
@@ -1271,6 +1331,8 @@ module fraser_roi_tb;
 
         // mid-traffic presetn at default configuration; then an access in the first pclk cycle after it
         wait_until_cycle(period_edge(first, 12));
+        checks++;
+        if (!irq) fail("irq low after the step loss and order errors of periods 8 and 9");
         pulse_apb_reset();
         checks++;
         if (irq) fail("irq high after presetn");

@@ -41,22 +41,24 @@ def latency():
 
 
 def burst():
-    lines = ["periods 56", "hit 5 3 1 400"]
+    # a gain of two, so that the first burst saturates the peak of every channel
+    lines = ["periods 56", "config 040 00007F 4411", "hit 5 3 1 400"]
     for channel in range(128):
-        lines.append(f"hit {channel} 10 2 {300 + channel}")
+        lines.append(f"hit {channel} 10 2 {2100 + channel}")
         lines.append(f"hit {channel} 38 2 {350 + channel}")
     return lines
 
 
 def traffic():
-    lines = ["periods 100", "hit 5 2 1 400"]
+    # a time radius of 0, so that a window's last period is judged in the period after it
+    lines = ["periods 100", "config 040 000040 4401", "hit 5 2 1 400"]
     pairs(lines, 4, 22, 4, 2, 250)
     return lines
 
 
 def traffic_wide():
-    # wider radii, other FIR and a lower threshold
-    lines = ["periods 100", "config 030 08F070 2623", "hit 5 2 1 400"]
+    # wider radii, other FIR and a lower threshold; T of 7 is clamped to the map's deepest, 5
+    lines = ["periods 100", "config 030 08F070 2673", "hit 5 2 1 400"]
     for index in range(18):
         channel = (11 + index * 41) % 124
         period = 5 + 5 * index
@@ -85,6 +87,9 @@ def skew():
         lines += [f"hit 63 {start} 3 300", f"hit 64 {start} 3 300", f"hit 95 {start + 1} 3 300",
                   f"hit 96 {start + 1} 2 300", f"hit 70 {start + 8} 3 300", f"hit 71 {start + 8} 3 300",
                   f"hit 20 {start + 4} 2 300", f"hit 21 {start + 4} 2 300"]
+    # Group 1 stops after 20 channels, so the next sof comes early. The two order errors that follow
+    # fall on channels 32 and 33, whose hits go on over the period in which they are skipped.
+    lines += ["cut 1 50 20", "hit 32 49 4 300", "hit 33 48 5 300"]
     return lines
 
 
@@ -101,7 +106,8 @@ def reset_after():
 
 
 def reset_apb():
-    lines = ["periods 115", "hit 5 2 1 400"]
+    # group 0 stops short in period 8, which raises the step-lost and order-error interrupts early
+    lines = ["periods 115", "hit 5 2 1 400", "cut 0 8 10"]
     pairs(lines, 3, 2, 3, 2, 260)
     pairs(lines, 96, 3, 3, 2, 260, first_channel=30)
     return lines
