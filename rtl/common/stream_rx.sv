@@ -50,7 +50,7 @@ module stream_rx #(
             in_ready <= 1'b0;
         end else begin
             // overrun would mean the sender broke the protocol
-            assert (!(push && !pop && count == COUNT'(DEPTH))) else $error("stream_rx overrun");
+            assert (!(push && !pop && count == COUNT'(DEPTH)));
 
             if (push) begin
                 write_ptr <= (write_ptr == POINTER'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
