@@ -64,10 +64,9 @@ set_output_delay {*}$apb -max 16.0 $apb_outputs
 set_output_delay {*}$apb -min 0.0 $apb_outputs
 
 # Asynchronous inputs
-# The timer starts no path at an input without a delay, so each asynchronous input gets a zero delay
-# on the clock it meets first, and the maximum delays below then bound its wire.
-set_input_delay 0.0 -clock clk_a [get_ports {clk_sel rst_n}]
-set_input_delay 0.0 -clock pclk [get_ports presetn]
+# The timer starts no path at an input without a delay, so clk_sel gets a zero delay on clk_a, and the
+# maximum delay below then bounds its wire into the synchronizer.
+set_input_delay 0.0 -clock clk_a [get_ports clk_sel]
 # clk_sel enters a two-flop synchronizer on clk_a. Its wire is bounded to one clk_a period and has no hold check.
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports clk_sel]
 set_false_path -hold -from [get_ports clk_sel]
