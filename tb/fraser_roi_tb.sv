@@ -44,7 +44,8 @@ module fraser_roi_tb;
 
     // The bench drives and watches the core ports on the clock that it selected.
     logic use_b = 1'b0;
-    wire  drive_clk = use_b ? clk_b : clk_a;
+    logic use_scan = 1'b0;
+    wire  drive_clk = use_scan ? scan_clk : (use_b ? clk_b : clk_a);
     longint cycle = 0;
 
     always @(posedge drive_clk) cycle <= cycle + 1;
@@ -214,6 +215,7 @@ module fraser_roi_tb;
     int     ready_mode_wave = 0;
     int     ready_duty = 50;
     bit     stray_sample = 1'b0;
+    bit     sof_between = 1'b0;      // adc_sof high in every cycle without a sample
     bit     reset_has_acted = 1'b0;
     int     hold_channel = -1;       // mode 3: ready low while this channel's header waits at the output
     longint take_at = -1;            // mode 4: take one word at this edge, then paced takes
@@ -418,6 +420,7 @@ module fraser_roi_tb;
         for (int g = 0; g < 4; g++) begin
             longint offset;
             int     current;
+            adc_sof[g] = sof_between;
             offset = capture - epoch_edge[e];
             if (offset < 0) continue;
             current = epoch_first[e] + int'(offset / 64);
@@ -715,6 +718,52 @@ module fraser_roi_tb;
     // Stream words accepted, for the throughput figure
     longint wave_words_total = 0;
 
+    // Dispatch bound. The merger's order FIFO holds 16 windows and frees an entry when a window's last
+    // word enters the output stage, which holds two words, so that word is taken no earlier than the
+    // edge at which the stream word two places before it leaves the port. Window k since reset can
+    // therefore leave the queue only after that edge of window k - 16, and it must have been dropped
+    // as aged if it was past the limit by then.
+    localparam int ORDER_DEPTH = 16;
+    longint word_edge [2];
+    int     words_since_reset = 0;
+    int     windows_since_reset = 0;
+    longint order_freed [ORDER_DEPTH];
+    int     dispatch_checks = 0;
+    int     dispatch_oldest = 0;
+
+    function automatic int design_period_at(input longint at_cycle);
+        int e;
+        e = drive_epoch;
+        if (epoch_edge[e] < 0 || epoch_offset[e] == UNKNOWN || at_cycle < epoch_edge[e]) return UNKNOWN;
+        return epoch_first[e] + int'((at_cycle - epoch_edge[e]) / 64) + epoch_offset[e];
+    endfunction
+
+    task automatic check_dispatch_age(input logic [31:0] header_word);
+        int freed_period;
+        int age;
+        if (windows_since_reset < ORDER_DEPTH) return;
+        freed_period = design_period_at(order_freed[windows_since_reset % ORDER_DEPTH]);
+        if (freed_period == UNKNOWN) return;
+        age = (freed_period - int'(header_word[15:0])) & 16'hFFFF;
+        dispatch_checks++;
+        checks++;
+        if (age < 32768 && age > dispatch_oldest) dispatch_oldest = age;
+        if (age >= 65 && age < 32768)
+            fail($sformatf("window of channel %0d start %0d came out, but it was %0d periods old when the order FIFO freed its entry",
+                           header_word[31:25], header_word[15:0], age));
+    endtask
+
+    task automatic track_word(input logic [31:0] word, input bit header, input bit last);
+        if (header) check_dispatch_age(word);
+        if (last) begin
+            order_freed[windows_since_reset % ORDER_DEPTH] = words_since_reset >= 2 ? word_edge[1] : -1;
+            windows_since_reset++;
+        end
+        word_edge[1] = word_edge[0];
+        word_edge[0] = cycle + 1;
+        words_since_reset++;
+    endtask
+
     // Falling edge of the core clock: watch the outputs after the last edge, then drive for the next one
     always @(negedge drive_clk) begin
         // ready for the coming edge; a word moves at that edge when valid is high now
@@ -744,6 +793,7 @@ module fraser_roi_tb;
             end
             if (wave_valid && wave_ready) begin
                 if (verbose) $display("cycle %0d wave %h last %0b", cycle, wave_data, wave_last);
+                track_word(wave_data, !in_window, wave_last);
                 wave_words_total++;
                 words_seen++;
                 if (!in_window) begin
@@ -753,6 +803,10 @@ module fraser_roi_tb;
                     check_data(wave_data, wave_last);
                 end
             end
+        end
+        if (!rst_n) begin
+            words_since_reset = 0;
+            windows_since_reset = 0;
         end
         if (!rst_n && reset_has_acted) begin
             if (prim_valid) fail("prim_valid high while rst_n is low");
@@ -929,6 +983,9 @@ module fraser_roi_tb;
         if (in_window) fail("run ended inside a window");
         $display("prims %0d (skipped %0d), windows %0d (skipped %0d), words %0d, lost samples %0d, checks %0d",
                  prims_seen, prims_skipped, windows_seen, windows_skipped, words_seen, lost_seen, checks);
+        if (dispatch_checks != 0)
+            $display("%0d windows checked against the dispatch bound, the oldest %0d periods at its bound", dispatch_checks,
+                     dispatch_oldest);
         if (errors == 0 && checks == 0) fail("the run checked nothing");
         if (errors == 0) $display("BENCH PASS");
         else $display("BENCH FAIL %0d errors", errors);
@@ -997,13 +1054,15 @@ module fraser_roi_tb;
     endtask
 
     // Lone primitives with no contention: latency, content, and lone hits against neighbours across groups.
-    // prim_ready is random, because prim_valid must rise at edge 8 whatever ready does.
+    // prim_ready is random, because prim_valid must rise at edge 8 whatever ready does. adc_sof stays
+    // high between samples, where it must be ignored.
     task automatic test_latency();
         int first;
         int last;
         case_epochs("latency", first, last);
         power_up(first);
         exact_latency = 1'b1;
+        sof_between = 1'b1;
         ready_mode_prim = 2;
         start_epoch(first);
         wait_until_cycle(period_edge(first, 60));
@@ -1056,10 +1115,10 @@ module fraser_roi_tb;
         if (prims_seen != 129) fail($sformatf("first burst: %0d primitives in all, expected 129", prims_seen));
         if (irq) fail("irq high with no drop");
 
-        // second burst ends in period 40
+        // second burst ends in period 43
         prims_may_drop = 1'b1;
         ready_mode_prim = 1;
-        wait_until_cycle(period_edge(first, 43));
+        wait_until_cycle(period_edge(first, 46));
         ready_mode_prim = 0;
         wait_until_cycle(epoch_done(first));
         drain(600);
@@ -1083,12 +1142,13 @@ module fraser_roi_tb;
         finish_run();
     endtask
 
-    // Random ready on both streams, checked word for word
+    // Random ready on both streams, checked word for word, with adc_sof high between samples
     task automatic test_random_ready();
         int first;
         int last;
         case_epochs(seed % 2 ? "traffic" : "traffic_wide", first, last);
         power_up(first);
+        sof_between = 1'b1;
         ready_mode_prim = 2;
         ready_mode_wave = 2;
         ready_duty = 30 + seed * 20;
@@ -1309,6 +1369,7 @@ module fraser_roi_tb;
             settle_prims(1'b0, 200);
             settle_windows(design_period_now() - 2);
             apb_expect(ADDR_STEP_LOST, 32'h03000102);
+            apb_expect(ADDR_ORDER_ERR, 0);
             read_counters_around_core_reset(7.0 + 20.0 * i, 32'h03000102);
             write_off_epoch(e);
             core_cycles(2);
@@ -1414,7 +1475,8 @@ module fraser_roi_tb;
         finish_run();
     endtask
 
-    // clk_a to clk_b with samples idle; windows afterwards reach back into the idle periods, which must be lost
+    // clk_a to clk_b with samples idle; windows afterwards reach back into the idle periods, which must be lost.
+    // A short run in test mode follows.
     task automatic test_mode_switch();
         int first;
         int last;
@@ -1431,7 +1493,42 @@ module fraser_roi_tb;
         settle_windows(design_period_now() - 4);
         checks++;
         if (lost_seen == 0) fail("no window reached into the idle periods");
+        test_mode_run();
         finish_run();
+    endtask
+
+    // Test mode with scan_en low: scan_clk drives the core and APB trees and the resets bypass their
+    // synchronizers, and the design must work as in either functional mode.
+    task automatic test_mode_run();
+        int first;
+        int last;
+        int prims_before;
+        settle_prims(1'b0, 200);
+        write_off_epoch(drive_epoch);
+        case_epochs("reset_both", first, last);
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        core_in_reset = 1'b1;
+        driving = 1'b0;
+        #(50.0);
+        test_mode = 1'b1;
+        use_scan = 1'b1;
+        repeat (4) @(posedge pclk);
+        presetn = 1'b1;
+        #(13.0);
+        rst_n = 1'b1;
+        core_cycles(4);
+        core_in_reset = 1'b0;
+        apb_expect(ADDR_ID, ID_VALUE);
+        configure(first);
+        core_cycles(100);
+        prims_before = prims_seen;
+        run_epoch(first);
+        drain(300);
+        settle_windows(design_period_now() - 4);
+        settle_prims(1'b0, 200);
+        checks++;
+        if (prims_seen == prims_before) fail("no primitive came in test mode");
     endtask
 
     // Watchdog

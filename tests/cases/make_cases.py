@@ -41,11 +41,12 @@ def latency():
 
 
 def burst():
-    # a gain of two, so that the first burst saturates the peak of every channel
+    # A gain of two, so that the first burst saturates the peak of every channel. The second burst's
+    # time over threshold of 5 sets a middle bit in every FIFO entry that it fills.
     lines = ["periods 56", "config 040 00007F 4411", "hit 5 3 1 400"]
     for channel in range(128):
         lines.append(f"hit {channel} 10 2 {2100 + channel}")
-        lines.append(f"hit {channel} 38 2 {350 + channel}")
+        lines.append(f"hit {channel} 38 5 {350 + channel}")
     return lines
 
 
@@ -68,15 +69,19 @@ def traffic_wide():
 
 
 def age():
-    lines = ["periods 186", "hit 5 2 1 400"]
+    lines = ["periods 215", "hit 5 2 1 400"]
     for index in range(8):
         channel = 16 + 12 * index
         lines.append(f"hit {channel} 12 30 300")
         lines.append(f"hit {channel + 1} 12 30 300")
-    for index in range(20):
-        channel = 2 + 6 * index
-        lines.append(f"hit {channel} 100 5 300")
-        lines.append(f"hit {channel + 1} 101 4 300")
+    # Second set, held past the age limit. Each pass closes four windows, two in groups 0 and 2 or
+    # two in groups 1 and 3, so the first sixteen fill the merger's order FIFO without stalling any
+    # partition's descriptor input. The other 32 wait in the queue, one in every entry, and must age.
+    for index in range(12):
+        channel = (2 if index % 2 == 0 else 34) + 5 * (index // 2)
+        for base in (channel, channel + 64):
+            lines.append(f"hit {base} {100 + 2 * index} 4 300")
+            lines.append(f"hit {base + 1} {100 + 2 * index} 4 300")
     return lines
 
 
@@ -100,7 +105,8 @@ def reset_before():
 
 
 def reset_after():
-    lines = ["periods 24", "hit 5 2 1 400", "nosof 0 5", "nosof 0 8", "nosof 1 5", "nosof 3 5", "nosof 3 8", "nosof 3 11",
+    # Group 0 starts without a sof, so its first sample after a reset must count as channel 0.
+    lines = ["periods 24", "hit 5 2 1 400", "nosof 0 0", "nosof 0 5", "nosof 0 8", "nosof 1 5", "nosof 3 5", "nosof 3 8", "nosof 3 11",
              "hit 40 9 2 300", "hit 41 9 2 300"]
     return lines
 
