@@ -628,30 +628,35 @@ line, and two runs print figures that sign-off collects.
        activity for power
    * - ``+test=latency``
      - isolated hits without contention, prints ``FIGURE prim_latency_cycles N`` (at most 11), a
-       lone long hit (no window) and pairs across channels 31/32, 63/64 and 95/96 (windows)
+       lone long hit (no window) and pairs across channels 31/32 and 95/96 (windows), with random
+       ``prim_ready`` and ``adc_sof`` held high between samples, and APB accesses to unmapped
+       addresses (``pslverr``, no effect) and to read-only registers (ignored)
    * - ``+test=collision``
-     - a retrieval read on the word that port A writes in the same cycle
+     - reads paced at age 64 across 74 offsets of the write cycle, so that retrieval meets the word
+       that port A writes in the same cycle and waits
    * - ``+test=burst``
-     - all 128 channels ending a hit in one period with no loss, then an overflow that is counted
+     - all 128 channels ending a hit in one period with no loss, then a five-period burst against a
+       held ``prim_ready`` whose drops must equal PRIM_DROP, with ``irq`` and its W1C clear
    * - ``+test=age``
-     - a long ``wave_ready`` stall at the age limit, a queue entry held past the period count
-       wrap, and queue overflow
-   * - ``+test=random_ready``
+     - a long ``wave_ready`` stall at the age limit, whose late reads must come out lost, then 48
+       windows that fill the order FIFO and every queue entry and must age out and be counted
+   * - ``+test=random_ready`` (two seeds)
      - random ``prim_ready`` and ``wave_ready``, checked word for word
    * - ``+test=skew``
-     - one group's ``adc_sof`` out of step, step-lost count and masking
+     - one group's ``adc_sof`` out of step, step-lost and order-error counts and masking
    * - ``+test=mode_switch``
-     - the core on clk_b, switches in both directions with the samples idle, and windows across
-       the gap marked lost
+     - the core on clk_b, switches in both directions with the samples idle, windows across the gap
+       marked lost, and a closing phase in test mode with everything on scan_clk
    * - ``+test=reset_core``
-     - ``rst_n`` alone at 120 ns in mid-traffic and in each cycle of both transfers, and an access
-       in the first cycle after
+     - ``rst_n`` alone at 120 ns in mid-traffic and across both transfers, and an access in the
+       first cycle after, from a random start state
    * - ``+test=reset_apb``
      - ``presetn`` alone, likewise
    * - ``+test=reset_both``
      - both resets together from a random start state
-   * - ``+test=apb``
-     - register map, ``pslverr``, a configuration write during a transfer, W1C and ``irq``
+
+A descriptor held past the 16-bit period wrap takes 65,536 periods, which no run reaches, so that
+case is covered only by the saturating age and is listed as open.
 
 The gate-level runs of sign-off start from random memory contents and from all ones, so every run
 also checks that the outputs match the model from the first sample after reset.
