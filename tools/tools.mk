@@ -13,7 +13,7 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 SYNTH_THREADS ?= 4
-MAP_DEPTH ?= 8
+MAP_DEPTH ?= 12
 
 # The partition's slow timing view, which the top's synthesis and layout read
 PARTITION_VIEW = $(BUILD)/roi_partition/roi_partition_slow.lib
@@ -60,11 +60,15 @@ $(BUILD)/fraser_roi/synth.v: $(BUILD)/fraser_roi/synth.sig $(BUILD)/fraser_roi/s
 $(BUILD)/fraser_roi/synth.sig.depth: $(BUILD)/fraser_roi/synth.sig
 
 # Layout stages
-FLOW_COMMON = $(sort $(wildcard flow/common/*.tcl))
+# The placed-design check and the picture script are no inputs of any stage.
+FLOW_COMMON = $(sort $(filter-out flow/common/placed_checks.tcl flow/common/picture.tcl,$(wildcard flow/common/*.tcl)))
 
-# $(call layout_stage,LEVEL,STAGE)
+# $(call layout_stage,LEVEL,STAGE); the stage's wall time goes to STAGE.time
 define layout_stage
-	$(LAYPNR) -exit flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2).log; exit 1)
+	@echo "$(LAYPNR) -exit flow/$(1)/$(2).tcl"
+	@start=$$(date +%s.%N); \
+	$(LAYPNR) -exit flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2).log; exit 1); \
+	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f s\n", end - start }' > $(BUILD)/$(1)/$(2).time
 endef
 
 # $(call stage_rules,LEVEL,STAGE,INPUTS)
@@ -115,7 +119,8 @@ $(eval $(call stage_rules,fraser_roi,place,$(BUILD)/fraser_roi/pdn.def))
 $(eval $(call stage_rules,fraser_roi,scan,$(BUILD)/fraser_roi/place.def))
 $(eval $(call stage_rules,fraser_roi,cts,$(BUILD)/fraser_roi/scan.def $(PARTITION_LIBS)))
 $(eval $(call stage_rules,fraser_roi,grt,$(BUILD)/fraser_roi/cts.def))
-$(eval $(call stage_rules,fraser_roi,route,$(BUILD)/fraser_roi/grt.def))
+$(eval $(call stage_rules,fraser_roi,balance,$(BUILD)/fraser_roi/grt.def constraints/fraser_roi/scan_shift.sdc))
+$(eval $(call stage_rules,fraser_roi,route,$(BUILD)/fraser_roi/balance.def))
 $(eval $(call stage_rules,fraser_roi,eco,$(BUILD)/fraser_roi/route.def))
 $(eval $(call stage_rules,fraser_roi,finish,$(BUILD)/fraser_roi/eco.def))
 
@@ -128,3 +133,24 @@ $(BUILD)/fraser_roi/final.gds: $(BUILD)/fraser_roi/gds.sig
 # Early sign-off of each level's constraints on its placed layout
 early-%: $(BUILD)/%/place.def
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/place.def --out $(BUILD)/$*/early
+
+# Constraint, macro and supply checks of each placed level
+.PHONY: placed-checks
+placed-checks: $(foreach level,roi_partition fraser_roi,placed-checks-$(level))
+placed-checks-%: $(BUILD)/%/place.def
+	@mkdir -p $(BUILD)/$*/checks
+	CHECK_LEVEL=$* CHECK_OUT=$(BUILD)/$*/checks $(LAYPNR) -exit flow/common/placed_checks.tcl > $(BUILD)/$*/checks/placed.log 2>&1 \
+	|| (grep -A 12 '^FAIL' $(BUILD)/$*/checks/placed.log; exit 1)
+	@tail -1 $(BUILD)/$*/checks/placed.log
+
+# Equivalence of the placed partition with its RTL, scan flops included
+.PHONY: equiv equiv-roi_partition
+equiv: equiv-roi_partition
+equiv-roi_partition: $(BUILD)/roi_partition/place.def
+	GATESYN=$(GATESYN) LAYPNR=$(LAYPNR) EQCHECK=$(EQCHECK) BUILD=$(BUILD) EQUIV_DIR=$(BUILD)/equiv/roi_partition \
+	tools/equiv.sh roi_partition $< $(COMMON_RTL) $(PARTITION_RTL)
+
+# Four-state simulation: no control output unknown after reset
+.PHONY: xcheck
+xcheck:
+	BUILD=$(BUILD) tools/xcheck.sh
