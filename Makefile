@@ -5,7 +5,7 @@ include tools/tools.mk
 LEVELS = roi_partition fraser_roi
 
 .PHONY: all synth floorplan pdn place early check views-roi_partition
-.PHONY: scan cts grt route eco finish views gds signoff
+.PHONY: scan cts grt route eco finish views gds pictures signoff
 
 all: place
 
@@ -40,15 +40,42 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 
 # Floorplan and scan targets of each placed level
-check: place
-	python3 scripts/check_floorplan.py roi_partition $(BUILD)/roi_partition/place.def
-	python3 scripts/check_floorplan.py fraser_roi $(BUILD)/fraser_roi/place.def
+.PHONY: check-roi_partition check-fraser_roi
+check: check-roi_partition check-fraser_roi
+check-%: $(BUILD)/%/place.def
+	python3 scripts/check_floorplan.py $* --build $(BUILD)
 
 early: $(foreach level,$(LEVELS),early-$(level))
 early-fraser_roi: views-roi_partition
 
-# Whole sign-off, partition first, since the top reads its run
-signoff: signoff-roi_partition signoff-fraser_roi
+# Layout pictures for the documents, drawn by OpenROAD and cut down to a small palette
+OPENROAD ?= openroad
+pictures: doc/images/roi_partition.png doc/images/fraser_roi.png
+doc/images/%.png: $(BUILD)/%/finish.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=$* PICTURE_WIDTH=1200 PICTURE_FILE=$(BUILD)/$*/picture.png \
+	$(OPENROAD) -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || (tail -20 $(BUILD)/$*/picture.log; exit 1)
+	convert $(BUILD)/$*/picture.png -resize 640x -colors 64 PNG8:$@
+
+# Our own checks of the final layouts, which sign-off does not make
+STA ?= sta
+.PHONY: own-checks scan-shift-roi_partition scan-shift-fraser_roi flat-timing clock-tree tm2-spacing
+own-checks: scan-shift-roi_partition scan-shift-fraser_roi flat-timing clock-tree tm2-spacing xcheck
+scan-shift-%: gds-%
+	scripts/scan_shift.sh $*
+flat-timing: gds
+	$(STA) -no_splash -exit scripts/flat_timing.tcl
+clock-tree: gds
+	$(STA) -no_splash -exit scripts/clock_tree.tcl
+tm2-spacing: gds-fraser_roi
+	python3 scripts/tm2_spacing.py $(BUILD)/fraser_roi/final.def
+
+# Landing checks, the test command of the README
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# Whole sign-off, partition first, since the top reads its run, then our own checks
+signoff: signoff-roi_partition signoff-fraser_roi own-checks
 signoff-roi_partition: gds-roi_partition views-roi_partition
 signoff-fraser_roi: gds-fraser_roi signoff-roi_partition
 signoff-%:

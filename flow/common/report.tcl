@@ -55,3 +55,52 @@ proc report_stage {level stage} {
     report_worst_slack -max >> $file
     puts "report: [exec head -3 $file]"
 }
+
+# Registers that a port reaches through buffers and inverters alone, by port direction
+proc port_registers {{skip {}}} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach port [$block getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$port getSigType] in {POWER GROUND} || [$port getName] in $skip} continue
+        set queue [list $net]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            foreach pin [$net getITerms] {
+                set inst [$pin getInst]
+                set master [[$inst getMaster] getName]
+                if {[$port getIoType] eq "INPUT" && ![$pin isInputSignal]} continue
+                if {[$port getIoType] eq "OUTPUT" && ![$pin isOutputSignal]} continue
+                if {[$inst findITerm CLK] ne "NULL" && ![string match *slgcp* $master]} {
+                    dict set found [$inst getName] 1
+                } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                    set other [expr {[$port getIoType] eq "INPUT" ? [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet] : [[$inst findITerm A] getNet]}]
+                    if {$other ne "NULL"} { lappend queue $other }
+                }
+            }
+        }
+    }
+    dict keys $found
+}
+
+# Register clock pins that a clock net reaches through buffers, inverters and clock gates
+proc clock_tree_registers {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} continue
+            set inst [$pin getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv|slgcp|dlygate)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                }
+            } elseif {[[$pin getMTerm] getName] eq "CLK"} {
+                lappend found "[$inst getName]/CLK"
+            }
+        }
+    }
+    return $found
+}

@@ -47,7 +47,8 @@ proc swap_scan_flops {plain scan enable_port {skip_clocks {}}} {
 # Flops are ordered along a serpentine of east-west bands from north to south and cut into chains of
 # equal length. The first stage of a synchronizer is always followed by its second stage, so that its
 # output feeds that flop alone and never a port or another chain. groups is a list of
-# {name chains {flop names}}; chain k of the whole list uses scan_in[first + k] and scan_out[first + k].
+# {name chains {flop names} ?lead?}, where lead names a flop that starts the group's first chain;
+# chain k of the whole list uses scan_in[first + k] and scan_out[first + k].
 
 proc scan_order {insts band} {
     set keyed {}
@@ -118,9 +119,13 @@ proc stitch_scan_chains {scan groups first {band 40.0}} {
     set chain $first
     set lengths {}
     foreach group $groups {
-        lassign $group label count names
+        lassign $group label count names lead
         set insts [lmap name $names { $block findInst $name }]
         set order [scan_order $insts $band]
+        if {$lead ne ""} {
+            set inst [$block findInst $lead]
+            set order [linsert [lsearch -all -inline -not -exact $order $inst] 0 $inst]
+        }
         set total [llength $order]
 
         # Cuts fall evenly, one later where they would split a synchronizer
@@ -153,10 +158,12 @@ proc stitch_scan_chains {scan groups first {band 40.0}} {
     return $lengths
 }
 
+# Every drive strength of the scan flop counts, since placement may have resized some.
 proc scan_flops {scan} {
+    set family [regsub {_[0-9]+$} $scan {_*}]
     set names {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $scan} { lappend names [$inst getName] }
+        if {[string match $family [[$inst getMaster] getName]]} { lappend names [$inst getName] }
     }
     return $names
 }

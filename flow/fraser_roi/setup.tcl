@@ -67,6 +67,8 @@ set trunk_layers Metal5-TopMetal1
 set cts_cluster 8
 set cts_max_skew 0.15
 set cts_max_slew 0.20
+set port_window 0.3
+set port_delay_cell sg13g2_dlygate4sd1_1
 
 # Timing repair
 set hold_margin 0.1
@@ -80,5 +82,22 @@ set antenna_margin 30
 # Fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Slew and load repair keep this share (percent) of each limit in hand for extraction at sign-off.
+# Long wires are cut before routing: a 3.4 mm net behind one inverter read a 2.7 ns slew at
+# sign-off, five times our own extraction's figure. Below 1.5 mm the repeaters cost more delay
+# than they save, and on the routed block they only tear up the routes.
+set load_margin 15
+set max_wire 1500
+
 # ECO on the routed top
+# Hold ends under the floor are padded to the margin again: sign-off takes 12% off the wire
+# capacitance at the fast corner, which our extraction does not.
 set eco_rounds 2
+set eco_hold_floor 0.05
+
+# APB tree balance for scan shift
+set balance_cell sg13g2_dlygate4sd3_1
+set balance_step 0.6
+set balance_lead 0.6
+set shift_hold_margin 0.15
+set balance_cells 12

@@ -64,5 +64,15 @@ set antenna_margin 30
 # Fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Slew and load repair keep this share (percent) of each limit in hand for extraction at sign-off.
+# Long wires are cut before routing: a 3.4 mm net behind one inverter read a 2.7 ns slew at
+# sign-off, five times our own extraction's figure. Below 1.5 mm the repeaters cost more delay
+# than they save, and on the routed block they only tear up the routes.
+set load_margin 15
+set max_wire 1500
+
 # ECO on the routed block
+# Hold ends under the floor are padded to the margin again: sign-off takes 12% off the wire
+# capacitance at the fast corner, which our extraction does not.
 set eco_rounds 2
+set eco_hold_floor 0.05
