@@ -1,10 +1,17 @@
 include = "signoff/fraser_roi.limits.toml"
 design = "design.json"
 
+# The top is read flat with its four partitions, so every tool gets three times its usual time.
+patience = 3
+
 [files]
 synth = "build/fraser_roi/synth.v"
 def = "build/fraser_roi/final.def"
 gds = "build/fraser_roi/final.gds"
+
+# The extra rules run on one core over the whole die; a release leaves them out at this size too.
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "roi_partition"
@@ -12,8 +19,9 @@ lef = "build/roi_partition/roi_partition.lef"
 gds = "build/roi_partition/final.gds"
 lib = { slow = "build/roi_partition/roi_partition_slow.lib", typical = "build/roi_partition/roi_partition_typ.lib", fast = "build/roi_partition/roi_partition_fast.lib" }
 
-# In the functional modes the scan ports carry no traffic. The constraints give them the stream
-# budgets on the core clock, so that every port is timed.
+# In the functional modes the scan ports carry no traffic. The constraints give the core tree's
+# chains the stream budgets on the core clock and the APB chain the APB budget, so that every port
+# is timed.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func_a"]
@@ -70,7 +78,23 @@ modes = ["func_a", "func_b"]
 reason = "asynchronous assertion, release through a synchronizer on each clock"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["scan_shift"]
-reason = "test mode bypasses the reset synchronizers so that scan controls the resets directly"
+scheme = "synchroniser"
+from = ["u_apb.cfg_req", "u_apb.status_ack", "u_apb.u_cfg.ack", "u_apb.u_status.req", "u_clk_ctrl.a_on", "u_clk_ctrl.b_on", "u_clk_ctrl.sel_cur", "u_clk_ctrl.u_a_on_sync.stage2"]
+reason = "request and acknowledge of the configuration and status handshakes, and the clock mux's select and on states, each into two flops on the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.transfer"]
+to = ["u_apb.u_cfg.shadow"]
+reason = "the staging registers hold still from request to acknowledge, and the core copies them through the shadows' clock gate, which its synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_status.hold"]
+to = ["u_apb.irq_status", "u_apb.snapshot"]
+reason = "the core's hold registers hold still from request to acknowledge, and the APB side copies them only on its synchronized request"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no register of the map has a writable field above bit 23"

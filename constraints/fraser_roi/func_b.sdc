@@ -48,12 +48,19 @@ set_output_delay {*}$core -max 5.2 $stream_outputs
 set_output_delay {*}$core -min 0.0 $stream_outputs
 
 # Scan chains
-# The chains shift only in scan_shift. Here the ports get the stream budget on the core clock, so that
-# every port is constrained while scan_en keeps them off the functional paths.
-set_input_delay {*}$core -max 4.7 [get_ports scan_in*]
-set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core -max 5.2 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+# The chains shift only in scan_shift. Here the ports get a budget on the clock of the tree that
+# their chain runs on, so that every port is timed while scan_en keeps them off the functional
+# paths. Chains 0 to 18 run on the core tree and chain 19 on the APB tree.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
+set_input_delay {*}$core -max 4.7 $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_output_delay {*}$core -max 5.2 $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+set_input_delay {*}$apb -max 16.0 [get_ports {scan_in[19]}]
+set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[19]}]
+set_output_delay {*}$apb -max 16.0 [get_ports {scan_out[19]}]
+set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[19]}]
 
 # APB3 and interrupt, west edge
 set apb_inputs [get_ports {paddr* psel penable pwrite pwdata*}]
