@@ -1,0 +1,25 @@
+Runs
+====
+
+Each layout run below was built by ``make`` from the RTL of its day. Slack
+is the worst over the func modes at the slow corner for setup and at the fast corner for hold,
+by our own extraction unless the stage is a sign-off run, whose figures are the sign-off's. Hold
+in shift is given where it bound. Overflow is what global route could not place within the full
+track capacity, and DRC counts the router's markers, or the deck's in a sign-off run. Area is
+standard-cell area without fill.
+
+===  =============  ==================  ========  ========  ====================  ========  =====  ==========
+Run  Level          Stage reached       WNS (ns)  TNS (ns)  Hold (ns)             Overflow  DRC    Area (um²)
+===  =============  ==================  ========  ========  ====================  ========  =====  ==========
+001  both           synthesis           see run   see run   n/a                   n/a       n/a    n/a
+002  roi_partition  routed, first       +0.471    0         -0.527 (slow)         0         0      387,380
+002  roi_partition  routed, ECO         +0.324    0         +0.095                0         0      380,819
+003  roi_partition  sign-off, stopped   +0.32     0         +0.09                 0         n/a    380,819
+004  fraser_roi     clock tree          +0.359    0         +0.100                n/a       n/a    n/a
+005  fraser_roi     sign-off groups     +0.314    0         -2.295 (shift, slow)  0         0      673,230
+006  roi_partition  sign-off, whole     +0.408    0         +0.081                0         0      381,080
+007  fraser_roi     sign-off, whole     +0.100    0         +0.096                0         0      750,300
+===  =============  ==================  ========  ========  ====================  ========  =====  ==========
+
+Run 007's DRC column is the router's count; the deck's had not finished when the table was
+written.
