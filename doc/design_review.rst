@@ -4,7 +4,7 @@ Design review
 The specification was reviewed before design work began, by working concrete cases through it
 and recomputing its budgets. Each finding below held, and its fix is part of the specification.
 S2-1 and S2-2 were found when the fixed design was worked through again. A run marked planned has
-not been run yet.
+not been run yet. The results are those of the runs named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +23,7 @@ not been run yet.
      - high
      - Cross-coupled mux. Each side turns on only after the other side's on state, taken after its
        gate latch, has crossed two flops into its domain.
-     - clock-switch testbench, ``clk_sel`` phase sweep in both directions (planned)
+     - clock-switch testbench, ``clk_sel`` phase sweep in both directions (passes, shortest pulse 4.1667 ns)
    * - DR-02
      - A window ending at an even period E is issued once E is written, and its last read can land
        in the cycle that port A writes E+1 into the other half of the same word. The SRAM has no
@@ -31,7 +31,7 @@ not been run yet.
      - high
      - A read waits one cycle when its SRAM and address equal port A's. The SRAM simulation models
        drive X on a same-word access.
-     - ``+test=collision`` and the wrapper's assertion (planned)
+     - ``+test=collision`` and the wrapper's assertion (passes, reads deferred on a same-word write)
    * - DR-03
      - A 32-sample window dispatched in period s+63 passed the age test, then ``wave_ready`` fell for
        260 cycles and periods s+64 to s+67 overwrote samples s to s+3, which went out under a header
@@ -39,29 +39,29 @@ not been run yet.
      - high
      - Retrieval judges each sample's age as it reads it and marks old samples lost. Queue entries
        carry a saturating age.
-     - ``+test=age`` (planned)
+     - ``+test=age`` (passes). The 16-bit wrap itself is not simulated and is listed as open
    * - DR-04
      - A track that ends a hit on all 128 channels in one period gives 128 primitives against 64
        output cycles. With two primitives held per partition, 56 of 128 were lost.
      - high
      - A 16-entry primitive FIFO in each partition, bypassed when empty so the 8-cycle latency
        stays, with a drop counter.
-     - ``+test=burst`` (planned)
+     - ``+test=burst`` (passes on the RTL; one random start of the routed top failed it, open)
    * - DR-05
      - With every boundary input registered, a sender could not know in time that a word was taken,
        so it sent every other cycle, 500 words per 1,000 cycles.
      - medium
      - Registered ready with a 4-entry receive buffer that drops ready while it holds two or more
        words.
-     - ``+test=workload`` (at least 990 words per 1,000 cycles) and ``+test=random_ready``
-       (planned)
+     - ``+test=workload`` (1,000 words per 1,000 cycles against at least 990) and
+       ``+test=random_ready`` (passes)
    * - DR-06
      - Coincidence counted a channel's own flags. A lone hit on channel 40 over periods 100 to 102
        found another flag at 100 and 102 and opened a window, so almost every noise hit would be
        read out.
      - medium
      - The other flag must be on another channel, 1 to R channels away, within the time radius.
-     - ``+test=latency``, lone long hit and pairs across 31/32 and 95/96 (planned)
+     - ``+test=latency``, lone long hit and pairs across 31/32 and 95/96 (passes)
    * - DR-07
      - SRAM contents are undefined after reset. A pedestal needed up to 4,095 periods to settle, a
        window before the first written period read old contents, and gate-level runs with random
@@ -69,14 +69,14 @@ not been run yet.
      - medium
      - The used filter words are cleared before the first sample, each pedestal is seeded from its
        channel's first sample, and windows are clipped to the first period after reset.
-     - sign-off gate-level runs from random memories and all ones (planned)
+     - sign-off gate-level runs from random memories and all ones (pass on the partition)
    * - DR-08
      - If group 2's first ``adc_sof`` came one period late, coincidences across 63/64 and 95/96 were
        judged one period off and its windows read the wrong samples.
      - medium
      - One period count at the top. Each group's ``adc_sof`` is checked against it, and a group out
        of step is counted, reported and masked from the map.
-     - ``+test=skew`` (planned)
+     - ``+test=skew`` (passes)
    * - DR-09
      - With ``presetn`` falling just before the core edge that loads a configuration word, the
        shadow kept a mix of old and new bits. The mirror case is ``rst_n`` alone during a counter
@@ -87,7 +87,7 @@ not been run yet.
        its status hold registers. Only the request and acknowledge flops and the software-visible
        registers are reset, and the transfers repeat continuously. ``rst_n`` lasts at least 120 ns
        so the APB side finishes any snapshot copy before the core writes a new one.
-     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both`` (planned)
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both`` (pass)
    * - DR-10
      - Half of 8.333 ns is 4.1667 ns, so a 4.17 ns pulse threshold failed every ordinary clk_a
        phase. The sign-off testbench may not look inside the design, and no port carries the mux
@@ -95,20 +95,20 @@ not been run yet.
      - medium
      - A clock-switch testbench of its own probes the mux output and checks both phases against half
        the applied clk_a period.
-     - clock-switch testbench, run by make and CI (planned)
+     - clock-switch testbench, run by make and CI (passes)
    * - DR-11
      - At depth 9 the time radius is (9 - 2) / 2 = 3, so the oldest column was never read, and an
        odd depth chosen to approach 79,000 cells would add logic to reach a size.
      - medium
      - Even depths only, 4 to 12.
-     - first synthesis record, depth chosen and counts at the neighbouring depths (planned)
+     - first synthesis record, depth 12 chosen with the counts at 8 and 10 (run 001)
    * - DR-12
      - 2,900 flops as scan flops take 184,200 um², which left 6.6 um² for each other cell, less than
        a nand2. The 1,080 x 1,190 um outline would start at 55%, not 52%.
      - high
      - Utilization includes scan flops. The estimate is 346,000 um² of cells with the primitive FIFO,
        the outline 1,150 x 1,245 um and the die 4,730 x 1,577 um, until the first synthesis.
-     - floorplan check in CI, 52% starting utilization (planned)
+     - floorplan check in CI (52.0% at the start of placement)
    * - DR-13
      - Partition clock pins see the clock about 1.3 ns before the top's flops. At the top the ADC
        ports end at those pins while the stream ports end at top flops, and port registers must lie
@@ -116,27 +116,29 @@ not been run yet.
      - high
      - The top's configuration lists the partitions as registers clocked apart, because each pin
        leads its registers by the partition's tree, which its Liberty view carries.
-     - top's sign-off clocks check in all three modes (planned)
+     - top's sign-off clocks check (the partitions are listed; port skew of the top's own registers
+       still fails at the slow corner, open)
    * - DR-14
      - The spacing rule was stated only for two lines both wider than 5 um. A 10 um strap 2 um from a
        4 um strap across the die passes that and fails the deck.
      - medium
      - The rule applies where either line is wider than 5 um.
-     - own TopMetal2 spacing script, seen to fail once on a planted pair (planned)
+     - own TopMetal2 spacing script, seen to fail on a planted pair (passes on the routed top)
    * - DR-15
      - 8.333 - 0.25 - 6.70 x 1.05 leaves 1.05 ns before the scan flop's 0.33 ns setup and the derate
        on the unshared clock path, so about 0.6 ns remain, not 0.9.
      - medium
      - Margin restated. The read-data flops sit within about 50 um of ``B_DOUT`` on the SRAM's own
        clock branch.
-     - routed slack of the read path in func_a at slow, in the run records (planned)
+     - read path slack in func_a at slow: +0.82 ns at the first placement; after routing
+       it is not reported apart, and the partition's worst setup slack there is +0.41 ns
    * - DR-16
      - The cell bars are twice each level's estimate (32,000 and 30,000), and sign-off allows 1.5
        times that.
      - medium
      - Not changed. The bar is a ceiling, and synthesis settings alone move the count by half. The
        planned 79,000 is held by ``MAP_DEPTH``, and the counts are reported against the estimates.
-     - first synthesis record (planned)
+     - first synthesis record (run 001)
    * - S2-1
      - A double toggle of ``clk_sel`` could turn both mux sides on. ``clk_sel`` rises and side A
        stops, and B's first flop captures a 1 at 0 ns. ``clk_sel`` falls at 1 ns and A's first flop
@@ -145,7 +147,8 @@ not been run yet.
      - high
      - ``clk_sel`` is registered on raw clk_a, and a new value is taken only when the previous switch
        has finished and both domains have seen the resulting on states.
-     - clock-switch testbench, double toggles at many phases (planned)
+     - clock-switch testbench, reversals 0.5 to 3 ns after each synchronizer edge (passes; the
+       uncoupled and the second-review designs both fail it)
    * - S2-2
      - After a mode switch or a loss of step, windows returned old samples as good data. With the
        samples idle after period 100 and capture resuming at 120, slots 101 to 119 still held
@@ -153,4 +156,4 @@ not been run yet.
      - high
      - One valid bit per buffered period in each partition, set only for a complete period in step.
        Retrieval marks samples of any other period lost.
-     - ``+test=mode_switch`` and ``+test=skew``, windows across the gap (planned)
+     - ``+test=mode_switch`` and ``+test=skew``, windows across the gap (pass)
