@@ -61,8 +61,8 @@ step bench_partition signoff_partial "$out/bench_partition" run signoff/roi_part
 step clock_switch env BUILD_DIR="$out/clock_switch" bash scripts/run_clk_switch.sh
 step xcheck make xcheck
 
-# both levels through global placement (the top needs the partition's views), with the flow's own checks
-step place make place
+# both levels through global placement, with the partition's views at every corner, which the top reads
+step place make place views
 step floorplan_check make check
 step placed_checks make placed-checks
 
