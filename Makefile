@@ -74,9 +74,15 @@ tm2-spacing: gds-fraser_roi
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off, partition first, since the top reads its run, then our own checks
-signoff: signoff-roi_partition signoff-fraser_roi own-checks
+# Whole sign-off, partition first, since the top reads its run, then our own checks. Every step
+# runs even when one before it fails, so that one make signoff reports every miss.
+signoff:
+	status=0; \
+	$(MAKE) signoff-roi_partition || status=1; \
+	$(MAKE) signoff-fraser_roi || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 signoff-roi_partition: gds-roi_partition views-roi_partition
-signoff-fraser_roi: gds-fraser_roi signoff-roi_partition
+signoff-fraser_roi: gds-fraser_roi
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --out $(BUILD)/signoff/$*
