@@ -19,6 +19,7 @@ Run  Level          Stage reached       WNS (ns)  TNS (ns)  Hold (ns)           
 005  fraser_roi     sign-off groups     +0.314    0         -2.295 (shift, slow)  0         0      673,230
 006  roi_partition  sign-off, whole     +0.408    0         +0.081                0         0      381,080
 007  fraser_roi     sign-off, whole     +0.100    0         +0.096                0         0      750,300
+008  fraser_roi     sign-off groups     +0.577    0         +0.130                0         0      771,305
 ===  =============  ==================  ========  ========  ====================  ========  =====  ==========
 
 Run 007's DRC column is the router's count; the deck's had not finished when the table was

@@ -63,7 +63,7 @@ detailed_placement
 
 # Shift hold
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $shift_hold_margin
+repair_timing -hold -hold_margin $shift_hold_margin -hold_beyond $shift_hold_beyond
 detailed_placement
 
 estimate_parasitics -placement

@@ -100,17 +100,23 @@ set_dont_touch [list [$core_root getName] clk_trunk_root clk_trunk_left clk_trun
 # Trees are built below the taps, behind the top's clock gates, on the APB tree and on the two pad
 # clocks that run the mux control. The partitions' pins carry their internal latency from the
 # Liberty view, against which the leaf trees of the top's registers are balanced.
+# The builder counts the latency behind a clock gate only where the gate's own tree already
+# stands. Built in one call, the gated registers came 0.8 ns after the rest, so the gated nets
+# get their trees first and the trees below the taps are built on top of them.
 set tree_nets [lmap net $tap_nets { $net getName }]
 set apb_root [[[$block findInst u_clk_ctrl.u_apb_mux.u_cell] findITerm X] getNet]
 lappend tree_nets [$apb_root getName]
+set gated_nets {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     set source [[$inst findITerm CLK] getNet]
-    if {[$source getName] in $tree_nets} { lappend tree_nets [[[$inst findITerm GCLK] getNet] getName] }
+    if {[$source getName] in $tree_nets} { lappend gated_nets [[[$inst findITerm GCLK] getNet] getName] }
 }
 foreach port {clk_a clk_b} {
     lappend tree_nets [[[$block findBTerm $port] getNet] getName]
 }
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $cts_cluster -max_skew $cts_max_skew -max_slew $cts_max_slew
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $cts_cluster -max_skew $cts_max_skew -max_slew $cts_max_slew
 detailed_placement
@@ -120,9 +126,8 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 
 # Port registers near the mean
-# Most of the top's registers sit behind clock gates, whose branches the tree does not balance
-# against the rest, so the ungated registers at the ports lead the clock's mean by about 0.5 ns at
-# the slow corner. Each leaf net of such registers gets a delay cell in front of them.
+# Sign-off bounds the skew of port registers against the clock's mean. Each leaf net of port
+# registers that still lead the mean by more than port_window gets a delay cell in front of them.
 estimate_parasitics -placement
 set latencies [dict get [::clock_arrival::sinks clk_a] slow]
 set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]

@@ -99,5 +99,11 @@ set eco_hold_floor 0.05
 set balance_cell sg13g2_dlygate4sd3_1
 set balance_step 0.6
 set balance_lead 0.6
-set shift_hold_margin 0.15
 set balance_cells 12
+
+# Shift hold is repaired before routing, against port budgets at the mean of the top's registers
+# alone, where sign-off's mean takes in the partitions' registers too. Every end that repair takes
+# on is padded 0.05 ns past the margin, since an input port path repaired to 0.15 ns came out of the
+# flat check 0.020 ns short at the fast corner.
+set shift_hold_margin 0.15
+set shift_hold_beyond 0.05
