@@ -20,7 +20,9 @@ Run  Level          Stage reached       WNS (ns)  TNS (ns)  Hold (ns)           
 006  roi_partition  sign-off, whole     +0.408    0         +0.081                0         0      381,080
 007  fraser_roi     sign-off, whole     +0.100    0         +0.096                0         0      750,300
 008  fraser_roi     sign-off groups     +0.577    0         +0.130                0         0      771,305
+009  roi_partition  sign-off, PASS      +0.404    0         +0.080                0         0      379,760
 ===  =============  ==================  ========  ========  ====================  ========  =====  ==========
 
-Run 007's DRC column is the router's count; the deck's had not finished when the table was
-written.
+Run 007's DRC column is the router's count. Its whole run was stopped during DRC and LVS and gave
+no verdict. Run 009 is the release build of commit 32f6e4f from a clean clone; its partition is
+the one that run 008's top was built on.
