@@ -5,9 +5,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/fraser_roi/synth.v"
-def = "build/fraser_roi/final.def"
-gds = "build/fraser_roi/final.gds"
+synth = "$build/fraser_roi/synth.v"
+def = "$build/fraser_roi/final.def"
+gds = "$build/fraser_roi/final.gds"
 
 # The extra rules run on one core over the whole die; a release leaves them out at this size too.
 [decks]
@@ -15,9 +15,9 @@ extra_rules = false
 
 [[macro]]
 name = "roi_partition"
-lef = "build/roi_partition/roi_partition.lef"
-gds = "build/roi_partition/final.gds"
-lib = { slow = "build/roi_partition/roi_partition_slow.lib", typical = "build/roi_partition/roi_partition_typ.lib", fast = "build/roi_partition/roi_partition_fast.lib" }
+lef = "$build/roi_partition/roi_partition.lef"
+gds = "$build/roi_partition/final.gds"
+lib = { slow = "$build/roi_partition/roi_partition_slow.lib", typical = "$build/roi_partition/roi_partition_typ.lib", fast = "$build/roi_partition/roi_partition_fast.lib" }
 
 # In the functional modes the scan ports carry no traffic. The constraints give the core tree's
 # chains the stream budgets on the core clock and the APB chain the APB budget, so that every port
@@ -98,3 +98,7 @@ reason = "the core's hold registers hold still from request to acknowledge, and 
 what = "unread_input"
 names = ["pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "no register of the map has a writable field above bit 23"
+
+# The build folder, so that a trial build can be judged with -D build=FOLDER
+[vars]
+build = "build"

@@ -2,9 +2,9 @@ include = "signoff/roi_partition.limits.toml"
 design = "designs/roi_partition.json"
 
 [files]
-synth = "build/roi_partition/synth.v"
-def = "build/roi_partition/final.def"
-gds = "build/roi_partition/final.gds"
+synth = "$build/roi_partition/synth.v"
+def = "$build/roi_partition/final.def"
+gds = "$build/roi_partition/final.gds"
 
 # Port budgets. Every output leaves a flop and every input enters one, so a path across the edge is
 # a flop, a wire with its buffers on each side, and a flop. Each side gets half of the period less
@@ -65,3 +65,7 @@ reason = "scan flops replace the plain ones after the floorplan and the chains a
 what = "unread_input"
 names = ["desc_start[0]", "test_mode"]
 reason = "windows start on even periods, so the start's bit 0 is never read; test_mode is a port of every copy for the top's test wiring and has no function inside"
+
+# The build folder, so that a trial build can be judged with -D build=FOLDER
+[vars]
+build = "build"
