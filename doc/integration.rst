@@ -142,8 +142,8 @@ is wider than 5 um over more than 50 um side by side).
 Hand-off views
 --------------
 
-The views below are built by the Makefile from one layout, for the partition and the top. None
-exists yet, because none can be built before the layout.
+The views below are built by the Makefile from one layout, in ``build/LEVEL/`` (``make gds`` and
+``make views``). None is committed.
 
 .. list-table::
    :header-rows: 1
@@ -153,23 +153,25 @@ exists yet, because none can be built before the layout.
      - Content
      - Status
    * - GDS
-     - merged layout with the SRAMs and standard cells
-     - not built yet
+     - merged layout with the SRAMs and standard cells (``final.gds``)
+     - both levels
    * - LEF
-     - abstract with pins and obstructions
-     - not built yet
+     - abstract with pins and obstructions (``roi_partition.lef``)
+     - partition only
    * - Liberty
-     - timing model for slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C
-     - not built yet
+     - timing model for slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, one corner a session
+     - partition only
    * - netlist
-     - final Verilog netlist with scan
-     - not built yet
+     - final Verilog netlist with scan (``final.v``)
+     - both levels
    * - SPEF
-     - parasitics for each corner
-     - not built yet
+     - parasitics from our own extraction (``final.spef``), one file for all corners
+     - both levels
    * - SDC
-     - constraints for func_a, func_b and scan_shift
-     - not built yet
+     - constraints for func_a, func_b and scan_shift, in ``constraints/LEVEL/``
+     - both levels
+
+The top's own LEF and Liberty are not written yet.
 
 
 Sign-off
@@ -179,4 +181,5 @@ The block is judged by the installed ``signoff`` command, with one configuration
 ``roi_partition`` and one for ``fraser_roi`` in ``signoff/``. The partition is run first, then the
 top, which lists the partitions as registers clocked apart for the port-register check. The block is
 ready for hand-off when a run of ``make signoff`` from a clean checkout gives SIGNOFF PASS at both
-levels in all three modes from one layout. It has not been run yet.
+levels in all three modes from one layout. The partition has passed; the top has not (see the
+README).
