@@ -56,6 +56,8 @@ stitch_scan_chains $scan_flop [list [list core $core_chains $core_flops] [list a
 
 # Port buffers and design repair, scan_en's tree included
 buffer_ports
+
+buffer_bare_inputs
 estimate_parasitics -placement
 repair_design -case_ports -max_wire_length $max_wire
 detailed_placement

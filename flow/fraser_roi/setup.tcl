@@ -107,3 +107,26 @@ set balance_cells 12
 # flat check 0.020 ns short at the fast corner.
 set shift_hold_margin 0.15
 set shift_hold_beyond 0.05
+
+# buffer_ports passes over inputs under case analysis (rst_n in shift), so every input that still
+# meets a cell other than a buffer or a hold delay cell gets one.
+proc buffer_bare_inputs {} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach port [$block getBTerms] {
+        if {[$port getIoType] ne "INPUT" || [$port getName] in {clk_a clk_b pclk scan_clk}} continue
+        set net [$port getNet]
+        if {$net eq "NULL"} continue
+        set bare 0
+        foreach pin [$net getITerms] {
+            set master [[$pin getInst] getMaster]
+            if {[$master isBlock] || ![string match "sg13g2_buf_*" [$master getName]] && ![string match "sg13g2_dlygate*" [$master getName]]} { set bare 1 }
+        }
+        if {$bare} {
+            set name [string map {[ _ ] _} [$port getName]]_input
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name $name -net_name $name
+            incr added
+        }
+    }
+    puts "port buffers: $added inputs buffered"
+}
