@@ -604,9 +604,16 @@ Size
 
 The planned size is 16,000 cells a partition and 15,000 at the top, 79,000 in all. The top's
 coincidence map is about 128 x ``MAP_DEPTH`` flag flops plus 128 channel window states and the
-neighbour logic, roughly 7,000 cells at depth 8. ``MAP_DEPTH`` is chosen by the first synthesis as
-the even value from 4 to 12 that comes nearest 79,000 cells, and is pending that synthesis until
-then. Its record gives the counts at the neighbouring even depths.
+neighbour logic, roughly 7,000 cells at depth 8. ``MAP_DEPTH`` is the even value from 4 to 12
+whose total comes nearest 79,000 cells. The first synthesis gave 12,101 cells a partition and
+21,607, 22,334 and 22,899 at the top for depths 8, 10 and 12, so every depth stays under 79,000
+and ``MAP_DEPTH`` is 12 (about 71,300 cells in all).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1e25802. From there on an RTL change needs a reason from a report, a
+review or a failing test, recorded in the run records or the design review table.
 
 
 Verification

@@ -21,6 +21,7 @@ Run  Level          Stage reached       WNS (ns)  TNS (ns)  Hold (ns)           
 007  fraser_roi     sign-off, whole     +0.100    0         +0.096                0         0      750,300
 008  fraser_roi     sign-off groups     +0.577    0         +0.130                0         0      771,305
 009  roi_partition  sign-off, PASS      +0.404    0         +0.080                0         0      379,760
+010  fraser_roi     sign-off, partial   +0.467    0         +0.138                0         n/a    see run
 ===  =============  ==================  ========  ========  ====================  ========  =====  ==========
 
 Run 007's DRC column is the router's count. Its whole run was stopped during DRC and LVS and gave
