@@ -124,6 +124,21 @@ $(eval $(call stage_rules,fraser_roi,route,$(BUILD)/fraser_roi/balance.def))
 $(eval $(call stage_rules,fraser_roi,eco,$(BUILD)/fraser_roi/route.def))
 $(eval $(call stage_rules,fraser_roi,finish,$(BUILD)/fraser_roi/eco.def))
 
+# Hand-off views of the top: abstract and one Liberty view a corner, from the routed block
+TOP_VIEW_INPUTS = $(BUILD)/fraser_roi/finish.def $(BUILD)/roi_partition/roi_partition.lef \
+	$(foreach corner,slow typ fast,$(BUILD)/roi_partition/roi_partition_$(corner).lib)
+
+$(BUILD)/fraser_roi/view.sig: $(TOP_VIEW_INPUTS) FORCE
+	$(call content_sig,$@,$(TOP_VIEW_INPUTS) $(FLOW_COMMON) flow/fraser_roi/setup.tcl flow/fraser_roi/view.tcl flow/fraser_roi/abstract.tcl constraints/fraser_roi/func_a.sdc)
+
+$(BUILD)/fraser_roi/fraser_roi.lef: $(BUILD)/fraser_roi/view.sig
+	$(LAYPNR) -exit flow/fraser_roi/abstract.tcl > $(BUILD)/fraser_roi/abstract.log 2>&1 || (tail -20 $(BUILD)/fraser_roi/abstract.log; exit 1)
+
+$(BUILD)/fraser_roi/fraser_roi_%.lib: $(BUILD)/fraser_roi/view.sig
+	VIEW_CORNER=$* $(LAYPNR) -exit flow/fraser_roi/view.tcl > $(BUILD)/fraser_roi/view_$*.log 2>&1 || (tail -20 $(BUILD)/fraser_roi/view_$*.log; exit 1)
+
+views-fraser_roi: $(BUILD)/fraser_roi/fraser_roi.lef $(foreach corner,slow typ fast,$(BUILD)/fraser_roi/fraser_roi_$(corner).lib)
+
 $(BUILD)/fraser_roi/gds.sig: $(BUILD)/fraser_roi/finish.def $(BUILD)/roi_partition/final.gds FORCE
 	$(call content_sig,$@,$(BUILD)/fraser_roi/final.def $(BUILD)/roi_partition/final.gds $(FLOW_COMMON) flow/fraser_roi/setup.tcl flow/fraser_roi/gds.tcl)
 
