@@ -10,6 +10,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set shift_sdc [layout_sdc $level constraints/$level/scan_shift.sdc shift]
 set ::clock_tree_built 1
 open_stage $level grt $shift_sdc [list $partition_lef] $partition_libs {slow fast}
+keep_port_buffers
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_kit_wires

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set flow_sdc [layout_sdc $level $sdc flow]
 open_stage $level scan $flow_sdc [list $partition_lef] $partition_libs {slow fast}
+keep_port_buffers
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_kit_wires

@@ -61,6 +61,7 @@ buffer_bare_inputs
 estimate_parasitics -placement
 repair_design -case_ports -max_wire_length $max_wire
 detailed_placement
+keep_port_buffers
 
 estimate_parasitics -placement
 report_stage $level scan

@@ -130,3 +130,26 @@ proc buffer_bare_inputs {} {
     }
     puts "port buffers: $added inputs buffered"
 }
+
+# Timing repair in later stages may move the loads of a port buffer onto the port's own net (setup
+# repair put the reset synchronizer flops on rst_n). Each stage after scan marks every input's port
+# net dont_touch once it meets only buffers, hold delay cells or partition pins.
+proc keep_port_buffers {} {
+    set block [ord::get_db_block]
+    set kept 0
+    foreach port [$block getBTerms] {
+        if {[$port getIoType] ne "INPUT" || [$port getName] in {clk_a clk_b pclk scan_clk}} continue
+        set net [$port getNet]
+        if {$net eq "NULL"} continue
+        set buffered 1
+        foreach pin [$net getITerms] {
+            set master [[$pin getInst] getMaster]
+            if {![string match "sg13g2_buf_*" [$master getName]] && ![string match "sg13g2_dlygate*" [$master getName]]} { set buffered 0 }
+        }
+        if {$buffered} {
+            $net setDoNotTouch 1
+            incr kept
+        }
+    }
+    puts "port buffers: $kept input nets kept"
+}
