@@ -4,7 +4,7 @@ include tools/tools.mk
 
 LEVELS = roi_partition fraser_roi
 
-.PHONY: all synth floorplan pdn place early check views-roi_partition
+.PHONY: all synth floorplan pdn place early check views-roi_partition views-fraser_roi
 .PHONY: scan cts grt route eco finish views gds pictures signoff
 
 all: place
@@ -21,7 +21,7 @@ route: $(foreach level,$(LEVELS),route-$(level))
 eco: $(foreach level,$(LEVELS),eco-$(level))
 finish: $(foreach level,$(LEVELS),finish-$(level))
 gds: $(foreach level,$(LEVELS),gds-$(level))
-views: views-roi_partition
+views: views-roi_partition views-fraser_roi
 
 define level_targets
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) scan-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) finish-$(1) gds-$(1) signoff-$(1)
@@ -83,6 +83,6 @@ signoff:
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 signoff-roi_partition: gds-roi_partition views-roi_partition
-signoff-fraser_roi: gds-fraser_roi
+signoff-fraser_roi: gds-fraser_roi views-fraser_roi
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --out $(BUILD)/signoff/$*

@@ -156,11 +156,11 @@ The views below are built by the Makefile from one layout, in ``build/LEVEL/`` (
      - merged layout with the SRAMs and standard cells (``final.gds``)
      - both levels
    * - LEF
-     - abstract with pins and obstructions (``roi_partition.lef``)
-     - partition only
+     - abstract with pins and obstructions (``LEVEL.lef``)
+     - both levels
    * - Liberty
      - timing model for slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, one corner a session
-     - partition only
+     - both levels
    * - netlist
      - final Verilog netlist with scan (``final.v``)
      - both levels
@@ -171,7 +171,9 @@ The views below are built by the Makefile from one layout, in ``build/LEVEL/`` (
      - constraints for func_a, func_b and scan_shift, in ``constraints/LEVEL/``
      - both levels
 
-The top's own LEF and Liberty are not written yet.
+The Liberty views are written from the func_a constraints without the port drivers, so they time
+the core on clk_a. The top's view reads each partition's view of the same corner. A chip that runs
+the top on clk_b or in shift uses the SDC of that mode with the netlist and SPEF instead.
 
 
 Sign-off
