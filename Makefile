@@ -82,7 +82,8 @@ signoff:
 	$(MAKE) signoff-fraser_roi || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+# Each level's target names its recipe: a pattern rule gives no recipe to a phony target.
 signoff-roi_partition: gds-roi_partition views-roi_partition
+	$(SIGNOFF) run signoff/roi_partition.toml --out $(BUILD)/signoff/roi_partition
 signoff-fraser_roi: gds-fraser_roi views-fraser_roi
-signoff-%:
-	$(SIGNOFF) run signoff/$*.toml --out $(BUILD)/signoff/$*
+	$(SIGNOFF) run signoff/fraser_roi.toml --out $(BUILD)/signoff/fraser_roi
