@@ -301,7 +301,9 @@ pulse. B sees A off and the new selection two or three clk_b edges later, and B'
 follows its enable. The core clock is low for at least two clk_b periods (20.8 ns) between the
 last A pulse and the first B pulse. By the synchronizer depths a switch takes about 100 ns
 (estimate), and a new ``clk_sel`` value is taken about 30 ns after that. A ``clk_sel`` that
-toggles twice inside a switch is handled as two switches, one after the other.
+toggles twice inside a switch is handled as two switches, one after the other. The core clock
+carries only whole phases of one pad clock, so two of its rising edges are never closer than one
+clk_a period (8.333 ns), however ``clk_sel`` moves.
 
 We register ``clk_sel`` and wait for the finished switch because the cross-coupling alone does
 not stop both sides turning on. For example, clk_sel rises and side A stops, and B sees it and
@@ -673,6 +675,14 @@ output, which no port carries. It switches between modes A and B in both directi
 samples idle, at many phases of ``clk_sel`` against both clocks and with double toggles. It
 checks that no high or low pulse at the mux output is shorter than half the applied clk_a period
 (4.1667 ns at 8.333 ns) and that capture resumes within 64 cycles.
+
+A second testbench of the top (``tb/clk_sel_tb.sv``) sees the mux from the ports alone. It fills
+the primitive FIFOs, stops the samples and lets the backlog leave one word a core cycle while
+``clk_sel`` leaves the running clock for 16 to 48 ns and comes back before that switch has
+finished, 60 times a run at random phases. No two changes of the stream outputs may come closer
+than one clk_a period, and the other clock must show in at least two gaps of exactly its period
+after each reversal, since the reversal is two switches. It runs from clk_a (``+test=reversal_a``)
+and from clk_b (``+test=reversal_b``) and counts in sign-off's mutant draw.
 
 Our own scripts also cover a scan shift simulation through every chain, a short four-state
 simulation in which no control output is unknown after reset, flat timing across the two levels,

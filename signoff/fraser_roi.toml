@@ -99,6 +99,12 @@ what = "unread_input"
 names = ["pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "no register of the map has a writable field above bit 23"
 
+# The mux seen from the ports: clk_sel reversed while a switch is still running
+[[extra_bench]]
+top = "clk_sel_tb"
+files = ["tb/clk_sel_tb.sv"]
+plusargs = ["+test=reversal_a +seed=1", "+test=reversal_b +seed=2"]
+
 # The build folder, so that a trial build can be judged with -D build=FOLDER
 [vars]
 build = "build"
