@@ -655,7 +655,8 @@ line, and two runs print figures that sign-off collects.
      - one group's ``adc_sof`` out of step, step-lost and order-error counts and masking
    * - ``+test=mode_switch``
      - the core on clk_b, switches in both directions with the samples idle, windows across the gap
-       marked lost, and a closing phase in test mode with everything on scan_clk
+       marked lost, four ``clk_sel`` reversals from each clock with a primitive backlog, and a
+       closing phase in test mode with everything on scan_clk
    * - ``+test=reset_core``
      - ``rst_n`` alone at 120 ns in mid-traffic and across both transfers, and an access in the
        first cycle after, from a random start state
@@ -676,13 +677,15 @@ samples idle, at many phases of ``clk_sel`` against both clocks and with double 
 checks that no high or low pulse at the mux output is shorter than half the applied clk_a period
 (4.1667 ns at 8.333 ns) and that capture resumes within 64 cycles.
 
-A second testbench of the top (``tb/clk_sel_tb.sv``) sees the mux from the ports alone. It fills
-the primitive FIFOs, stops the samples and lets the backlog leave one word a core cycle while
-``clk_sel`` leaves the running clock for 16 to 48 ns and comes back before that switch has
+In every run of the main testbench, two changes of the stream outputs in functional mode must not
+come closer than one clk_a period. A second testbench of the top (``tb/clk_sel_tb.sv``) sees the
+mux from the ports alone in more cases. It fills the primitive FIFOs, stops the samples and lets
+the backlog leave one word a core cycle while ``clk_sel`` leaves the running clock for 16 to 48 ns and comes back before that switch has
 finished, 60 times a run at random phases. No two changes of the stream outputs may come closer
 than one clk_a period, and the other clock must show in at least two gaps of exactly its period
 after each reversal, since the reversal is two switches. It runs from clk_a (``+test=reversal_a``)
-and from clk_b (``+test=reversal_b``) and counts in sign-off's mutant draw.
+and from clk_b (``+test=reversal_b``). The mode_switch run of the main testbench makes the same
+checks on eight reversals, four from each clock.
 
 Our own scripts also cover a scan shift simulation through every chain, a short four-state
 simulation in which no control output is unknown after reset, flat timing across the two levels,

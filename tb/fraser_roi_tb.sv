@@ -764,6 +764,59 @@ module fraser_roi_tb;
         words_since_reset++;
     endtask
 
+    // Stream output spacing
+    // The stream outputs are core flops and the mux passes only whole phases of one pad clock, so in
+    // functional mode two changes are never closer than one clk_a period, also across a switch.
+    // Changes in one time step belong to one edge. The check rests while rst_n is low, because the
+    // reset clears the outputs at any time, and in test mode, where scan_clk drives the core.
+    localparam realtime TOLERANCE = 0.001;
+    realtime last_change = -1.0;
+    realtime shortest_gap = 1.0e9;
+    realtime away_period = 0.0;
+    longint  output_changes = 0;
+    longint  away_gaps = 0;
+
+    always @(prim_valid or prim_data or wave_valid or wave_data or wave_last) begin
+        if (!reset_has_acted || !rst_n || test_mode) begin
+            last_change = -1.0;
+        end else if ($realtime != last_change) begin
+            if (last_change >= 0.0) begin
+                realtime gap;
+                gap = $realtime - last_change;
+                if (gap < shortest_gap) shortest_gap = gap;
+                if (gap < period_a - TOLERANCE)
+                    fail($sformatf("stream outputs changed %0.3f ns after their previous change, within one clk_a period",
+                                   gap));
+                if (gap > away_period - TOLERANCE && gap < away_period + TOLERANCE) away_gaps++;
+            end
+            last_change = $realtime;
+            output_changes++;
+        end
+    end
+
+    // Primitives taken by output changes
+    // While the core clock is away from the bench's clock, the falling-edge monitor cannot tell core
+    // cycles apart. prim_ready is then held high, so every change of the primitive outputs ends the
+    // word shown before it, and wave_ready is held low.
+    bit          following = 1'b0;
+    bit          follow_valid = 1'b0;
+    logic [63:0] follow_data;
+
+    initial forever begin
+        @(prim_valid or prim_data);
+        if (following) begin
+            // wait for every output bit of this edge
+            #0.001;
+            if (follow_valid) begin
+                if (verbose) $display("t=%0t prim %h", $realtime, follow_data);
+                if (^follow_data === 1'bx) fail("prim_data unknown while valid");
+                check_prim(follow_data, cycle);
+            end
+            follow_valid = prim_valid;
+            follow_data = prim_data;
+        end
+    end
+
     // Falling edge of the core clock: watch the outputs after the last edge, then drive for the next one
     always @(negedge drive_clk) begin
         // ready for the coming edge; a word moves at that edge when valid is high now
@@ -779,6 +832,10 @@ module fraser_roi_tb;
             takes_left--;
             if (takes_left == 0) ready_mode_wave = 3;
         end
+        if (following) begin
+            prim_ready = 1'b1;
+            wave_ready = 1'b0;
+        end
 
         // time at which the present primitive first showed
         if (prim_valid && !(last_prim_valid && !prim_taken)) first_valid_edge = cycle;
@@ -786,7 +843,7 @@ module fraser_roi_tb;
         prim_taken = prim_valid && prim_ready;
 
         if (!core_in_reset) begin
-            if (prim_valid && prim_ready) begin
+            if (prim_valid && prim_ready && !following) begin
                 if (verbose) $display("cycle %0d prim %h", cycle, prim_data);
                 if (^prim_data === 1'bx) fail("prim_data unknown while valid");
                 check_prim(prim_data, first_valid_edge);
@@ -1476,10 +1533,11 @@ module fraser_roi_tb;
     endtask
 
     // clk_a to clk_b with samples idle; windows afterwards reach back into the idle periods, which must be lost.
-    // A short run in test mode follows.
+    // clk_sel reversals with a primitive backlog from both clocks and a short run in test mode follow.
     task automatic test_mode_switch();
         int first;
         int last;
+        int middle;
         case_epochs("mode_switch", first, last);
         power_up(first);
         run_epoch(first);
@@ -1493,8 +1551,107 @@ module fraser_roi_tb;
         settle_windows(design_period_now() - 4);
         checks++;
         if (lost_seen == 0) fail("no window reached into the idle periods");
+
+        // reversals from clk_b, back to clk_a, reversals from clk_a
+        middle = first + 2 + (last - first - 1) / 2;
+        reversal_epochs(first + 2, middle - 1, 1'b1);
+        clk_sel = 1'b0;
+        core_cycles(40);
+        use_b = 1'b0;
+        core_cycles(150);
+        reversal_epochs(middle, last, 1'b0);
+        $display("%0d reversals, %0d stream output changes in all, shortest gap %0.3f ns", reversals, output_changes,
+                 shortest_gap);
         test_mode_run();
         finish_run();
+    endtask
+
+    // clk_sel reversals during a switch
+    // Each reversal epoch of the mode_switch case queues 16 primitives in every group with prim_ready
+    // low, and the samples then stop, as a switch needs. With prim_ready high the backlog leaves one
+    // word a cycle while clk_sel leaves the home clock for 16 to 48 ns and returns before that switch
+    // has finished. Such a pulse is two switches, one after the other, and the away clock stays on
+    // until both sides have seen its on state, so its cycles show as output changes exactly one away
+    // period apart.
+    localparam realtime WATCH_SPAN = 300.0;
+    localparam int MIN_CHANGES = 8;
+    localparam int MIN_AWAY_GAPS = 2;
+
+    int reversals = 0;
+
+    task automatic reversal_epochs(input int first, input int last, input bit home_b);
+        realtime rise;
+
+        // away clock period as generated
+        if (home_b) begin
+            @(posedge clk_a);
+            rise = $realtime;
+            @(posedge clk_a);
+        end else begin
+            @(posedge clk_b);
+            rise = $realtime;
+            @(posedge clk_b);
+        end
+        away_period = $realtime - rise;
+
+        for (int e = first; e <= last; e++) begin
+            ready_mode_prim = 1;
+            start_epoch(e);
+            wait_until_cycle(period_edge(e, 4) + 16);
+            reverse_clock(home_b);
+            ready_mode_prim = 0;
+            wait_until_cycle(epoch_done(e));
+        end
+        settle_prims(1'b0, 200);
+    endtask
+
+    task automatic reverse_clock(input bit home_b);
+        realtime home_period;
+        realtime offset;
+        realtime width;
+        longint  changes_start;
+        longint  away_start;
+        int      waited;
+        @(negedge drive_clk);
+        follow_valid = prim_valid;
+        follow_data = prim_data;
+        following = 1'b1;
+        repeat (2 + next_random() % 4) @(negedge drive_clk);
+        home_period = home_b ? period_b : period_a;
+        offset = home_period * real'(next_random() % 1000) / 1000.0;
+        width = 16.0 + 32.0 * real'(next_random() % 1000) / 1000.0;
+        #(offset);
+        checks++;
+        if (prim_valid !== 1'b1) fail($sformatf("reversal %0d: no primitive backlog when clk_sel changed", reversals));
+        changes_start = output_changes;
+        away_start = away_gaps;
+
+        clk_sel = !home_b;
+        #(width);
+        clk_sel = home_b;
+        #(WATCH_SPAN - width);
+
+        if (verbose)
+            $display("reversal %0d: %0.3f ns after a falling home edge, %0.3f ns wide, %0d changes, %0d away cycles",
+                     reversals, offset, width, output_changes - changes_start, away_gaps - away_start);
+        checks++;
+        if (output_changes - changes_start < MIN_CHANGES)
+            fail($sformatf("reversal %0d: only %0d output changes in %0.0f ns", reversals, output_changes - changes_start,
+                           WATCH_SPAN));
+        if (away_gaps - away_start < MIN_AWAY_GAPS)
+            fail($sformatf("reversal %0d: the away clock showed in %0d output gaps, at least %0d expected", reversals,
+                           away_gaps - away_start, MIN_AWAY_GAPS));
+        reversals++;
+
+        // rest of the backlog on the home clock
+        waited = 0;
+        while ((prim_valid !== 1'b0 || follow_valid) && waited < 200) begin
+            @(negedge drive_clk);
+            waited++;
+        end
+        if (waited == 200) fail("the primitive backlog did not drain after a reversal");
+        repeat (4) @(negedge drive_clk);
+        following = 1'b0;
     endtask
 
     // Test mode with scan_en low: scan_clk drives the core and APB trees and the resets bypass their

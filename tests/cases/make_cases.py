@@ -126,11 +126,23 @@ def reset_both():
     return lines
 
 
+REVERSAL_EPOCHS = 8
+
+
 def mode_switch():
     # PRE of 15 makes windows after the switch reach back into the idle periods
-    lines = ["periods 60", "config 040 000040 4F11", "hit 5 3 1 400", "hit 44 10 4 300", "hit 45 11 3 300",
-             "idle * 24 34", "relock 34", "hit 9 36 1 400", "hit 70 40 3 300", "hit 71 40 3 300", "hit 100 44 2 300",
-             "hit 101 45 2 300"]
+    lines = [f"periods {60 + 8 * REVERSAL_EPOCHS}", "config 040 000040 4F11", "hit 5 3 1 400", "hit 44 10 4 300",
+             "hit 45 11 3 300", "idle * 24 34", "relock 34", "hit 9 36 1 400", "hit 70 40 3 300", "hit 71 40 3 300",
+             "hit 100 44 2 300", "hit 101 45 2 300"]
+    # Eight-period epochs for the clk_sel reversals, half on each clock, each with a hit on every even
+    # channel in its period 2. No two hits are neighbours, so every group queues 16 primitives and no
+    # window opens. The samples are idle from period 4 until the next lock.
+    for epoch in range(REVERSAL_EPOCHS):
+        start = 60 + 8 * epoch
+        lines.append(f"relock {start}")
+        for channel in range(0, 128, 2):
+            lines.append(f"hit {channel} {start + 2} 1 {300 + 3 * channel + 20 * epoch}")
+        lines.append(f"idle * {start + 4} {start + 8}")
     return lines
 
 
