@@ -74,7 +74,7 @@ endef
 # $(call stage_rules,LEVEL,STAGE,INPUTS)
 define stage_rules
 $(BUILD)/$(1)/$(2).sig: $(3) FORCE
-	$$(call content_sig,$$@,$(3) $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl constraints/$(1)/func_a.sdc)
+	$$(call content_sig,$$@,$(3) $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(wildcard flow/stages/$(2).tcl) constraints/$(1)/func_a.sdc)
 
 $(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).sig
 	$$(call layout_stage,$(1),$(2))
