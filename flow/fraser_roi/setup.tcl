@@ -46,6 +46,13 @@ set clock_layers Metal2-TopMetal1
 set place_density 0.50
 set partition_libs [dict create slow $partition_lib fast $build/$partition/${partition}_fast.lib]
 
+# Routed stages
+# The partitions come in as blocks, and the top routes after the APB tree balance.
+set block_lefs [list $partition_lef]
+set block_libs $partition_libs
+set route_from balance
+proc repair_opened {} { keep_port_buffers }
+
 # Clock control
 # The core clock mux, its OR and both gates sit at the centre of the top band, where the trunk
 # starts. The APB test mux stays free, near the APB registers in the west.

@@ -39,6 +39,13 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set place_density 0.60
 
+# Routed stages
+# The block has no hardened blocks inside and routes after global route.
+set block_lefs {}
+set block_libs {}
+set route_from grt
+proc repair_opened {} {}
+
 # Scan
 set scan_chains 4
 set scan_band 40.0
