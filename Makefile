@@ -42,8 +42,10 @@ $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 # Floorplan and scan targets of each placed level
 .PHONY: check-roi_partition check-fraser_roi
 check: check-roi_partition check-fraser_roi
-check-%: $(BUILD)/%/place.def
-	python3 scripts/check_floorplan.py $* --build $(BUILD)
+check-roi_partition: $(BUILD)/roi_partition/place.def
+	python3 scripts/check_floorplan.py roi_partition --build $(BUILD)
+check-fraser_roi: $(BUILD)/fraser_roi/place.def
+	python3 scripts/check_floorplan.py fraser_roi --build $(BUILD)
 
 early: $(foreach level,$(LEVELS),early-$(level))
 early-fraser_roi: views-roi_partition
@@ -60,8 +62,10 @@ doc/images/%.png: $(BUILD)/%/finish.def flow/common/picture.tcl
 STA ?= sta
 .PHONY: own-checks scan-shift-roi_partition scan-shift-fraser_roi flat-timing clock-tree tm2-spacing
 own-checks: scan-shift-roi_partition scan-shift-fraser_roi flat-timing clock-tree tm2-spacing xcheck
-scan-shift-%: gds-%
-	scripts/scan_shift.sh $*
+scan-shift-roi_partition: gds-roi_partition
+	scripts/scan_shift.sh roi_partition
+scan-shift-fraser_roi: gds-fraser_roi gds-roi_partition
+	scripts/scan_shift.sh fraser_roi
 flat-timing: gds
 	$(STA) -no_splash -exit scripts/flat_timing.tcl
 clock-tree: gds
