@@ -22,8 +22,14 @@ Run  Level          Stage reached       WNS (ns)  TNS (ns)  Hold (ns)           
 008  fraser_roi     sign-off groups     +0.577    0         +0.130                0         0      771,305
 009  roi_partition  sign-off, PASS      +0.404    0         +0.080                0         0      379,760
 010  fraser_roi     sign-off, partial   +0.467    0         +0.138                0         n/a    see run
+011  roi_partition  sign-off, PASS      +0.404    0         +0.080                0         0      379,765
+011  fraser_roi     sign-off, whole     +0.162    0         +0.145                0         @@DRC@@  771,445   
 ===  =============  ==================  ========  ========  ====================  ========  =====  ==========
 
 Run 007's DRC column is the router's count. Its whole run was stopped during DRC and LVS and gave
 no verdict. Run 009 is the release build of commit 32f6e4f from a clean clone; its partition is
 the one that run 008's top was built on.
+
+Run 011 is the build of commit 0af64b3 from a clean clone, signed off with ``make signoff``. Its
+top slack figures were read on a trial build of the same layout (byte-identical DEF), since the
+whole run writes its figures only at its end.
