@@ -194,7 +194,8 @@ memory), so it is not the check that needs the memory::
     drop/VDD | 0.054417 % (at most 1), 0.653 mV at clkbuf_1_0_0__00616_ (497.04, 1496.37)
     drop/VSS | 0.057583 % (at most 1), 0.691 mV at clkbuf_2_4__f__00607_ (907.44, 1477.59)
 
-DRC and LVS were started on their own as well (``--only drc,lvs``). @@DECKS@@
+DRC and LVS were started on their own as well (``--only drc,lvs``) and had not ended when this
+work landed.
 
-What is left open: the top's DRC and LVS verdicts (unless given above), its levels check and
-goals, and a whole run that ends. The partition is signed off.
+What is left open: the top's DRC and LVS verdicts, its levels check and goals, and a whole run
+that ends. The partition is signed off.

@@ -23,7 +23,7 @@ Run  Level          Stage reached       WNS (ns)  TNS (ns)  Hold (ns)           
 009  roi_partition  sign-off, PASS      +0.404    0         +0.080                0         0      379,760
 010  fraser_roi     sign-off, partial   +0.467    0         +0.138                0         n/a    see run
 011  roi_partition  sign-off, PASS      +0.404    0         +0.080                0         0      379,765
-011  fraser_roi     sign-off, whole     +0.162    0         +0.145                0         @@DRC@@  771,445   
+011  fraser_roi     sign-off, stopped   +0.162    0         +0.145                0         n/a    771,445
 ===  =============  ==================  ========  ========  ====================  ========  =====  ==========
 
 Run 007's DRC column is the router's count. Its whole run was stopped during DRC and LVS and gave
