@@ -198,4 +198,5 @@ DRC and LVS were started on their own as well (``--only drc,lvs``) and had not e
 work landed.
 
 What is left open: the top's DRC and LVS verdicts, its levels check and goals, and a whole run
-that ends. The partition is signed off.
+that ends. We have not found which of the three steps needs the memory. One lead: 79,650 of the top's
+115,320 components are fill cells, and the routing trace reads every one of them. The partition is signed off.
