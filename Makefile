@@ -42,10 +42,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 # Floorplan and scan targets of each placed level
 .PHONY: check-roi_partition check-fraser_roi
 check: check-roi_partition check-fraser_roi
-check-roi_partition: $(BUILD)/roi_partition/place.def
-	python3 scripts/check_floorplan.py roi_partition --build $(BUILD)
-check-fraser_roi: $(BUILD)/fraser_roi/place.def
-	python3 scripts/check_floorplan.py fraser_roi --build $(BUILD)
+# Static pattern rules, since make gives a phony target no recipe from a plain pattern rule
+$(foreach level,$(LEVELS),check-$(level)): check-%: $(BUILD)/%/place.def
+	python3 scripts/check_floorplan.py $* --build $(BUILD)
 
 early: $(foreach level,$(LEVELS),early-$(level))
 early-fraser_roi: views-roi_partition
@@ -62,10 +61,9 @@ doc/images/%.png: $(BUILD)/%/finish.def flow/common/picture.tcl
 STA ?= sta
 .PHONY: own-checks scan-shift-roi_partition scan-shift-fraser_roi flat-timing clock-tree tm2-spacing
 own-checks: scan-shift-roi_partition scan-shift-fraser_roi flat-timing clock-tree tm2-spacing xcheck
-scan-shift-roi_partition: gds-roi_partition
-	scripts/scan_shift.sh roi_partition
-scan-shift-fraser_roi: gds-fraser_roi gds-roi_partition
-	scripts/scan_shift.sh fraser_roi
+$(foreach level,$(LEVELS),scan-shift-$(level)): scan-shift-%: gds-%
+	scripts/scan_shift.sh $*
+scan-shift-fraser_roi: gds-roi_partition
 flat-timing: gds
 	$(STA) -no_splash -exit scripts/flat_timing.tcl
 clock-tree: gds
@@ -86,8 +84,5 @@ signoff:
 	$(MAKE) signoff-fraser_roi || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
-# Each level's target names its recipe: a pattern rule gives no recipe to a phony target.
-signoff-roi_partition: gds-roi_partition views-roi_partition
-	$(SIGNOFF) run signoff/roi_partition.toml --out $(BUILD)/signoff/roi_partition
-signoff-fraser_roi: gds-fraser_roi views-fraser_roi
-	$(SIGNOFF) run signoff/fraser_roi.toml --out $(BUILD)/signoff/fraser_roi
+$(foreach level,$(LEVELS),signoff-$(level)): signoff-%: gds-% views-%
+	$(SIGNOFF) run signoff/$*.toml --out $(BUILD)/signoff/$*

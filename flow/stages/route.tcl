@@ -13,7 +13,6 @@ set_kit_extraction
 filler_placement $fill_cells
 connect_supplies
 
-
 # Route
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
