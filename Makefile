@@ -84,9 +84,10 @@ signoff:
 	$(MAKE) signoff-fraser_roi || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
-# Cores for each level's sign-off run. A whole run of the top with every core ran several of its
+# Cores for each level's sign-off run, and flags for both (SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv). A whole run of the top with every core ran several of its
 # layout checks side by side and ran out of a 48 GiB machine's memory; the top runs on four.
 SIGNOFF_JOBS_roi_partition ?=
 SIGNOFF_JOBS_fraser_roi ?= 4
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: gds-% views-%
-	$(SIGNOFF) run signoff/$*.toml $(if $(SIGNOFF_JOBS_$*),-j $(SIGNOFF_JOBS_$*)) --out $(BUILD)/signoff/$*
+	$(SIGNOFF) run signoff/$*.toml $(if $(SIGNOFF_JOBS_$*),-j $(SIGNOFF_JOBS_$*)) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
