@@ -39,7 +39,8 @@ not been run yet. The results are those of the runs named in the README.
      - high
      - Retrieval judges each sample's age as it reads it and marks old samples lost. Queue entries
        carry a saturating age.
-     - ``+test=age`` (passes). The 16-bit wrap itself is not simulated and is listed as open
+     - ``+test=age`` and ``+test=period_wrap`` through a real wrap of the count (both pass). A
+       window held past the wrap after it has left the queue is not covered
    * - DR-04
      - A track that ends a hit on all 128 channels in one period gives 128 primitives against 64
        output cycles. With two primitives held per partition, 56 of 128 were lost.

@@ -664,9 +664,24 @@ line, and two runs print figures that sign-off collects.
      - ``presetn`` alone, likewise
    * - ``+test=reset_both``
      - both resets together from a random start state
+   * - ``+test=period_wrap``
+     - the 16-bit period count wrapping with windows held in the order FIFO and the queue, and
+       windows across the wrap (own script, not in sign-off's list)
 
-A descriptor held past the 16-bit period wrap takes 65,536 periods, which no run reaches, so that
-case is covered only by the saturating age and is listed as open.
+The period count wraps only after 65,536 periods (4.2 million cycles), so the wrap has a run of
+its own outside sign-off's list, ``scripts/run_period_wrap.sh`` (``+test=period_wrap``, about two
+minutes). The case file's ``quiet`` line holds every channel at its base level for 65,449 periods
+after the lock, and the case's hits follow. ``wave_ready`` stays low until eight periods after the
+wrap. Sixteen windows that closed long before the wrap wait in the order FIFO and come out after it
+with their old samples lost, four more age out at the head of the queue and must be counted in
+DESC_DROP, sixteen wait in the queue across the wrap and must come out good, and four start before
+the wrap and close after it. A retrieval that takes the age without the modulo, or a queue that
+compares raw period stamps, passes every other run and fails this one.
+
+One case is not covered by any run. The saturating age protects entries in the queue only. A
+window that has already left the queue, in the order FIFO or a partition's retrieval, and is then
+held by ``wave_ready`` for 65,536 periods or more (about 35 ms at clk_a) would pass the age rule
+again, and its samples could come out marked good while they hold a later period's data.
 
 The gate-level runs of sign-off start from random memory contents and from all ones, so every run
 also checks that the outputs match the model from the first sample after reset.

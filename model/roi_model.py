@@ -3,7 +3,8 @@
 
 Primitive content and timing are exact to the cycle. Windows are exact as descriptors and in their
 order; which of them a full queue drops, and in which period a word is read, are left to the testbench.
-Periods count from the one the timer locks on; the design's own count adds an offset per lock.
+Periods count from the one the timer locks on, or from the end of a quiet stretch after that lock; the
+design's own count adds an offset per lock.
 """
 
 import argparse
@@ -85,6 +86,7 @@ class Case:
     skews: dict = field(default_factory=dict)       # group -> [(from period, cycles)]
     cuts: dict = field(default_factory=dict)        # (group, period) -> channels driven
     relocks: list = field(default_factory=list)     # periods at which the timer locks again
+    quiet: int = 0                                  # periods at the base levels between the lock and period 0
 
     def skew(self, group, period):
         cycles = 0
@@ -131,6 +133,8 @@ def parse_case(text, name="case"):
             case.skews.setdefault(values[0], []).append((values[1], values[2]))
         elif key == "relock":
             case.relocks.append(values[0])
+        elif key == "quiet":
+            case.quiet = values[0]
         elif key in ("run", "reset", "stall", "ready", "apb", "note"):
             pass  # testbench directives
         else:
@@ -148,6 +152,8 @@ def noise(channel, period):
 
 def sample_value(case, channel, period):
     """The ADC value that the testbench drives for a channel in a period (relative)."""
+    if period < 0:
+        return base_level(channel)
     value = base_level(channel) + noise(channel, period)
     for hit in case.hits:
         if hit.channel == channel and hit.period <= period < hit.period + hit.length:
@@ -193,7 +199,7 @@ def complete_periods(case, group, caps=None):
         inside = [capture for capture in caps if capture.period == period]
         sofs = [capture for capture in inside if capture.sof]
         result[period] = (len(inside) == GROUP_CHANNELS and len(sofs) == 1 and sofs[0].phase == 0)
-    for start in [0] + case.relocks:
+    for start in ([] if case.quiet else [0]) + case.relocks:
         result[start] = None
     return result
 
@@ -241,7 +247,11 @@ def run_partition(case, group, config_at=None):
     """Primitives and over flags (by channel and period) of one group."""
     config_at = config_at or (lambda period: case.config)
     caps = captures(case, group)
-    states = [[0, 0, 0, 0] for _ in range(GROUP_CHANNELS)]
+    # A quiet stretch holds every channel at its base level, which leaves the pedestal exactly there.
+    if case.quiet:
+        states = [[1, base_level(GROUP_CHANNELS * group + local), 0, 0] for local in range(GROUP_CHANNELS)]
+    else:
+        states = [[0, 0, 0, 0] for _ in range(GROUP_CHANNELS)]
     hits = [None] * GROUP_CHANNELS
     over = {}
     prims = []
@@ -327,7 +337,7 @@ def run_map(case, flags, parity, config_at=None):
         config = config_at(judged)
         time_radius = config.time_radius
         epoch = case.epoch(judged)
-        first = case.epoch_start(judged) if epoch == 0 else None
+        first = case.epoch_start(judged) - case.quiet if epoch == 0 else None
 
         for k in range(CHANNELS // 2):
             for channel in (k, k + CHANNELS // 2):
@@ -410,7 +420,8 @@ def window_data(case, window, complete, read_periods):
     for index in range(window.words + 1):
         halves = []
         for period in (window.start + 2 * index, window.start + 2 * index + 1):
-            good = 0 <= period < case.periods and sample_good(read_periods[index], period, complete[group].get(period))
+            good = (-case.quiet <= period < case.periods
+                    and sample_good(read_periods[index], period, complete[group].get(period, period < 0)))
             halves.append(sample_value(case, window.channel, period) if good else 0x8000)
         words.append(halves[1] << 16 | halves[0])
     return words

@@ -100,6 +100,25 @@ class HitFinderTest(unittest.TestCase):
         self.assertEqual(word >> 21 & 0xFFF, 300)
         self.assertEqual(word & 0x1FFFFF, 900)
 
+    def test_start_field_wraps_with_the_count(self):
+        prim = model.Primitive(0, 5, 10, 1, 300, 300, 0, 0)
+        self.assertEqual(prim.word(65530) >> 41 & 0xFFFF, 4)
+
+    def test_quiet_stretch_leaves_the_pedestal_at_the_base_level(self):
+        case = case_of("periods 12\nquiet 1000\nhit 3 4 3 300")
+        prims, _, _ = model.run_partition(case, 0)
+        values = [model.sample_value(case, 3, period) for period in range(12)]
+        pedestal = model.base_level(3)
+        total = 0
+        peak = 0
+        for period in range(7):
+            y = values[period] - pedestal
+            if 4 <= period < 7:
+                total += y
+                peak = max(peak, y)
+            pedestal += (values[period] > pedestal) - (values[period] < pedestal)
+        self.assertEqual((prims[0].start, prims[0].peak, prims[0].total), (4, peak, total))
+
 
 class StepTest(unittest.TestCase):
 
@@ -114,6 +133,10 @@ class StepTest(unittest.TestCase):
     def test_lock_period_is_unknown(self):
         case = case_of("periods 4")
         self.assertIsNone(model.complete_periods(case, 0)[0])
+
+    def test_first_period_after_a_quiet_stretch_is_complete(self):
+        case = case_of("periods 4\nquiet 500")
+        self.assertTrue(model.complete_periods(case, 0)[0])
 
     def test_masked_flags_reach_no_map(self):
         case = case_of("periods 20\nskew 2 4 10\nhit 70 8 2 300\nhit 71 8 2 300")
@@ -190,6 +213,12 @@ class MapTest(unittest.TestCase):
         self.assertEqual(min(window.start for window in windows[0]), 0)
         # the first period is odd on the design's count, so the clip rounds up to the next one
         self.assertEqual(min(window.start for window in windows[1]), 1)
+
+    def test_quiet_stretch_moves_the_clip_back(self):
+        case = case_of("periods 20\nquiet 100\nhit 8 2 1 300\nhit 9 2 1 300")
+        _, windows, _, _ = model.run_case(case)
+        self.assertEqual(min(window.start for window in windows[0]), -2)
+        self.assertEqual(min(window.start for window in windows[1]), -3)
 
     def test_start_rounds_down_before_the_clip(self):
         # PRE 3 from period 4 gives 1, rounded down to 0, which the clip keeps
@@ -268,6 +297,13 @@ class BufferTest(unittest.TestCase):
         self.assertTrue(model.sample_good(5, 65530, True))
         self.assertFalse(model.sample_good(65530, 5, True))
 
+    def test_quiet_periods_read_back_at_the_base_level(self):
+        case = case_of("periods 20\nquiet 100\nhit 8 2 1 300\nhit 9 2 1 300")
+        _, windows, complete, _ = model.run_case(case)
+        window = [window for window in windows[0] if window.channel == 8][0]
+        words = model.window_data(case, window, complete, [window.push] * (window.words + 1))
+        self.assertEqual(words[0], model.base_level(8) << 16 | model.base_level(8))
+        self.assertEqual(words[1] & 0xFFFF, model.sample_value(case, 8, 0))
 
     def test_window_words_from_the_read_period(self):
         case = case_of("periods 120\nhit 60 11 1 300\nhit 61 11 1 300")

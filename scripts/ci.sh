@@ -61,6 +61,9 @@ step bench_partition signoff_partial "$out/bench_partition" run signoff/roi_part
 step clock_switch env BUILD_DIR="$out/clock_switch" bash scripts/run_clk_switch.sh
 step xcheck make xcheck
 
+# a real wrap of the 16-bit period count, too long for sign-off's bench list
+step period_wrap env BUILD_DIR="$out/period_wrap" bash scripts/run_period_wrap.sh
+
 # both levels through global placement, with the partition's views at every corner, which the top reads
 step place make place views
 step floorplan_check make check

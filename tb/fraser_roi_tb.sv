@@ -225,6 +225,11 @@ module fraser_roi_tb;
     int     calibration_good = 0;
     bit     calibration_counting = 1'b0;
     int     age_64_words = 0;         // low half lost, high half good: read in the period 64 after the low one
+    int     case_quiet = 0;           // quiet periods before the last loaded case
+    longint quiet_edge = -1;          // lock edge of the quiet stretch
+    int     wrap_good = 0;            // good halves sent after the count wrapped past their period
+    int     wrap_lost = 0;
+    realtime watchdog_ns = 3_000_000.0;
 
     // Case files
 
@@ -237,6 +242,7 @@ module fraser_roi_tb;
         int    base;
         int    periods;
         int    relock [$];
+        int    quiet;
         int    config_words [3];
         string path;
 
@@ -250,6 +256,7 @@ module fraser_roi_tb;
             $finish;
         end
         periods = 0;
+        quiet = 0;
         while (!$feof(fd)) begin
             count = $fgets(line, fd);
             if (count <= 0) break;
@@ -300,6 +307,8 @@ module fraser_roi_tb;
             end else if (key == "relock") begin
                 void'($sscanf(line, "%s %d", key, v[0]));
                 relock.push_back(v[0]);
+            end else if (key == "quiet") begin
+                void'($sscanf(line, "%s %d", key, quiet));
             end
         end
         $fclose(fd);
@@ -330,8 +339,11 @@ module fraser_roi_tb;
                                      && !spill) ? 1 : 0;
             end
         end
+        // a case that starts after a quiet stretch is in step from its first period
         for (int e = first_epoch; e < epoch_count; e++)
-            for (int g = 0; g < 4; g++) complete_at[g][epoch_first[e]] = 2;
+            if (e != first_epoch || quiet == 0)
+                for (int g = 0; g < 4; g++) complete_at[g][epoch_first[e]] = 2;
+        case_quiet = quiet;
 
         // expected outputs from the model
         path = {"tests/cases/", name, ".exp"};
@@ -385,10 +397,14 @@ module fraser_roi_tb;
         int value;
         int relative;
         relative = period - case_base[epoch_of_period(period)];
-        value = 500 + 5 * channel + ((channel * 37 + relative * 11) % 7) - 3 + amplitude[channel][period];
+        value = base_level(channel) + ((channel * 37 + relative * 11) % 7) - 3 + amplitude[channel][period];
         if (value < 0) value = 0;
         if (value > 4095) value = 4095;
         return value;
+    endfunction
+
+    function automatic int base_level(input int channel);
+        return 500 + 5 * channel;
     endfunction
 
     function automatic int epoch_of_period(input int period);
@@ -417,6 +433,19 @@ module fraser_roi_tb;
             return;
         end
         if (!driving || epoch_edge[e] < 0) return;
+
+        // quiet stretch: every channel at its base level, in step, with no table look-ups
+        if (quiet_edge >= 0 && capture >= quiet_edge && capture < epoch_edge[e]) begin
+            int k;
+            k = int'((capture - quiet_edge) % 64);
+            if (k % 2 == 0)
+                for (int g = 0; g < 4; g++) begin
+                    adc_valid[g] = 1'b1;
+                    adc_sof[g] = (k == 0);
+                    adc_data[g] = 12'(base_level(32 * g + k / 2));
+                end
+            return;
+        end
         for (int g = 0; g < 4; g++) begin
             longint offset;
             int     current;
@@ -614,9 +643,19 @@ module fraser_roi_tb;
             current_window = index;
             windows_seen++;
         end
+        header_start = unwrap_period(header_start);
         in_window = 1'b1;
         word_index = 0;
     endtask
+
+    // Design period of a 16-bit stamp that lies less than 65,536 periods back. Before the count's first
+    // wrap the stamp is the period itself.
+    function automatic int unwrap_period(input int stamp);
+        int now;
+        now = design_period_now();
+        if (now == UNKNOWN || now < 65536) return stamp;
+        return now - ((now - stamp) & 16'hFFFF);
+    endfunction
 
     // One half of a data word against the age rule and the bench's own record
     task automatic check_half(input logic [15:0] half, input int design_period, input int channel, input int push_design);
@@ -639,6 +678,10 @@ module fraser_roi_tb;
         good_possible = maybe_complete && (now == UNKNOWN || now >= design_period + 1) && push_design <= design_period + 63;
         lost_possible = !complete || now == UNKNOWN || now >= design_period + 64;
         if (half[14:12] != 0) fail($sformatf("channel %0d period %0d: sample bits 14:12 set (%h)", channel, design_period, half));
+        if (now != UNKNOWN && now >> 16 != design_period >> 16) begin
+            if (half[15]) wrap_lost++;
+            else wrap_good++;
+        end
         if (half[15]) begin
             lost_seen++;
             if (half[11:0] != 0) fail($sformatf("channel %0d period %0d: lost sample carries %h", channel, design_period, half));
@@ -973,6 +1016,15 @@ module fraser_roi_tb;
     task automatic start_epoch(input int e, input int ahead = 4);
         @(negedge drive_clk);
         epoch_edge[e] = cycle + ahead;
+        drive_epoch = e;
+        driving = 1'b1;
+    endtask
+
+    // Lock on a quiet stretch of the given length, after which epoch e begins
+    task automatic start_quiet(input int e, input int periods, input int ahead = 4);
+        @(negedge drive_clk);
+        quiet_edge = cycle + ahead;
+        epoch_edge[e] = quiet_edge + longint'(periods) * 64;
         drive_epoch = e;
         driving = 1'b1;
     endtask
@@ -1688,9 +1740,76 @@ module fraser_roi_tb;
         if (prims_seen == prims_before) fail("no primitive came in test mode");
     endtask
 
+    // Period count wrap. A quiet stretch of baseline samples takes the count to case period WRAP_PERIOD,
+    // where it wraps from 65535 to 0, and wave_ready is held low from the start until after the wrap.
+    // The first set of windows fills the merger's order FIFO long before the wrap and is read after it
+    // at ages of 64 and more, while its last four windows age out at the head of the queue. The second
+    // set waits in the queue across the wrap and must be read as good, and a third set starts before the
+    // wrap and closes after it.
+    localparam int WRAP_PERIOD = 80;
+    localparam int SECOND_SET = 40;
+
+    task automatic test_period_wrap();
+        int first;
+        int last;
+        int wrap_at;
+        logic [31:0] data;
+        case_epochs("period_wrap", first, last);
+        watchdog_ns = 3_000_000.0 + real'(case_quiet) * 64.0 * period_a;
+        power_up(first);
+        windows_may_drop = 1'b1;
+        ready_mode_wave = 1;
+        start_quiet(first, case_quiet);
+
+        // The first primitive gives the count's offset. A lock in another period would move the wrap
+        // away from the windows, which the case's quiet length must then follow.
+        wait_until_cycle(period_edge(first, 8));
+        checks++;
+        if (epoch_offset[first] == UNKNOWN) begin
+            fail("no primitive gave the period count");
+        end else begin
+            wrap_at = 65536 - epoch_offset[first] - epoch_first[first];
+            $display("the period count wraps at case period %0d", wrap_at);
+            if (wrap_at < WRAP_PERIOD - 3 || wrap_at > WRAP_PERIOD + 3)
+                fail($sformatf("the period count wraps at case period %0d, the case expects %0d", wrap_at, WRAP_PERIOD));
+        end
+
+        // still locked and in step after the wrap
+        wait_until_cycle(period_edge(first, WRAP_PERIOD + 3));
+        apb_expect(ADDR_STATUS, 32'h1F);
+        apb_expect(ADDR_STEP_LOST, 0);
+
+        wait_until_cycle(period_edge(first, WRAP_PERIOD + 8));
+        ready_mode_wave = 0;
+        wait_until_cycle(epoch_done(first));
+        drain(600);
+        settle_windows(design_period_now() - 4);
+
+        // only windows of the first set may be missing, and each of them must have aged out
+        for (int i = 0; i < window_count; i++) begin
+            if (window_epoch[i] != first || window_parity[i] != (epoch_offset[first] & 1)) continue;
+            if (window_state[i] == 2 && window_start[i] - epoch_first[first] >= SECOND_SET)
+                fail($sformatf("window of channel %0d start %0d did not come", window_channel[i],
+                               window_start[i] + epoch_offset[first]));
+        end
+        apb_read(ADDR_DESC_DROP, data);
+        checks++;
+        $display("DESC_DROP overflow %0d aged %0d; windows missing %0d", data[15:0], data[31:16], windows_skipped);
+        $display("after the wrap, %0d good and %0d lost halves of periods before it", wrap_good, wrap_lost);
+        if (data[15:0] != 0 || data[31:16] == 0 || int'(data[31:16]) != windows_skipped)
+            fail($sformatf("DESC_DROP %h, the stream lacks %0d windows", data, windows_skipped));
+        checks++;
+        if (wrap_good == 0) fail("no sample of a period before the wrap came out good after it");
+        if (wrap_lost == 0) fail("no sample of a period before the wrap came out lost after it");
+        apb_expect(ADDR_PRIM_DROP, 0);
+        apb_expect(ADDR_ORDER_ERR, 0);
+        finish_run();
+    endtask
+
     // Watchdog
     initial begin
         #(3_000_000.0);
+        while ($realtime < watchdog_ns) #(watchdog_ns - $realtime);
         $display("ERROR watchdog: run %s still going at %0t", test_name, $realtime);
         $display("BENCH FAIL watchdog");
         $finish;
@@ -1715,6 +1834,7 @@ module fraser_roi_tb;
             "reset_apb": test_reset_apb();
             "reset_both": test_reset_both();
             "mode_switch": test_mode_switch();
+            "period_wrap": test_period_wrap();
             default: begin
                 $display("BENCH FAIL unknown test %s", test_name);
                 $finish;

@@ -159,8 +159,39 @@ def collision():
     return lines
 
 
+# The bench locks the timer in design period 7, so the count wraps at period WRAP_PERIOD of this case.
+WRAP_PERIOD = 80
+LOCK_PERIOD = 7
+
+
+def period_wrap():
+    wrap = WRAP_PERIOD
+    lines = [f"periods {wrap + 40}", f"quiet {65536 - LOCK_PERIOD - wrap}", "hit 5 2 1 400"]
+
+    # Twenty windows that close well before the wrap. The first sixteen fill the merger's order FIFO, four in each
+    # group, and the last four wait at the head of the queue until they age out just after the wrap.
+    for index in range(5):
+        channel = (2 if index % 2 == 0 else 34) + 5 * (index // 2)
+        for base in (channel, channel + 64):
+            lines.append(f"hit {base} {wrap - 62 + 2 * index} 4 300")
+            lines.append(f"hit {base + 1} {wrap - 62 + 2 * index} 4 300")
+
+    # sixteen windows held in the queue across the wrap, young enough to be read as good after it
+    for index in range(4):
+        channel = (25 if index % 2 == 0 else 50) + 3 * (index // 2)
+        for base in (channel, channel + 64):
+            lines.append(f"hit {base} {wrap - 30 + 2 * index} 4 300")
+            lines.append(f"hit {base + 1} {wrap - 30 + 2 * index} 4 300")
+
+    # four windows that start before the wrap and close after it
+    for base in (44, 108):
+        lines.append(f"hit {base} {wrap - 2} 3 300")
+        lines.append(f"hit {base + 1} {wrap - 2} 3 300")
+    return lines
+
+
 CASES = [workload, latency, burst, traffic, traffic_wide, age, skew, reset_before, reset_after, reset_apb,
-         reset_both, mode_switch, collision]
+         reset_both, mode_switch, collision, period_wrap]
 
 
 def main():
