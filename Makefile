@@ -84,10 +84,18 @@ signoff:
 	$(MAKE) signoff-fraser_roi || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
-# Cores for each level's sign-off run, and flags for both (SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv). A whole run of the top with every core ran several of its
-# layout checks side by side and ran out of a 48 GiB machine's memory; the top runs on four.
-SIGNOFF_JOBS_roi_partition ?=
-SIGNOFF_JOBS_fraser_roi ?= 4
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: gds-% views-%
-	$(SIGNOFF) run signoff/$*.toml $(if $(SIGNOFF_JOBS_$*),-j $(SIGNOFF_JOBS_$*)) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
+
+# The top's sign-off in three partial runs, each in a folder of its own. A whole run of the top
+# spends hours preparing its DRC and LVS while the other checks wait (runs 011 and 012), and the
+# same checks finish in minutes this way. The partial runs are no sign-off.
+TOP_CHECKS = lock,frozen,rebuilt,design,size,placement,structure,bench,grid,antenna,parasitics,electrical,corners,slack,macros,equiv,crossings,coverage,constrained,clocks,exceptions,sdc,gatesim,rtl,power,mutants,faults
+.PHONY: signoff-parts-fraser_roi
+signoff-parts-fraser_roi: gds-fraser_roi views-fraser_roi
+	status=0; \
+	$(SIGNOFF) run signoff/fraser_roi.toml -j 8 --only $(TOP_CHECKS) --out $(BUILD)/signoff/top_checks || status=1; \
+	$(SIGNOFF) run signoff/fraser_roi.toml -j 4 --only routing,ir --out $(BUILD)/signoff/top_route || status=1; \
+	$(SIGNOFF) run signoff/fraser_roi.toml -j 6 --only drc,lvs,levels,goals,bench --out $(BUILD)/signoff/top_decks || status=1; \
+	exit $$status
