@@ -24,6 +24,8 @@ Run  Level          Stage reached       WNS (ns)  TNS (ns)  Hold (ns)           
 010  fraser_roi     sign-off, partial   +0.467    0         +0.138                0         n/a    see run
 011  roi_partition  sign-off, PASS      +0.404    0         +0.080                0         0      379,765
 011  fraser_roi     sign-off, stopped   +0.162    0         +0.145                0         n/a    771,445
+012  roi_partition  sign-off, PASS      +0.404    0         +0.080                0         0      379,765
+012  fraser_roi     sign-off in parts   +0.162    0         +0.145                0         n/a    771,444
 ===  =============  ==================  ========  ========  ====================  ========  =====  ==========
 
 Run 007's DRC column is the router's count. Its whole run was stopped during DRC and LVS and gave
@@ -33,3 +35,7 @@ the one that run 008's top was built on.
 Run 011 is the build of commit 0af64b3 from a clean clone, signed off with ``make signoff``. Its
 top slack figures were read on a trial build of the same layout (byte-identical DEF), since the
 whole run writes its figures only at its end.
+
+Run 012 is the build of commit f9ca008 from a clean clone (layout byte-identical to run 011's).
+The top was judged in three partial runs, whose DRC and LVS had not ended when this work landed.
+``runs/signoff.csv`` is written by the sign-off command itself (``--record``), from run 012.
