@@ -50,7 +50,7 @@ LVS::
 
 So the time goes into the command's own preparation of DRC and LVS, which the deck section of
 'signoff help' describes as holding the GDS to the database, every wire and via. Its process ran
-at 100% of one core and below 5 GB throughout. Beside it, ``bench`` took 1,929 s against 146 s in
+at 100% of one core, below 5 GB for its first three hours. Beside it, ``bench`` took 1,929 s against 146 s in
 the first partial run, which is why the whole runs of runs 010 and 011 took hours before they
 reached their last checks. ``make signoff-parts-fraser_roi`` now runs the partial runs (levels and
 goals in a run of their own, drc and lvs last). They are no sign-off, and the top keeps its
@@ -150,9 +150,15 @@ DRC and LVS
 -----------
 
 The partial run ``--only drc,lvs,levels,goals,bench`` started at 02:54 and passed ``bench`` at
-03:26. It made its ``drc`` folder at 03:27 and its ``lvs`` folder at 05:10, and had written
-nothing into either when this work landed (at 05:45, process at 100% of one core and 4.4 GB). The
-top therefore has no DRC or LVS result from the sign-off command.
+03:26. It made its ``drc`` folder at 03:27 and its ``lvs`` folder at 05:10, and wrote nothing into
+either. Its process held 4.4 GB until 05:45, then grew to 28 GB by 05:53 and to 42 GB by 05:59,
+and the kernel killed it, alone on the machine by then::
+
+    Out of memory: Killed process 20018 (python3) total-vm:64545460kB, anon-rss:48979224kB
+    real    184m54.354s
+
+So the preparation of DRC and LVS alone needs more than this machine's 48 GiB, which is also what
+killed run 011's whole run. The top therefore has no DRC or LVS result from the sign-off command.
 
 As a probe, we ran the kit's DRC deck by hand on the same GDS (``run_drc.py``, deep mode, without
 the extra rules and density, three parts side by side), with a guard script that stopped it when
@@ -167,6 +173,6 @@ table. Results, in markers per table::
     metalslits 0, forbidden 0, pin 0
 
 The five fill tables (activfiller, gatpolyfiller, metalnfiller, topmetal1filler, topmetal2filler),
-the off-grid and angle tables (still running when this landed), density, the extra rules and the antenna deck were not
+the off-grid and angle tables (stopped after 20 minutes to leave memory to the sign-off run), density, the extra rules and the antenna deck were not
 run. The probe was not seen to fail on a bad input and is no part of the project's checks; it
 only says that the main tables find nothing where they could run.

@@ -37,5 +37,6 @@ top slack figures were read on a trial build of the same layout (byte-identical 
 whole run writes its figures only at its end.
 
 Run 012 is the build of commit f9ca008 from a clean clone (layout byte-identical to run 011's).
-The top was judged in three partial runs, whose DRC and LVS had not ended when this work landed.
+The top was judged in partial runs. The one for DRC and LVS was killed for memory, alone on the
+machine, after 3 h 5 min of preparation, so the top has no DRC or LVS result.
 ``runs/signoff.csv`` is written by the sign-off command itself (``--record``), from run 012.
