@@ -1,5 +1,5 @@
 012 Top sign-off in parts, the partition's record, and the period wrap
-=====================================================================
+======================================================================
 
 A clean clone at commit f9ca008 was built with ``make`` and signed off with ``make signoff
 SIGNOFF_FLAGS=--record``. Its layouts are byte-identical to run 011's (final DEF and GDS of both
