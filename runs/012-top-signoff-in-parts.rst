@@ -50,10 +50,11 @@ LVS::
 
 So the time goes into the command's own preparation of DRC and LVS, which the deck section of
 'signoff help' describes as holding the GDS to the database, every wire and via. Its process ran
-at 100% of one core, below 5 GB for its first three hours. Beside it, ``bench`` took 1,929 s against 146 s in
-the first partial run, which is why the whole runs of runs 010 and 011 took hours before they
-reached their last checks. ``make signoff-parts-fraser_roi`` now runs the partial runs (levels and
-goals in a run of their own, drc and lvs last). They are no sign-off, and the top keeps its
+at 100% of one core, below 5 GB for its first three hours. Beside it, ``bench`` took 1,929 s
+against 146 s in the first partial run, which is why the whole runs of runs 010 and 011 took hours before they
+reached their last checks. ``make signoff-parts-fraser_roi`` now runs three partial runs: the 24
+checks above with levels and goals (26 passed in 7 min 32 s on the same build), routing and ir,
+and drc and lvs last. They are no sign-off, and the top keeps its
 pending row (reason starting ``tool:``).
 
 Top, checks in parts
