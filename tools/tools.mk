@@ -90,7 +90,7 @@ $(eval $(call stage_rules,roi_partition,route,$(BUILD)/roi_partition/grt.def))
 $(eval $(call stage_rules,roi_partition,eco,$(BUILD)/roi_partition/route.def))
 $(eval $(call stage_rules,roi_partition,finish,$(BUILD)/roi_partition/eco.def))
 
-# Hand-off views of the partition: abstract, one Liberty view a corner, GDS. They come from the routed
+# Hand-off views of the partition: abstract and one Liberty view a corner. They come from the routed
 # block; VIEW_STAGE=place gives views of the placed block, for the top's first floorplan.
 VIEW_STAGE ?= finish
 export VIEW_STAGE
@@ -106,12 +106,6 @@ $(BUILD)/roi_partition/roi_partition_%.lib: $(BUILD)/roi_partition/view.sig
 	VIEW_CORNER=$* $(LAYPNR) -exit flow/roi_partition/view.tcl > $(BUILD)/roi_partition/view_$*.log 2>&1 || (tail -20 $(BUILD)/roi_partition/view_$*.log; exit 1)
 
 views-roi_partition: $(BUILD)/roi_partition/roi_partition.lef $(foreach corner,slow typ fast,$(BUILD)/roi_partition/roi_partition_$(corner).lib)
-
-$(BUILD)/roi_partition/gds.sig: $(BUILD)/roi_partition/finish.def FORCE
-	$(call content_sig,$@,$(BUILD)/roi_partition/final.def $(FLOW_COMMON) flow/roi_partition/setup.tcl flow/roi_partition/gds.tcl)
-
-$(BUILD)/roi_partition/final.gds: $(BUILD)/roi_partition/gds.sig
-	$(call layout_stage,roi_partition,gds)
 
 $(eval $(call stage_rules,fraser_roi,floorplan,$(BUILD)/fraser_roi/synth.v $(BUILD)/roi_partition/roi_partition.lef $(PARTITION_VIEW)))
 $(eval $(call stage_rules,fraser_roi,pdn,$(BUILD)/fraser_roi/floorplan.def))
@@ -138,12 +132,6 @@ $(BUILD)/fraser_roi/fraser_roi_%.lib: $(BUILD)/fraser_roi/view.sig
 	VIEW_CORNER=$* $(LAYPNR) -exit flow/fraser_roi/view.tcl > $(BUILD)/fraser_roi/view_$*.log 2>&1 || (tail -20 $(BUILD)/fraser_roi/view_$*.log; exit 1)
 
 views-fraser_roi: $(BUILD)/fraser_roi/fraser_roi.lef $(foreach corner,slow typ fast,$(BUILD)/fraser_roi/fraser_roi_$(corner).lib)
-
-$(BUILD)/fraser_roi/gds.sig: $(BUILD)/fraser_roi/finish.def $(BUILD)/roi_partition/final.gds FORCE
-	$(call content_sig,$@,$(BUILD)/fraser_roi/final.def $(BUILD)/roi_partition/final.gds $(FLOW_COMMON) flow/fraser_roi/setup.tcl flow/fraser_roi/gds.tcl)
-
-$(BUILD)/fraser_roi/final.gds: $(BUILD)/fraser_roi/gds.sig
-	$(call layout_stage,fraser_roi,gds)
 
 # Early sign-off of each level's constraints on its placed layout
 early-%: $(BUILD)/%/place.def
