@@ -39,6 +39,32 @@ gds-$(1): $(BUILD)/$(1)/final.gds
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 
+# GDS of each level: the routed DEF streamed out with the kit's layer map, and the layouts of the
+# standard cells, SRAMs and partition merged in, by KLayout. Each cell comes from its own layout
+# once; the SRAM layouts name bit-cell kit cells they do not draw, which may stay empty.
+PYTHON_EXE ?= python3
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_MASTERS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+GDS_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef
+GDS_EMPTY = RM_IHPSG13_2P_BITKIT_16x2_.*
+roi_partition_GDS_LEFS = $(GDS_LEFS) $(foreach m,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+roi_partition_GDS_CELLS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+fraser_roi_GDS_LEFS = $(GDS_LEFS) $(BUILD)/roi_partition/roi_partition.lef
+fraser_roi_GDS_CELLS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(BUILD)/roi_partition/final.gds
+
+define gds_rules
+$(BUILD)/$(1)/gds.sig: $(BUILD)/$(1)/finish.def $$($(1)_GDS_CELLS) $$($(1)_GDS_LEFS) FORCE
+	$$(call content_sig,$$@,$(BUILD)/$(1)/final.def $$($(1)_GDS_LEFS) $$($(1)_GDS_CELLS) scripts/gds_merge.py)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sig
+	$(PYTHON_EXE) scripts/gds_merge.py --lyt $(PLATFORM)/sg13g2.lyt $$(foreach f,$$($(1)_GDS_LEFS),--lef $$(f)) \
+	  --def $(BUILD)/$(1)/final.def $$(foreach f,$$($(1)_GDS_CELLS),--gds $$(f)) --allow-empty '$(GDS_EMPTY)' \
+	  --out $$@ > $(BUILD)/$(1)/gds.log 2>&1 || (grep -v '^Warning: No mapping' $(BUILD)/$(1)/gds.log | tail -20; exit 1)
+	@grep '^gds_merge: [0-9]' $(BUILD)/$(1)/gds.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
 # Floorplan and scan targets of each placed level
 .PHONY: check-roi_partition check-fraser_roi
 check: check-roi_partition check-fraser_roi
