@@ -53,6 +53,9 @@ step tools need_tools
 # reference model
 step model python3 -m unittest discover -s model -p 'test_*.py'
 
+# GDS merge: each cell once from its own layout, and a missing layout fails
+step gds_merge "${PYTHON_EXE:-python3}" -m unittest discover -s tests -p 'test_gds_merge.py' -v
+
 # sign-off: lock, design and the testbench on the RTL, with coverage and mutants
 step bench_top signoff_partial "$out/bench_top" run signoff/fraser_roi.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_top"
 step bench_partition signoff_partial "$out/bench_partition" run signoff/roi_partition.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_partition"
