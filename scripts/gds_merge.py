@@ -193,7 +193,11 @@ def main():
         print(f"gds_merge: note: {name} in {f} differs from the layout already taken; kept as {new}")
     print(f"gds_merge: {len(merger.filled)} cells drawn from {len(sources)} files, "
           f"{merger.compared} drawn twice and compared, {len(merger.renamed)} kept apart")
-    main_ly.write(args.out)
+    # No time stamps, so that the same inputs give the same bytes.
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    main_ly.write(args.out, save)
     print(f"gds_merge: wrote {args.out}: {len(keep)} cells")
 
 
