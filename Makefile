@@ -113,15 +113,3 @@ signoff:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: gds-% views-%
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
-
-# The top's sign-off in three partial runs, each in a folder of its own. A whole run of the top
-# spends hours preparing its DRC and LVS while the other checks wait (runs 011 and 012), and the
-# other checks finish in minutes this way. The partial runs are no sign-off.
-TOP_CHECKS = lock,frozen,rebuilt,design,size,placement,structure,bench,grid,antenna,parasitics,electrical,corners,slack,macros,equiv,crossings,coverage,constrained,clocks,exceptions,sdc,gatesim,rtl,power,mutants,levels,goals,faults
-.PHONY: signoff-parts-fraser_roi
-signoff-parts-fraser_roi: gds-fraser_roi views-fraser_roi
-	status=0; \
-	$(SIGNOFF) run signoff/fraser_roi.toml -j 8 --only $(TOP_CHECKS) --out $(BUILD)/signoff/top_checks || status=1; \
-	$(SIGNOFF) run signoff/fraser_roi.toml -j 4 --only routing,ir --out $(BUILD)/signoff/top_route || status=1; \
-	$(SIGNOFF) run signoff/fraser_roi.toml -j 6 --only drc,lvs --out $(BUILD)/signoff/top_decks || status=1; \
-	exit $$status
