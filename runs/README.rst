@@ -26,6 +26,8 @@ Run  Level          Stage reached       WNS (ns)  TNS (ns)  Hold (ns)           
 011  fraser_roi     sign-off, stopped   +0.162    0         +0.145                0         n/a    771,445
 012  roi_partition  sign-off, PASS      +0.404    0         +0.080                0         0      379,765
 012  fraser_roi     sign-off in parts   +0.162    0         +0.145                0         n/a    771,444
+013  roi_partition  sign-off, PASS      +0.404    0         +0.080                0         0      379,765
+013  fraser_roi     sign-off, PASS      +0.162    0         +0.145                0         0      771,445
 ===  =============  ==================  ========  ========  ====================  ========  =====  ==========
 
 Run 007's DRC column is the router's count. Its whole run was stopped during DRC and LVS and gave
@@ -39,4 +41,9 @@ whole run writes its figures only at its end.
 Run 012 is the build of commit f9ca008 from a clean clone (layout byte-identical to run 011's).
 The top was judged in partial runs. The one for DRC and LVS was killed for memory, alone on the
 machine, after 3 h 5 min of preparation, so the top has no DRC or LVS result.
-``runs/signoff.csv`` is written by the sign-off command itself (``--record``), from run 012.
+Run 013 is a clean clone signed off with ``make signoff SIGNOFF_FLAGS=--record`` at commit a087c7c
+(layout byte-identical to runs 011 and 012; the GDS now merged by KLayout, each cell once). Both
+levels passed whole runs: the partition in 715 s, the top in about 12 minutes, its DRC and LVS
+taking the partition as a black box on the partition's passing run.
+``runs/signoff.csv`` is written by the sign-off command itself (``--record``); run 013 wrote it
+with the same values as run 012.
