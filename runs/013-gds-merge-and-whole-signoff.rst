@@ -48,6 +48,11 @@ Checks of the new GDS, before the sign-off runs:
   where the old one has the 768 ``B_BLC_SEL`` labels above and the new one nothing extra.
 - Each SRAM cell of the new partition GDS against the kit's own layout of that SRAM, flat: equal
   on every layer, labels included. In the old GDS both differed on Metal2 labels.
+- Top, old (run 012) against new (run 013): the top cell's own shapes with its vias, flat,
+  0 differences on all 19 of its layers, labels equal, and all 115,320 placements of cells and
+  partitions equal in cell and position (a script, not kept). A whole flat XOR of the old top was
+  stopped after 10 minutes on its first layer, so below the partitions the top rests on the
+  partition's check above.
 - Top, new GDS: 1,945,461 Via2 shapes flat (172,784,480 before), 75 MB.
 - ``tests/test_gds_merge.py`` (CI step ``gds_merge``) merges a small DEF with two macros whose
   layouts share one cell drawn alike and one drawn differently. Two broken copies of the script
