@@ -124,3 +124,19 @@ clock tree passes (core insertion 3.848 ns from clk_a and 3.895 ns from clk_b at
 ns at slow and 0.243 ns at fast), the TopMetal2 spacing check passes (40 lines wider than 5 um),
 and the four-state check passes. These equal run 012's, except that the clock-tree and
 four-state figures were read on a clone at a47c64f there.
+
+Release bars
+------------
+
+On the same build, ``signoff run ... --release`` (each in a folder of its own, partition first)
+also passed at both levels, with ``runs/signoff.csv`` compared rather than written::
+
+    PASS  drc          3 of 3 items passed, 270 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS roi_partition: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+    PASS  lvs          10 of 10 items passed, 537 s
+    PASS  drc          3 of 3 items passed, 567 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS fraser_roi: 31 passed; not applicable: frozen, rebuilt, faults
