@@ -7,13 +7,13 @@ The partition came to 12,101 cells (4,138 registers, 48 clock gates, three SRAMs
 logic, with the partition as a black box, was synthesized at three map depths to choose
 ``MAP_DEPTH``:
 
-=========  ===========  =========  ==========================  ==================
+=========  ===========  =========  ===========================  ==================
 MAP_DEPTH  Top cells    Registers  Whole design (4 partitions)  Synthesis slack
-=========  ===========  =========  ==========================  ==================
-8          21,607       6,518      70,011                      +0.14 ns
-10         22,334       6,774      70,738                      +0.49 ns
-12         22,899       7,030      71,303                      -0.19 ns
-=========  ===========  =========  ==========================  ==================
+=========  ===========  =========  ===========================  ==================
+8          21,607       6,518      70,011                       +0.14 ns
+10         22,334       6,774      70,738                       +0.49 ns
+12         22,899       7,030      71,303                       -0.19 ns
+=========  ===========  =========  ===========================  ==================
 
 The plan asks for the even depth from 4 to 12 whose total comes nearest 79,000 cells. Every depth
 stays below it, so we took 12, the largest. Nothing was added to make up the difference, and the

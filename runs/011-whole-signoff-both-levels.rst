@@ -180,7 +180,7 @@ Flat timing, both levels            setup +0.434 / +1.725 / +5.796 ns at slow, h
                                     +0.096 / +0.096 / +0.091 ns at fast
 Clock insertion, slow               3.85 ns against 5.1
 Clock skew, slow / fast             0.610 / 0.243 ns against 0.7
-Scan shift, partition              4 chains, all 4,138 scan flops chained, unchanged
+Scan shift, partition               4 chains, all 4,138 scan flops chained, unchanged
 Scan shift, top                     20 chains, all 7,681 of the top's scan flops
                                     chained, unchanged
 TopMetal2 spacing                   passes, 40 straps of 6 um

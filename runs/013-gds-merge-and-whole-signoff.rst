@@ -1,5 +1,5 @@
 013 The GDS merge drew the SRAMs many times over; both levels signed off whole
-=============================================================================
+==============================================================================
 
 Runs 011 and 012 could not give the top a DRC or LVS result: the sign-off command's preparation
 of both ran for three hours and then ran out of the machine's 48 GiB. This run found the cause in
