@@ -130,3 +130,9 @@ min = 990
 [[goal]]
 figure = "bench_max_prim_latency_cycles"
 max = 11
+
+# Outline at RTL freeze: four partitions of 1,159.7 x 1,243.6 um with 30 um channels and 20 um
+# edge margins give a 4,768.8 x 1,591.4 um die, 3:1.
+[[goal]]
+figure = "die_area_um2"
+max = 7590000

@@ -38,3 +38,9 @@ name = ["clk"]
 modes = ["scan_shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at RTL freeze: 1,159.7 x 1,243.6 um, from the cells and SRAMs of the first synthesis at
+# 52% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 1442500
