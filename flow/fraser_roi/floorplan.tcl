@@ -13,12 +13,11 @@ set block [ord::get_db_block]
 set partition_master [$db findMaster $partition]
 set partition_width [microns [$partition_master getWidth]]
 set partition_height [microns [$partition_master getHeight]]
-set die_width [expr {4 * $partition_width + 3 * $partition_channel + 2 * $edge_margin}]
-set die_height [expr {$die_width / $aspect}]
+set row_width [expr {4 * $partition_width + 3 * $partition_channel + 2 * $edge_margin}]
+if {$row_width > $die_width + 0.01} {
+    error [format "the partition row needs %.2f um, the fixed die is %.2f um wide" $row_width $die_width]
+}
 set site_width 0.48
-set row_height 3.78
-set die_width [expr {ceil($die_width / $site_width) * $site_width}]
-set die_height [expr {ceil($die_height / $row_height) * $row_height}]
 set core [list $site_width*8 $core_margin [expr {$die_width - 8 * $site_width}] [expr {$die_height - $core_margin}]]
 set core [lmap value $core {expr $value}]
 puts [format "outline: partition %.2f x %.2f um, die %.2f x %.2f um, top band %.2f um" \

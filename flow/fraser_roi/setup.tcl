@@ -13,8 +13,12 @@ set partition_lef $build/$partition/$partition.lef
 set partition_lib $build/$partition/${partition}_slow.lib
 
 # Floorplan
-# The die is 3:1. The partitions sit in a row along the south edge above a 20 um strip for the
-# ADC port buffers, with 20 um margins west and east and channels of at most 30 um between them.
+# The die is fixed at the 4,768.8 x 1,591.38 um (3:1) recorded at RTL freeze: four partitions of
+# 1,159.68 um with 30 um channels and 20 um margins west and east, and a height of a third of that
+# rounded up to whole rows. The partitions sit in a row along the south edge above a 20 um strip
+# for the ADC port buffers.
+set die_width 4768.8
+set die_height 1591.38
 set aspect 3.0
 set edge_margin 20.0
 set south_strip 20.0

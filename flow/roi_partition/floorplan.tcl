@@ -29,15 +29,14 @@ foreach inst [$block getInsts] {
     }
 }
 set site_width 0.48
-set sites [expr {int(ceil($core_width / $site_width))}]
-set core_height [expr {($cell_area + $macro_area) / $utilization / ($sites * $site_width)}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-set core_x1 [expr {$core_margin_x + $sites * $site_width}]
-set core_y1 [expr {$core_margin_y + $rows * $row_height}]
+set core_x1 [expr {$core_margin_x + $core_sites * $site_width}]
+set core_y1 [expr {$core_margin_y + $core_rows * $row_height}]
 set die_x1 [expr {$core_x1 + $core_margin_x}]
 set die_y1 [expr {$core_y1 + $core_margin_y}]
-puts [format "outline: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $macro_area [expr {$sites * $site_width}] [expr {$rows * $row_height}] $die_x1 $die_y1]
+set core_area [expr {$core_sites * $site_width * $core_rows * $row_height}]
+puts [format "outline: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, start %.1f%%" \
+    $cell_area $macro_area [expr {$core_sites * $site_width}] [expr {$core_rows * $row_height}] $die_x1 $die_y1 \
+    [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_x1 $die_y1] \
     -core_area [list $core_margin_x $core_margin_y $core_x1 $core_y1]
 make_kit_tracks

@@ -10,10 +10,13 @@ set netlist $build/$level/synth.v
 set sdc constraints/$level/func_a.sdc
 
 # Floorplan
-# The width is the SRAM stack (702.83 um) and the 447 um logic column beside it; the height follows
-# from the cell area at the starting utilization.
+# The outline is fixed at the 1,159.68 x 1,243.62 um recorded at RTL freeze, so that a later change
+# moves the utilization and not the outline. The core is 2,396 sites (1,150.08 um: the SRAM stack of
+# 702.83 um and a 447 um logic column) by 327 rows, which gave 52% starting utilization then; the
+# floorplan check still holds the start to 52%.
 set utilization 0.52
-set core_width 1150.0
+set core_sites 2396
+set core_rows 327
 set core_margin_x 4.8
 set core_margin_y 3.78
 set sram_channel 60.0
