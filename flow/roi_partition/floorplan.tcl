@@ -67,24 +67,11 @@ foreach {inst orientation} $stack {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Pins
-# ADC pins sit on the south edge near the south-east corner, above which the capture logic sits.
-# clk has a fixed point on the north edge, the same in every copy, for the top's clock trunk.
-set adc_ports {}
-foreach pattern $adc_pins {
-    foreach port [get_ports $pattern] { lappend adc_ports [get_name $port] }
-}
-set north_ports {}
-foreach port [all_inputs] {
-    set name [get_name $port]
-    if {$name ni $adc_ports && $name ne $clock_pin} { lappend north_ports $name }
-}
-foreach port [all_outputs] {
-    lappend north_ports [get_name $port]
-}
-set_io_pin_constraint -pin_names $adc_ports -region bottom:[expr {$die_x1 - $adc_span}]-[expr {$die_x1 - 10}]
-set_io_pin_constraint -pin_names $north_ports -region top:*
-place_pin -pin_name $clock_pin -layer $pin_layer -location [list $clock_pin_x $die_y1] -force_to_die_boundary
-place_pins -hor_layers Metal3 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
+# The pins stand where the layout that the top was closed on placed them: ADC pins on the south
+# edge near the south-east corner, where the capture logic sits, the rest on the north edge, and
+# clk at a fixed point for the top's clock trunk. Held there, a change inside the partition leaves
+# the top's view of its boundary alone.
+source $flow_dir/roi_partition/pins.tcl
 
 # Scan flops
 swap_scan_flops $plain_flop $scan_flop scan_en
