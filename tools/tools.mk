@@ -64,10 +64,16 @@ $(BUILD)/fraser_roi/synth.sig.depth: $(BUILD)/fraser_roi/synth.sig
 FLOW_COMMON = $(sort $(filter-out flow/common/placed_checks.tcl flow/common/picture.tcl,$(wildcard flow/common/*.tcl)))
 
 # $(call layout_stage,LEVEL,STAGE); the stage's wall time goes to STAGE.time
+# The old database goes first, so that a stage that fails leaves none behind for the next one, and
+# a failure ends the recipe (and the sig is dropped, so that make runs the stage again).
 define layout_stage
 	@echo "$(LAYPNR) -exit flow/$(1)/$(2).tcl"
-	@start=$$(date +%s.%N); \
-	$(LAYPNR) -exit flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2).log; exit 1); \
+	@rm -f $(BUILD)/$(1)/$(2).def; \
+	start=$$(date +%s.%N); \
+	if ! $(LAYPNR) -exit flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1; then \
+	    tail -20 $(BUILD)/$(1)/$(2).log; rm -f $(BUILD)/$(1)/$(2).sig; exit 1; \
+	fi; \
+	test -s $(BUILD)/$(1)/$(2).def || { echo "$(2) of $(1) wrote no database"; rm -f $(BUILD)/$(1)/$(2).sig; exit 1; }; \
 	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f s\n", end - start }' > $(BUILD)/$(1)/$(2).time
 endef
 
@@ -80,7 +86,7 @@ $(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).sig
 	$$(call layout_stage,$(1),$(2))
 endef
 
-$(eval $(call stage_rules,roi_partition,floorplan,$(BUILD)/roi_partition/synth.v))
+$(eval $(call stage_rules,roi_partition,floorplan,$(BUILD)/roi_partition/synth.v flow/roi_partition/pins.tcl))
 $(eval $(call stage_rules,roi_partition,pdn,$(BUILD)/roi_partition/floorplan.def))
 $(eval $(call stage_rules,roi_partition,place,$(BUILD)/roi_partition/pdn.def))
 $(eval $(call stage_rules,roi_partition,scan,$(BUILD)/roi_partition/place.def))
