@@ -40,6 +40,20 @@ foreach inst $partitions {
 }
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
 
+# Channels
+# The channels between the partitions and the margins beside the row take no cells. A cell placed
+# there (the merger's receivers were, at global route) has to reach the band through the few
+# vertical tracks that the partitions' obstructions leave, and those overflowed.
+set row_bottom [dbu $south_strip]
+set row_top [dbu [expr {$south_strip + $partition_height}]]
+set gap_west 0
+foreach inst $partitions {
+    set bounds [$inst getBBox]
+    odb::dbBlockage_create $block $gap_west $row_bottom [$bounds xMin] $row_top
+    set gap_west [$bounds xMax]
+}
+odb::dbBlockage_create $block $gap_west $row_bottom [dbu $die_width] $row_top
+
 # Pins
 # Each ADC group enters below its own partition, under that partition's ADC pins at its south-east
 # corner. The streams leave at the middle of the north edge; APB, clocks and test pins stay on the
