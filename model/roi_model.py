@@ -408,9 +408,11 @@ def merge_order(prims):
     return order
 
 
+# Periods here never wrap, so the age is the plain difference. The design compares 16-bit periods
+# and keeps an expired bit per held window, which gives the same answer for a window held past a wrap.
 def sample_good(read_period, sample_period, complete):
-    distance = (read_period - sample_period) % 65536
-    return 1 <= distance <= AGE_LIMIT - 1 and bool(complete)
+    age = read_period - sample_period
+    return 1 <= age <= AGE_LIMIT - 1 and bool(complete)
 
 
 def window_data(case, window, complete, read_periods):

@@ -294,8 +294,20 @@ class BufferTest(unittest.TestCase):
         self.assertFalse(model.sample_good(120, 100, False))
 
     def test_age_rule_across_the_wrap(self):
-        self.assertTrue(model.sample_good(5, 65530, True))
-        self.assertFalse(model.sample_good(65530, 5, True))
+        self.assertTrue(model.sample_good(65541, 65530, True))
+        self.assertFalse(model.sample_good(65530, 65541, True))
+
+    def test_sample_held_past_a_wrap_is_old(self):
+        # 65,566 periods old, which the 16-bit count alone would take for 30
+        self.assertFalse(model.sample_good(65536 + 130, 100, True))
+        self.assertFalse(model.sample_good(2 * 65536 + 101, 100, True))
+
+    def test_window_held_past_a_wrap_reads_lost(self):
+        case = case_of("periods 120\nhit 60 11 1 300\nhit 61 11 1 300")
+        _, windows, complete, _ = model.run_case(case)
+        window = [window for window in windows[0] if window.channel == 60][0]
+        held = model.window_data(case, window, complete, [window.push + 65536] * (window.words + 1))
+        self.assertEqual(held, [0x80008000] * (window.words + 1))
 
     def test_quiet_periods_read_back_at_the_base_level(self):
         case = case_of("periods 20\nquiet 100\nhit 8 2 1 300\nhit 9 2 1 300")

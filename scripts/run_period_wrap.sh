@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build the main testbench in Verilator and run its period-wrap test
+# Build the main testbench in Verilator and run its two period-wrap tests
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
@@ -58,13 +58,31 @@ make -C "$build/obj" -f Vfraser_roi_tb.mk -f options.mk -j 4 > "$build/make.log"
 }
 echo "run_period_wrap: built in $((SECONDS - start)) s"
 
-# run from the root, where the bench reads tests/cases
-log="$build/period_wrap.log"
-status=0
-(cd "$root" && "$build/obj/Vfraser_roi_tb" +test=period_wrap) > "$log" 2>&1 || status=$?
-tail -n 12 "$log"
+# Both runs at once from the root, where the bench reads tests/cases. The held run stalls across the wrap
+# with windows already out of the queue.
+tests=(period_wrap held_wrap)
+pids=()
+for test in "${tests[@]}"; do
+    (cd "$root" && "$build/obj/Vfraser_roi_tb" "+test=$test") > "$build/$test.log" 2>&1 &
+    pids+=("$!")
+done
+
+failed=()
+for i in "${!tests[@]}"; do
+    test=${tests[$i]}
+    log="$build/$test.log"
+    status=0
+    wait "${pids[$i]}" || status=$?
+    echo "== $test"
+    tail -n 12 "$log"
+    if [ "$status" -ne 0 ]; then
+        echo "run_period_wrap: $test exited with $status, see $log" >&2
+        failed+=("$test")
+    elif grep -q '^ERROR' "$log" || ! grep -q '^BENCH PASS' "$log"; then
+        echo "run_period_wrap: $test did not pass, see $log" >&2
+        failed+=("$test")
+    fi
+done
 echo "run_period_wrap: $((SECONDS - start)) s in all"
-[ "$status" -eq 0 ] || fail "simulation exited with $status, see $log"
-grep -q '^ERROR' "$log" && fail "errors in $log"
-grep -q '^BENCH PASS' "$log" || fail "no pass line in $log"
+[ "${#failed[@]}" -eq 0 ] || fail "failed: ${failed[*]}"
 exit 0

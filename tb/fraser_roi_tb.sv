@@ -229,6 +229,11 @@ module fraser_roi_tb;
     longint quiet_edge = -1;          // lock edge of the quiet stretch
     int     wrap_good = 0;            // good halves sent after the count wrapped past their period
     int     wrap_lost = 0;
+    int     release_period = UNKNOWN; // design period in which a stall across the wrap ended
+    int     words_released [4] = '{0, 0, 0, 0};
+    int     read_after_release = 0;   // halves that cannot have been read before the release
+    int     halves_good [MAX_EPOCHS];
+    int     halves_lost [MAX_EPOCHS];
     realtime watchdog_ns = 3_000_000.0;
 
     // Case files
@@ -643,7 +648,9 @@ module fraser_roi_tb;
             current_window = index;
             windows_seen++;
         end
-        header_start = unwrap_period(header_start);
+        // The record gives the true period also for a window held past a wrap, which the stamp cannot.
+        if (current_window >= 0) header_start = window_start[current_window] + epoch_offset[window_epoch[current_window]];
+        else header_start = unwrap_period(header_start);
         in_window = 1'b1;
         word_index = 0;
     endtask
@@ -657,8 +664,9 @@ module fraser_roi_tb;
         return now - ((now - stamp) & 16'hFFFF);
     endfunction
 
-    // One half of a data word against the age rule and the bench's own record
-    task automatic check_half(input logic [15:0] half, input int design_period, input int channel, input int push_design);
+    // One half of a data word against the age rule and the bench's own record. Periods are true ones that
+    // never wrap, and the half cannot have been read before design period earliest_read.
+    task automatic check_half(input logic [15:0] half, input int design_period, input int channel, input int earliest_read);
         int  bench_p;
         int  g;
         int  now;
@@ -675,8 +683,8 @@ module fraser_roi_tb;
             complete = complete_at[g][bench_p] == 1;
             maybe_complete = complete_at[g][bench_p] != 0;
         end
-        good_possible = maybe_complete && (now == UNKNOWN || now >= design_period + 1) && push_design <= design_period + 63;
-        lost_possible = !complete || now == UNKNOWN || now >= design_period + 64;
+        good_possible = maybe_complete && (now == UNKNOWN || now - design_period >= 1) && earliest_read - design_period <= 63;
+        lost_possible = !complete || now == UNKNOWN || now - design_period >= 64;
         if (half[14:12] != 0) fail($sformatf("channel %0d period %0d: sample bits 14:12 set (%h)", channel, design_period, half));
         if (now != UNKNOWN && now >> 16 != design_period >> 16) begin
             if (half[15]) wrap_lost++;
@@ -686,12 +694,12 @@ module fraser_roi_tb;
             lost_seen++;
             if (half[11:0] != 0) fail($sformatf("channel %0d period %0d: lost sample carries %h", channel, design_period, half));
             if (!lost_possible)
-                fail($sformatf("channel %0d period %0d marked lost, but it is complete and within age (now %0d, pushed %0d)",
-                               channel, design_period, now, push_design));
+                fail($sformatf("channel %0d period %0d marked lost, but it is complete and within age (now %0d, read from %0d)",
+                               channel, design_period, now, earliest_read));
         end else begin
             if (!good_possible)
-                fail($sformatf("channel %0d period %0d sent as good, but it is %s (now %0d)", channel, design_period,
-                               maybe_complete ? "too old" : "not a complete period", now));
+                fail($sformatf("channel %0d period %0d sent as good, but it is %s (now %0d, read from %0d)", channel,
+                               design_period, maybe_complete ? "too old" : "not a complete period", now, earliest_read));
             else if (int'(half[11:0]) != recorded[channel][bench_p])
                 fail($sformatf("channel %0d period %0d: sample %0d, driven %0d", channel, design_period, half[11:0],
                                recorded[channel][bench_p]));
@@ -699,14 +707,21 @@ module fraser_roi_tb;
         checks++;
     endtask
 
+    // A partition can have read at most READ_AHEAD words before a stall ends: four in its output queue,
+    // eight in the merger's receiver and two in the output stage. Any later word was read after the release.
+    localparam int READ_AHEAD = 14;
+
     task automatic check_data(input logic [31:0] word, input bit last);
         int push_design;
+        int earliest_read;
         int low_period;
         push_design = UNKNOWN;
         if (current_window >= 0) begin
             int e;
             e = window_epoch[current_window];
             push_design = window_push[current_window] + epoch_offset[e];
+            halves_good[e] += int'(!word[15]) + int'(!word[31]);
+            halves_lost[e] += int'(word[15]) + int'(word[31]);
         end
         low_period = header_start + 2 * word_index;
         if (word[15] && !word[31]) age_64_words++;
@@ -718,8 +733,18 @@ module fraser_roi_tb;
         else if (word_index == header_words && push_design <= low_period + 1)
             fail($sformatf("window of channel %0d pushed in period %0d, before its last period %0d was written",
                            header_channel, push_design, low_period + 1));
-        check_half(word[15:0], low_period, header_channel, push_design);
-        check_half(word[31:16], low_period + 1, header_channel, push_design);
+        earliest_read = push_design;
+        if (release_period != UNKNOWN) begin
+            int g;
+            g = header_channel / 32;
+            if (words_released[g] >= READ_AHEAD && release_period > earliest_read) begin
+                earliest_read = release_period;
+                read_after_release += 2;
+            end
+            words_released[g]++;
+        end
+        check_half(word[15:0], low_period, header_channel, earliest_read);
+        check_half(word[31:16], low_period + 1, header_channel, earliest_read);
         if (last != (word_index == header_words))
             fail($sformatf("wave_last %0b on data word %0d of %0d (channel %0d)", last, word_index, header_words + 1,
                            header_channel));
@@ -1027,6 +1052,20 @@ module fraser_roi_tb;
         epoch_edge[e] = quiet_edge + longint'(periods) * 64;
         drive_epoch = e;
         driving = 1'b1;
+    endtask
+
+    // Follow epoch `from` with a quiet stretch and then epoch e, all in the same lock, so that the count runs on.
+    // The drive moves to e at the edge before the stretch, which carries no sample in either epoch.
+    task automatic continue_quiet(input int from, input int e, input int periods);
+        quiet_edge = epoch_done(from);
+        epoch_edge[e] = quiet_edge + longint'(periods) * 64;
+        if (epoch_offset[from] != UNKNOWN) begin
+            epoch_offset[e] = epoch_offset[from] + epoch_end[from] + periods - epoch_first[e];
+            $display("epoch %0d: design period = bench period + %0d", e, epoch_offset[e]);
+        end
+        do @(negedge drive_clk);
+        while (cycle + 2 < quiet_edge);
+        drive_epoch = e;
     endtask
 
     // Drive epoch e to its end
@@ -1806,6 +1845,69 @@ module fraser_roi_tb;
         finish_run();
     endtask
 
+    // Stall across a real wrap. The held case's sixteen windows leave the queue soon after the lock and wait
+    // in the order FIFO and the partitions' descriptor buffers while wave_ready stays low for more than 65,536
+    // periods. At the release their periods look 1 to 63 periods old again and their slots hold later samples,
+    // so every sample read after the release must be lost. The windows of the case after the wrap wait in the
+    // queue and must come out good.
+    localparam int HELD_RELEASE = 26;
+
+    task automatic test_held_wrap();
+        int held;
+        int late;
+        int last;
+        logic [31:0] data;
+        case_epochs("held_wrap", held, last);
+        case_epochs("held_wrap_after", late, last);
+        watchdog_ns = 3_000_000.0 + real'(case_quiet) * 64.0 * period_a;
+        power_up(held);
+        ready_mode_wave = 1;
+        start_epoch(held);
+        wait_until_cycle(period_edge(held, 8));
+        checks++;
+        if (epoch_offset[held] == UNKNOWN) begin
+            fail("no primitive gave the period count");
+            finish_run();
+        end
+        continue_quiet(held, late, case_quiet);
+
+        // the release must fall where every held window looks young again on the 16-bit count
+        wait_until_cycle(period_edge(late, HELD_RELEASE));
+        apb_expect(ADDR_STATUS, 32'h1F);
+        apb_expect(ADDR_STEP_LOST, 0);
+        @(negedge drive_clk);
+        release_period = design_period_now();
+        $display("wave_ready rises in design period %0d", release_period);
+        for (int i = 0; i < window_count; i++) begin
+            int first_period;
+            int last_period;
+            if (window_epoch[i] != held || window_parity[i] != (epoch_offset[held] & 1)) continue;
+            first_period = window_start[i] + epoch_offset[held];
+            last_period = first_period + 2 * window_words[i] + 1;
+            checks++;
+            if (release_period - first_period < 65536 || ((release_period - first_period) & 16'hFFFF) > 63
+                || ((release_period - last_period) & 16'hFFFF) < 1)
+                fail($sformatf("held window of channel %0d, periods %0d to %0d, does not look young at the release",
+                               window_channel[i], first_period, last_period));
+        end
+        ready_mode_wave = 0;
+
+        wait_until_cycle(epoch_done(late));
+        drain(600);
+        settle_windows(design_period_now() - 4);
+        apb_read(ADDR_DESC_DROP, data);
+        checks++;
+        if (data != 0) fail($sformatf("DESC_DROP %h, every window should have left the queue in time", data));
+        apb_expect(ADDR_PRIM_DROP, 0);
+        $display("held windows: %0d good and %0d lost halves, %0d halves read after the release", halves_good[held],
+                 halves_lost[held], read_after_release);
+        $display("windows after the wrap: %0d good and %0d lost halves", halves_good[late], halves_lost[late]);
+        checks++;
+        if (read_after_release == 0) fail("no held sample was read after the release");
+        if (halves_good[late] == 0 || halves_lost[late] != 0) fail("the windows after the wrap did not come out good");
+        finish_run();
+    endtask
+
     // Watchdog
     initial begin
         #(3_000_000.0);
@@ -1835,6 +1937,7 @@ module fraser_roi_tb;
             "reset_both": test_reset_both();
             "mode_switch": test_mode_switch();
             "period_wrap": test_period_wrap();
+            "held_wrap": test_held_wrap();
             default: begin
                 $display("BENCH FAIL unknown test %s", test_name);
                 $finish;

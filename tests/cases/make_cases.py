@@ -190,8 +190,41 @@ def period_wrap():
     return lines
 
 
+# The held run drives held_wrap from the lock, then the quiet stretch of held_wrap_after across the wrap and
+# that case's periods, all in one lock. wave_ready rises in period HELD_RELEASE of held_wrap_after, which is
+# design period 65536 + HELD_RELEASE_AT.
+HELD_PERIODS = 46
+HELD_RELEASE = 26
+HELD_RELEASE_AT = 59
+
+
+def held_wrap():
+    # Sixteen windows fill the merger's order FIFO, four in each partition: one in retrieval and three in
+    # its descriptor buffer. A partition's first window has 15 or 16 words, more than the partition can
+    # read ahead before the stall, so the windows behind it are read only after the release.
+    lines = [f"periods {HELD_PERIODS}", "hit 5 2 1 400"]
+    for group in range(4):
+        for channel in (32 * group + 4, 32 * group + 5):
+            lines.append(f"hit {channel} 8 22 300")
+    for group in range(4):
+        for channel in (32 * group + 20, 32 * group + 21):
+            lines.append(f"hit {channel} 30 4 300")
+    return lines
+
+
+def held_wrap_after():
+    # At the release the held windows, design periods 10 to 45, look 14 to 49 periods old on the 16-bit
+    # count. These eight windows wait in the queue until then and must come out good.
+    quiet = 65536 + HELD_RELEASE_AT - LOCK_PERIOD - HELD_PERIODS - HELD_RELEASE
+    lines = ["periods 60", f"quiet {quiet}"]
+    for group in range(4):
+        for channel in (32 * group + 12, 32 * group + 13):
+            lines.append(f"hit {channel} 8 3 300")
+    return lines
+
+
 CASES = [workload, latency, burst, traffic, traffic_wide, age, skew, reset_before, reset_after, reset_apb,
-         reset_both, mode_switch, collision, period_wrap]
+         reset_both, mode_switch, collision, period_wrap, held_wrap, held_wrap_after]
 
 
 def main():
