@@ -471,7 +471,10 @@ Samples are raw ADC values, not filtered ones. A sample is good, and sent with i
 when its period q is 1 to 63 periods older than the current period W, counted modulo 65536, and q
 was a complete period of its group. Any other sample is sent with the lost mark set. In particular a
 sample overwritten while the window waited, one from a period in which the samples were idle or the
-group was out of step, and one from before the first period after reset are all sent as lost.
+group was out of step, and one from before the first period after reset are all sent as lost. So is
+every sample of a window whose last period has been 64 or more periods old at any time since the
+window reached its partition, which keeps a window held across a wrap of the count from reading as
+fresh.
 
 A window covers at most 32 periods (16 data words). It starts on an even period, no earlier than the
 first period after the timer locked following reset rounded up to even, and it ends on an odd period.

@@ -153,6 +153,15 @@ were idle after period 100 and capture resumes at 120, slot 114 mod 64 = 50 stil
 50's sample, but its valid bit was cleared at the start of period 114. A window that covers 114
 therefore sends that sample marked lost.
 
+The modulo alone would let a window judge its samples fresh again after the period count has
+wrapped, so the partition also keeps an expired bit with every window it holds, in its descriptor
+buffer and while the window is being read. The bit is set in the first cycle in which the window's
+last period L (the odd period of its last word) has (W - L) mod 65536 >= 64, and every sample read
+from an expired window is sent as lost. A window reaches a partition with L at most 63 periods old,
+since the queue drops older heads, so the bit changes nothing for a window held less than 65,536
+periods. It only keeps a window that a stalled ``wave_ready`` holds across a wrap from coming out
+as good data.
+
 If port A writes the same SRAM and address in the cycle a read would be issued, the read waits
 one cycle. The SRAM has no collision handling, and a same-word access returns undefined data.
 
@@ -667,21 +676,31 @@ line, and two runs print figures that sign-off collects.
    * - ``+test=period_wrap``
      - the 16-bit period count wrapping with windows held in the order FIFO and the queue, and
        windows across the wrap (own script, not in sign-off's list)
+   * - ``+test=held_wrap``
+     - ``wave_ready`` held low across a wrap with windows already out of the queue, which must come
+       out lost, and windows after the wrap, which must come out good (own script, likewise)
 
-The period count wraps only after 65,536 periods (4.2 million cycles), so the wrap has a run of
-its own outside sign-off's list, ``scripts/run_period_wrap.sh`` (``+test=period_wrap``, about two
-minutes). The case file's ``quiet`` line holds every channel at its base level for 65,449 periods
-after the lock, and the case's hits follow. ``wave_ready`` stays low until eight periods after the
-wrap. Sixteen windows that closed long before the wrap wait in the order FIFO and come out after it
-with their old samples lost, four more age out at the head of the queue and must be counted in
-DESC_DROP, sixteen wait in the queue across the wrap and must come out good, and four start before
-the wrap and close after it. A retrieval that takes the age without the modulo, or a queue that
-compares raw period stamps, passes every other run and fails this one.
+The period count wraps only after 65,536 periods (4.2 million cycles), so the wrap has two runs of
+its own outside sign-off's list. ``scripts/run_period_wrap.sh`` builds the testbench once and runs
+``+test=period_wrap`` and ``+test=held_wrap`` side by side (about two minutes). The ``period_wrap``
+case's ``quiet`` line holds every channel at its base level for 65,449 periods after the lock, and
+the case's hits follow. ``wave_ready`` stays low until eight periods after the wrap. Sixteen windows
+that closed long before the wrap wait in the order FIFO and come out after it with their old samples
+lost, four more age out at the head of the queue and must be counted in DESC_DROP, sixteen wait in
+the queue across the wrap and must come out good, and four start before the wrap and close after it.
+A retrieval that takes the age without the modulo, or a queue that compares raw period stamps,
+passes every other run and fails this one.
 
-One case is not covered by any run. The saturating age protects entries in the queue only. A
-window that has already left the queue, in the order FIFO or a partition's retrieval, and is then
-held by ``wave_ready`` for 65,536 periods or more (about 35 ms at clk_a) would pass the age rule
-again, and its samples could come out marked good while they hold a later period's data.
+The second run, ``+test=held_wrap``, holds ``wave_ready`` low for more than 65,536 periods with
+windows already out of the queue, in the order FIFO and in the partitions' descriptor buffers. The
+``held_wrap`` case is driven from the lock and the ``held_wrap_after`` case follows in the same
+lock, after a quiet stretch of 65,516 periods across the wrap. Once the count has come round, the
+held windows' periods look between 1 and 63 periods old again, and their slots hold a later period's
+samples. Every sample of those windows that is read after the release must come out lost, and
+without the expired bit they came out as good data. Words that a partition read ahead before the
+stall were judged while they were young, so the testbench accepts them as good among the first 14
+data words of each partition after the release. Each partition's first held window has 15 or 16
+words, so the three behind it are read whole after the release.
 
 The gate-level runs of sign-off start from random memory contents and from all ones, so every run
 also checks that the outputs match the model from the first sample after reset.

@@ -3,7 +3,9 @@
 // with the last read of the current window. A read waits a cycle when port A writes
 // the same word, and each half's age is judged against the period while the read is
 // under way. Reads are issued only while the four-word output queue has room for
-// every word in flight.
+// every word in flight. Every window held here carries an expired bit, set once its
+// last period is 64 or more periods old, so that a window held across a wrap of the
+// period count never reads as fresh again.
 module retrieval (
     input  logic        clk,
     input  logic        rst_n,
@@ -33,11 +35,18 @@ module retrieval (
     input  logic        wave_ready
 );
 
-    // descriptor queue head
+    // descriptor buffer
+    logic [24:0] slot_data [4];
+    logic [3:0]  slot_expired;
+    logic [1:0]  slot_read;
+    logic [1:0]  slot_write;
+    logic [2:0]  slot_count;
+    logic [2:0]  slot_count_next;
     logic        head_valid;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [24:0] head_data;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic        head_expired;
     logic        take;
 
     // current window
@@ -47,6 +56,11 @@ module retrieval (
     logic [15:0] window_period;
     logic [3:0]  window_left;
     logic        window_last;
+    logic        window_expired;
+    logic [15:0] window_end;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [15:0] window_age;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic        collision;
     logic        room;
     logic        issue;
@@ -55,6 +69,7 @@ module retrieval (
     logic        issue_valid;
     logic        issue_sram;
     logic        issue_last;
+    logic        issue_expired;
     logic [15:0] issue_period;
     logic [15:0] distance_low;
     logic [15:0] distance_high;
@@ -85,18 +100,54 @@ module retrieval (
     logic        ready_q;
     logic        pop;
 
-    stream_rx #(
-        .WIDTH (25)
-    ) u_desc (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .in_valid  (desc_valid),
-        .in_data   ({desc_channel, desc_start, desc_words}),
-        .in_ready  (desc_ready),
-        .out_valid (head_valid),
-        .out_data  (head_data),
-        .out_ready (take)
-    );
+    // The top loads a descriptor only while its registered copy of desc_ready is high, so up
+    // to two more arrive after ready falls: ready falls once two are held.
+    assign slot_count_next = slot_count + {2'd0, desc_valid} - {2'd0, take};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_read <= 2'd0;
+            slot_write <= 2'd0;
+            slot_count <= 3'd0;
+            desc_ready <= 1'b0;
+        end else begin
+            // overrun would mean the top broke the protocol
+            assert (!(desc_valid && !take && slot_count == 3'd4));
+
+            if (desc_valid) begin
+                slot_write <= slot_write + 2'd1;
+            end
+            if (take) begin
+                slot_read <= slot_read + 2'd1;
+            end
+            slot_count <= slot_count_next;
+            desc_ready <= (slot_count_next < 3'd2);
+        end
+    end
+
+    for (genvar i = 0; i < 4; i++) begin : slot
+        logic [15:0] slot_end;
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [15:0] slot_age;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        // last period of the window: the odd half of its last word
+        assign slot_end = {slot_data[i][19:5], 1'b0} + {11'd0, slot_data[i][3:0], 1'b1};
+        assign slot_age = period - slot_end;
+
+        always_ff @(posedge clk) begin
+            if (desc_valid && slot_write == 2'(i)) begin
+                slot_data[i] <= {desc_channel, desc_start, desc_words};
+                slot_expired[i] <= 1'b0;
+            end else if (slot_age[15:6] != 10'd0) begin
+                slot_expired[i] <= 1'b1;
+            end
+        end
+    end
+
+    assign head_valid = (slot_count != 3'd0);
+    assign head_data = slot_data[slot_read];
+    assign head_expired = slot_expired[slot_read];
 
     // issue decision
     assign window_last = (window_left == 4'd0);
@@ -131,6 +182,18 @@ module retrieval (
         end
     end
 
+    // window_period + 2 window_left + 1 stays the window's last period while it is read
+    assign window_end = window_period + {11'd0, window_left, 1'b1};
+    assign window_age = period - window_end;
+
+    always_ff @(posedge clk) begin
+        if (take) begin
+            window_expired <= head_expired;
+        end else if (window_age[15:6] != 10'd0) begin
+            window_expired <= 1'b1;
+        end
+    end
+
     // read registers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -149,6 +212,7 @@ module retrieval (
             read_address <= {window_channel[3:0], window_address};
             issue_sram <= window_channel[4];
             issue_last <= window_last;
+            issue_expired <= window_expired;
             issue_period <= window_period;
         end
     end
@@ -158,9 +222,11 @@ module retrieval (
     assign distance_high = period + ~issue_period;
     assign good_low = distance_low != 16'd0
                    && distance_low[15:6] == 10'd0
+                   && !issue_expired
                    && slot_valid[{issue_period[5:1], 1'b0}];
     assign good_high = distance_high != 16'd0
                     && distance_high[15:6] == 10'd0
+                    && !issue_expired
                     && slot_valid[{issue_period[5:1], 1'b1}];
 
     always_ff @(posedge clk or negedge rst_n) begin
