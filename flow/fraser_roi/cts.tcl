@@ -116,6 +116,9 @@ foreach inst [$block getInsts] {
 foreach port {clk_a clk_b} {
     lappend tree_nets [[[$block findBTerm $port] getNet] getName]
 }
+# The kit's fanout limit binds the trees' upper levels too. The builder keeps to it there only when
+# the design states it: without it, one tap drove 14 branches.
+set_max_fanout $cts_cluster [current_design]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $cts_cluster -max_skew $cts_max_skew -max_slew $cts_max_slew
 estimate_parasitics -placement
