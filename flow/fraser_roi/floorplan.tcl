@@ -40,6 +40,26 @@ foreach inst $partitions {
 }
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
 
+# Rows of the south strip
+# cut_rows also takes the strip's rows below the partitions, which sent the ADC port buffers and
+# their hold cells to the strip's ends, 200 um from their ports, with over 1 ns more on each ADC
+# path. The strip's rows that stay clear of the halo are laid again below each partition.
+set strip_top [dbu [expr {$south_strip - $partition_halo}]]
+set row_count 0
+foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds yMax] > $strip_top || [$bounds xMin] > [dbu $edge_margin]} continue
+    set site [$row getSite]
+    foreach inst $partitions {
+        set partition_box [$inst getBBox]
+        set x [expr {int(ceil(double([$partition_box xMin]) / [$site getWidth])) * [$site getWidth]}]
+        set sites [expr {([$partition_box xMax] - $x) / [$site getWidth]}]
+        odb::dbRow_create $block strip_row_$row_count $site $x [$bounds yMin] [$row getOrient] HORIZONTAL $sites [$site getWidth]
+        incr row_count
+    }
+}
+puts "south strip: $row_count rows below the partitions"
+
 # Channels
 # The channels between the partitions and the margins beside the row take no cells. A cell placed
 # there (the merger's receivers were, at global route) has to reach the band through the few
