@@ -101,10 +101,11 @@ set load_margin 15
 set max_wire 1500
 
 # ECO on the routed top
-# Hold ends under the floor are padded to the margin again: sign-off takes 12% off the wire
-# capacitance at the fast corner, which our extraction does not.
+# Hold ends under the margin are padded to it again: sign-off takes 12% off the wire capacitance at
+# the fast corner, which our extraction does not. With a floor of 0.05 ns an APB input left at
+# 0.057 ns by our extraction went unrepaired and read 0.076 ns at sign-off.
 set eco_rounds 2
-set eco_hold_floor 0.05
+set eco_hold_floor $hold_margin
 
 # APB tree balance for scan shift
 set balance_cell sg13g2_dlygate4sd3_1
