@@ -135,14 +135,15 @@ if {[info exists ::env(FLAT_MODE)]} {
     exit 0
 }
 
-# Every mode at both corners. Insertion and skew are judged in the functional modes, slew in all.
+# Every mode at every corner, since the ADC bank is balanced to the insertion at each. Insertion and
+# skew are judged in the functional modes, slew in all.
 foreach path [flat_inputs] {
     if {![file exists $path]} {
         puts "clock tree: FAIL, $path is missing"
         exit 1
     }
 }
-set results [flat_sessions [file normalize [info script]] {func_a func_b scan_shift} {slow fast} $out]
+set results [flat_sessions [file normalize [info script]] {func_a func_b scan_shift} {slow typ fast} $out]
 
 # Insertion is the latest arrival at a register and skew the spread of the late arrivals
 set failures {}
@@ -183,5 +184,5 @@ if {[llength $failures]} {
     puts "clock tree: FAIL, [join $failures {, }] (limits $insertion_limit ns insertion, $skew_limit ns skew)"
     exit 1
 }
-puts "clock tree: PASS, insertion within $insertion_limit ns and skew within $skew_limit ns in func_a and func_b at both corners"
+puts "clock tree: PASS, insertion within $insertion_limit ns and skew within $skew_limit ns in func_a and func_b at every corner"
 exit 0

@@ -18,8 +18,8 @@ proc flat_inputs {} {
 # One corner a session, as sign-off times it. The extraction has one corner, so both corners read the same SPEF.
 proc flat_read {corner mode} {
     global flat_build flat_constraints flat_kit flat_partitions
-    set cells [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-    set macros [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+    set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+    set macros [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
     read_liberty $flat_kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
     foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
         read_liberty $flat_kit/sg13g2_sram/lib/${sram}_$macros.lib
