@@ -654,7 +654,9 @@ line, and two runs print figures that sign-off collects.
        that port A writes in the same cycle and waits
    * - ``+test=burst``
      - all 128 channels ending a hit in one period with no loss, then a five-period burst against a
-       held ``prim_ready`` whose drops must equal PRIM_DROP, with ``irq`` and its W1C clear
+       held ``prim_ready`` whose drops must equal PRIM_DROP, with ``irq`` and its W1C clear. The
+       case's ``ready_low`` line gives the periods in which ``prim_ready`` is low, and the run fails
+       if the burst does not end inside them
    * - ``+test=age``
      - a long ``wave_ready`` stall at the age limit, whose late reads must come out lost, then 48
        windows that fill the order FIFO and every queue entry and must age out and be counted

@@ -135,7 +135,7 @@ def parse_case(text, name="case"):
             case.relocks.append(values[0])
         elif key == "quiet":
             case.quiet = values[0]
-        elif key in ("run", "reset", "stall", "ready", "apb", "note"):
+        elif key in ("run", "reset", "stall", "ready", "ready_low", "apb", "note"):
             pass  # testbench directives
         else:
             raise ValueError(f"{name}:{number}: unknown line {raw!r}")

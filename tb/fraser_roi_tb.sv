@@ -140,6 +140,13 @@ module fraser_roi_tb;
         if (errors <= 20) $display("ERROR t=%0t cycle=%0d: %s", $realtime, cycle, text);
     endtask
 
+    // The simulator ends the run only when this process next waits, so hold it here after $finish
+    task automatic stop_run(input string text);
+        $display("BENCH FAIL %s", text);
+        $finish;
+        forever #1000;
+    endtask
+
     // Own generator for ready patterns, so that a seed gives the same run in every simulator
     logic [31:0] lfsr = 32'h1;
 
@@ -226,6 +233,8 @@ module fraser_roi_tb;
     bit     calibration_counting = 1'b0;
     int     age_64_words = 0;         // low half lost, high half good: read in the period 64 after the low one
     int     case_quiet = 0;           // quiet periods before the last loaded case
+    int     ready_low_from = UNKNOWN; // prim_ready held low over these periods of the last loaded case
+    int     ready_low_until = UNKNOWN;
     longint quiet_edge = -1;          // lock edge of the quiet stretch
     int     wrap_good = 0;            // good halves sent after the count wrapped past their period
     int     wrap_lost = 0;
@@ -257,11 +266,12 @@ module fraser_roi_tb;
         fd = $fopen(path, "r");
         if (fd == 0) begin
             fail({"cannot read ", path});
-            $display("BENCH FAIL missing case file");
-            $finish;
+            stop_run("missing case file");
         end
         periods = 0;
         quiet = 0;
+        ready_low_from = UNKNOWN;
+        ready_low_until = UNKNOWN;
         while (!$feof(fd)) begin
             count = $fgets(line, fd);
             if (count <= 0) break;
@@ -270,8 +280,7 @@ module fraser_roi_tb;
             if (key == "periods") begin
                 void'($sscanf(line, "%s %d", key, periods));
                 if (base + periods + 2 > MAX_PERIODS) begin
-                    $display("BENCH FAIL case %s too long for the tables", name);
-                    $finish;
+                    stop_run($sformatf("case %s too long for the tables", name));
                 end
                 for (int p = base; p < base + periods + 2; p++) begin
                     for (int c = 0; c < CHANNELS; c++) begin
@@ -314,6 +323,11 @@ module fraser_roi_tb;
                 relock.push_back(v[0]);
             end else if (key == "quiet") begin
                 void'($sscanf(line, "%s %d", key, quiet));
+            end else if (key == "ready_low") begin
+                if ($sscanf(line, "%s %d %d", key, ready_low_from, ready_low_until) != 3
+                    || ready_low_from < 0 || ready_low_until <= ready_low_from || ready_low_until > periods) begin
+                    stop_run($sformatf("case %s: cannot read its ready_low line", name));
+                end
             end
         end
         $fclose(fd);
@@ -355,8 +369,7 @@ module fraser_roi_tb;
         fd = $fopen(path, "r");
         if (fd == 0) begin
             fail({"cannot read ", path});
-            $display("BENCH FAIL missing expected file");
-            $finish;
+            stop_run("missing expected file");
         end
         while (!$feof(fd)) begin
             count = $fgets(line, fd);
@@ -1246,27 +1259,52 @@ module fraser_roi_tb;
         finish_run();
     endtask
 
-    // Every channel ends a hit in one period; then again with prim_ready low, which must drop and count
+    // Every channel ends a hit in one period; then again with prim_ready low, which must drop and count.
+    // The case gives the periods in which ready is low, and every primitive of the second burst must
+    // end inside them, or nothing need be dropped.
     task automatic test_burst();
         int first;
         int last;
+        int first_burst;
+        int second_burst;
+        longint second_end;
         logic [31:0] data;
         case_epochs("burst", first, last);
+        if (ready_low_from == UNKNOWN) stop_run("the burst case has no ready_low line");
+
+        // bursts as the model's primitives show them
+        first_burst = 0;
+        second_burst = 0;
+        second_end = -1;
+        for (int i = 0; i < prim_count; i++) begin
+            if (prim_epoch[i] < first || prim_epoch[i] > last) continue;
+            if (prim_end_edge[i] < longint'(ready_low_from) * 64) begin
+                first_burst++;
+            end else begin
+                second_burst++;
+                if (prim_end_edge[i] > second_end) second_end = prim_end_edge[i];
+            end
+        end
+        if (second_burst == 0)
+            stop_run($sformatf("burst case: no primitive ends from period %0d on, where prim_ready goes low", ready_low_from));
+        if (second_end >= longint'(ready_low_until) * 64)
+            stop_run($sformatf("burst case: prim_ready is low in periods %0d to %0d, but the last of the second burst's %0d primitives ends in period %0d",
+                               ready_low_from, ready_low_until - 1, second_burst, second_end / 64));
+
         power_up(first);
         windows_may_drop = 1'b1;
         apb_write(ADDR_IRQ_ENABLE, 32'h2);
         start_epoch(first);
-        wait_until_cycle(period_edge(first, 34));
+        wait_until_cycle(period_edge(first, ready_low_from));
         settle_prims(1'b0, 200);
         apb_expect(ADDR_PRIM_DROP, 0);
         checks++;
-        if (prims_seen != 129) fail($sformatf("first burst: %0d primitives in all, expected 129", prims_seen));
+        if (prims_seen != first_burst) fail($sformatf("first burst: %0d primitives in all, expected %0d", prims_seen, first_burst));
         if (irq) fail("irq high with no drop");
 
-        // second burst ends in period 43
         prims_may_drop = 1'b1;
         ready_mode_prim = 1;
-        wait_until_cycle(period_edge(first, 46));
+        wait_until_cycle(period_edge(first, ready_low_until));
         ready_mode_prim = 0;
         wait_until_cycle(epoch_done(first));
         drain(600);

@@ -43,10 +43,15 @@ def latency():
 def burst():
     # A gain of two, so that the first burst saturates the peak of every channel. The second burst's
     # time over threshold of 5 sets a middle bit in every FIFO entry that it fills.
+    second, length = 38, 5
     lines = ["periods 56", "config 040 00007F 4411", "hit 5 3 1 400"]
+
+    # The testbench holds prim_ready low from period 34 until three periods after the second burst's
+    # primitives end (in period second + length), so that they fill the FIFOs and are dropped.
+    lines.append(f"ready_low 34 {second + length + 3}")
     for channel in range(128):
         lines.append(f"hit {channel} 10 2 {2100 + channel}")
-        lines.append(f"hit {channel} 38 5 {350 + channel}")
+        lines.append(f"hit {channel} {second} {length} {350 + channel}")
     return lines
 
 
