@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Main testbench on the routed top and partition netlists from random start states
+# Main testbench on the routed top and partition netlists from random or fixed start states
 # Usage: scripts/gatesim_starts.sh [BUILD [OUT]]
-#   GATESIM_SEEDS (default 4 to 13), GATESIM_TESTS (default "burst workload"), GATESIM_JOBS (default 4)
+#   GATESIM_SEEDS (default 4 to 13; "zeros" or "ones" starts every flop and memory at that value),
+#   GATESIM_TESTS (default "burst workload"), GATESIM_JOBS (default 4)
 set -uo pipefail
 
 here=$(cd "$(dirname "$0")/.." && pwd)
@@ -17,6 +18,21 @@ fail() {
     echo "gatesim starts: FAIL, $*"
     exit 1
 }
+
+# Start states
+name_of() {
+    case $1 in
+        zeros|ones) echo "$1" ;;
+        *) echo "seed$1" ;;
+    esac
+}
+
+for seed in $seeds; do
+    case $seed in
+        zeros|ones) ;;
+        *[!0-9]*|"") fail "start '$seed' is neither a seed number nor zeros or ones" ;;
+    esac
+done
 
 # Tools and inputs
 for tool in yosys verilator make python3 timeout; do
@@ -65,13 +81,17 @@ make -s -C "$out/obj" -f Vfraser_roi_tb.mk -j "$jobs" OPT_FAST=-O1 OPT_GLOBAL=-O
 built=$((SECONDS - start))
 echo "gatesim starts: built in $built s from $top and $partition"
 
-# One run from one random start
+# One run from one start state
 run_one() {
     local test=$1 seed=$2
-    local log=$out/runs/$test.seed$seed.log
+    local log=$out/runs/$test.$(name_of "$seed").log
     local began=$SECONDS status verdict seconds
-    local command=(timeout "$limit" "$out/obj/bench" +test="$test" +period_ns="$period"
-                   +verilator+rand+reset+2 +verilator+seed+"$seed")
+    local command=(timeout "$limit" "$out/obj/bench" +test="$test" +period_ns="$period")
+    case $seed in
+        zeros) command+=(+verilator+rand+reset+0) ;;
+        ones) command+=(+verilator+rand+reset+1) ;;
+        *) command+=(+verilator+rand+reset+2 +verilator+seed+"$seed") ;;
+    esac
     echo "cd $out/root && ${command[*]}" > "$log.cmd"
     (cd "$out/root" && "${command[@]}") > "$log" 2>&1
     status=$?
@@ -108,7 +128,7 @@ passed=0
 for test in $tests; do
     for seed in $seeds; do
         total=$((total + 1))
-        grep -qs "  PASS  " "$out/runs/$test.seed$seed.log.verdict" && passed=$((passed + 1))
+        grep -qs "  PASS  " "$out/runs/$test.$(name_of "$seed").log.verdict" && passed=$((passed + 1))
     done
 done
 [ "$total" -gt 0 ] || fail "no runs were asked for"
