@@ -163,3 +163,6 @@ equiv-roi_partition: $(BUILD)/roi_partition/place.def
 .PHONY: xcheck
 xcheck:
 	BUILD=$(BUILD) tools/xcheck.sh
+
+# Hand-off sessions of each level, for make handoff
+include tools/handoff.mk

@@ -1,0 +1,51 @@
+# Hand-off sessions in laypnr: abstract and supply-connected netlist of each level, and its Liberty
+# view of every mode and corner, from the final layout and the hand-off SPEF of that corner. The
+# top's sessions read the partition's hand-off views of the same mode and corner.
+
+HANDOFF = $(BUILD)/handoff
+HANDOFF_MODES = func_a func_b scan_shift
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_FLOW = $(FLOW_COMMON) flow/handoff/setup.tcl
+SIGNOFF_SDC = /opt/signoff/sdc.tcl
+
+HANDOFF_BLOCK_LEFS_roi_partition =
+HANDOFF_BLOCK_LEFS_fraser_roi = $(HANDOFF)/roi_partition/roi_partition.lef
+HANDOFF_BLOCK_LIBS_roi_partition =
+HANDOFF_BLOCK_LIBS_fraser_roi = $(HANDOFF)/roi_partition/roi_partition_$(1)_$(2).lib
+
+# $(call handoff_session,LEVEL,SCRIPT,LOG,OUTPUTS,VARIABLES,TOOL)
+# The old outputs go first, and a session that fails drops its sig too, so that make runs it again.
+define handoff_session
+	@mkdir -p $(HANDOFF)/$(1) $(BUILD)/$(1)/handoff
+	@rm -f $(4)
+	@echo "$(6) -exit flow/handoff/$(2).tcl ($(1) $(5))"
+	@if ! HANDOFF_LEVEL=$(1) $(5) $(6) -exit flow/handoff/$(2).tcl > $(BUILD)/$(1)/handoff/$(3).log 2>&1; then \
+	    tail -20 $(BUILD)/$(1)/handoff/$(3).log; rm -f $< $(4); exit 1; \
+	fi
+	@for file in $(4); do test -s $$file || { echo "$(2).tcl wrote no $$file"; rm -f $<; exit 1; }; done
+endef
+
+# $(call handoff_layout_rules,LEVEL)
+define handoff_layout_rules
+$(BUILD)/$(1)/handoff/layout.sig: $(BUILD)/$(1)/finish.def $(HANDOFF_BLOCK_LEFS_$(1)) FORCE
+	$$(call content_sig,$$@,$(BUILD)/$(1)/final.def $(HANDOFF_BLOCK_LEFS_$(1)) $(HANDOFF_FLOW) flow/$(1)/setup.tcl flow/handoff/layout.tcl)
+
+$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).pg.v &: $(BUILD)/$(1)/handoff/layout.sig
+	$$(call handoff_session,$(1),layout,layout,$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).pg.v,,$(LAYPNR))
+endef
+
+# $(call handoff_view_rules,LEVEL,MODE,CORNER)
+define handoff_view_rules
+$(1)_$(2)_$(3)_INPUTS = $(BUILD)/$(1)/final.def $(HANDOFF)/$(1)/$(1)_$(3).spef constraints/$(1)/$(2).sdc \
+	$(HANDOFF_BLOCK_LEFS_$(1)) $(call HANDOFF_BLOCK_LIBS_$(1),$(2),$(3)) $(HANDOFF_FLOW) flow/$(1)/setup.tcl
+
+$(BUILD)/$(1)/handoff/view_$(2)_$(3).sig: $(BUILD)/$(1)/finish.def $(HANDOFF)/$(1)/$(1)_$(3).spef \
+		$(HANDOFF_BLOCK_LEFS_$(1)) $(call HANDOFF_BLOCK_LIBS_$(1),$(2),$(3)) FORCE
+	$$(call content_sig,$$@,$$($(1)_$(2)_$(3)_INPUTS) $(SIGNOFF_SDC) flow/handoff/view.tcl)
+
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib: $(BUILD)/$(1)/handoff/view_$(2)_$(3).sig
+	$$(call handoff_session,$(1),view,view_$(2)_$(3),$$@,HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3),$(LAYPNR))
+endef
+
+$(foreach level,roi_partition fraser_roi,$(eval $(call handoff_layout_rules,$(level))) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view_rules,$(level),$(mode),$(corner))))))
