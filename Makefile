@@ -65,6 +65,74 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sig
 endef
 $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
+# Hand-off set of each level in $(HANDOFF)/LEVEL, from the final layout: GDS, abstract, netlists,
+# SPEF of each corner, and Liberty and SDC of every mode and corner, with a manifest. HANDOFF_RUN
+# names the run in the manifest.
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/MANIFEST.tsv)
+HANDOFF_RUN ?= $(abspath $(BUILD))
+
+# Sign-off's parasitic corners: the nominal extraction with every capacitance scaled by 1.12 at
+# slow and 0.88 at fast, and resistance nominal at all three
+SPEF_SCALE_slow = 1.12
+SPEF_SCALE_typ = 1.0
+SPEF_SCALE_fast = 0.88
+
+define handoff_rules
+$(1)_HANDOFF_FILES = $(1).gds $(1).lef $(1).v $(1).pg.v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).lib $(1)_$(mode)_$(corner).sdc))
+
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/finish.def
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final.v $$@
+
+# Extraction by OpenROAD, as at sign-off
+$(BUILD)/$(1)/handoff/extract.sig: $(BUILD)/$(1)/finish.def $(HANDOFF_BLOCK_LEFS_$(1)) FORCE
+	$$(call content_sig,$$@,$(BUILD)/$(1)/final.def $(HANDOFF_BLOCK_LEFS_$(1)) $(HANDOFF_FLOW) flow/$(1)/setup.tcl flow/handoff/parasitics.tcl)
+
+$(BUILD)/$(1)/handoff/nominal.spef: $(BUILD)/$(1)/handoff/extract.sig
+	$$(call handoff_session,$(1),parasitics,parasitics,$$@,,$$(OPENROAD) -no_splash)
+
+$(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/handoff/nominal.spef scripts/spef_corner.py
+	@mkdir -p $$(@D)
+	python3 scripts/spef_corner.py $$< $$@ --corner $$* --scale $$(SPEF_SCALE_$$*)
+
+$(HANDOFF)/$(1)/MANIFEST.tsv: $$(addprefix $(HANDOFF)/$(1)/,$$($(1)_HANDOFF_FILES)) scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py $(HANDOFF)/$(1) $$($(1)_HANDOFF_FILES) --run '$(HANDOFF_RUN)' --layout $(BUILD)/$(1)/final.def
+endef
+
+# $(call handoff_sdc_rules,LEVEL,MODE,CORNER)
+define handoff_sdc_rules
+$(BUILD)/$(1)/handoff/arrival_$(2)_$(3).sig: $(BUILD)/$(1)/finish.def $(HANDOFF)/$(1)/$(1)_$(3).spef \
+		$(HANDOFF_BLOCK_LEFS_$(1)) $(call HANDOFF_BLOCK_LIBS_$(1),$(2),$(3)) FORCE
+	$$(call content_sig,$$@,$$($(1)_$(2)_$(3)_INPUTS) $(SIGNOFF_SDC) flow/handoff/arrival.tcl)
+
+# Clock arrival by OpenROAD with sign-off's own views, so that the budgets count from the
+# register that sign-off counts from
+$(BUILD)/$(1)/handoff/arrival_$(2)_$(3).tsv: $(BUILD)/$(1)/handoff/arrival_$(2)_$(3).sig
+	$$(call handoff_session,$(1),arrival,arrival_$(2)_$(3),$$@,HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3),$$(OPENROAD) -no_splash)
+
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1)/$(2).sdc $(BUILD)/$(1)/handoff/arrival_$(2)_$(3).tsv scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py constraints/$(1)/$(2).sdc $(BUILD)/$(1)/handoff/arrival_$(2)_$(3).tsv $$@ --corner $(3)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rules,$(level),$(mode),$(corner))))))
+
+# Hand-off SPEF against the SPEF of a sign-off run of the same layout, net by net
+SIGNOFF_RUN ?= $(BUILD)/signoff
+SIGNOFF_CORNER_slow = slow_1p08V_125C
+SIGNOFF_CORNER_typ = typ_1p20V_25C
+SIGNOFF_CORNER_fast = fast_1p32V_m40C
+.PHONY: handoff-compare
+handoff-compare: handoff
+	$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),python3 scripts/spef_compare.py \
+	  $(HANDOFF)/$(level)/$(level)_$(corner).spef $(SIGNOFF_RUN)/$(level)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef &&)) true
+
 # Floorplan and scan targets of each placed level
 .PHONY: check-roi_partition check-fraser_roi
 check: check-roi_partition check-fraser_roi

@@ -56,6 +56,9 @@ step model python3 -m unittest discover -s model -p 'test_*.py'
 # GDS merge: each cell once from its own layout, and a missing layout fails
 step gds_merge "${PYTHON_EXE:-python3}" -m unittest discover -s tests -p 'test_gds_merge.py' -v
 
+# hand-off scripts: SPEF corners, SDC budgets and manifest, each also on a bad input
+step handoff_scripts python3 -m unittest discover -s tests -p 'test_handoff.py' -v
+
 # sign-off: lock, design and the testbench on the RTL, with coverage and mutants
 step bench_top signoff_partial "$out/bench_top" run signoff/fraser_roi.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_top"
 step bench_partition signoff_partial "$out/bench_partition" run signoff/roi_partition.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_partition"

@@ -1,0 +1,15 @@
+# Liberty view of one level for one mode and corner, for the chip that instantiates it
+
+source [file join [file dirname [info script]] setup.tcl]
+set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
+
+# The view's constraints leave out the port drivers, which would otherwise be counted into every
+# arc. scan_en stays free in every mode, as in the layout's own views, so that the scan inputs
+# keep their checks.
+set view_sdc [layout_sdc $level constraints/$level/$mode.sdc handoff/view_${mode}_$corner {"set_driving_cell *"}]
+set ::clock_tree_built 1
+open_stage $level final $view_sdc $block_lefs [mode_block_libs $mode $corner] $corner
+read_spef $handoff/$level/${level}_$corner.spef
+
+write_timing_model -library_name ${level}_${mode}_$corner $handoff/$level/${level}_${mode}_$corner.lib

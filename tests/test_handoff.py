@@ -1,0 +1,190 @@
+"""Tests of the hand-off scripts: SPEF corners and their comparison, the SDC with absolute port
+budgets, and the manifest. Each script is also run on a bad input, which must stop it.
+Run with: python3 -m unittest discover -s tests -p 'test_handoff.py'
+"""
+import hashlib
+import os
+import re
+import subprocess
+import sys
+import tempfile
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+NOMINAL = os.path.join(CASES, "handoff_nominal.spef")
+MODE_SDC = os.path.join(CASES, "handoff_mode.sdc")
+ARRIVAL = os.path.join(CASES, "handoff_arrival.tsv")
+
+
+def script(name, *args):
+    return subprocess.run([sys.executable, os.path.join(ROOT, "scripts", name), *args],
+                          capture_output=True, text=True, cwd=ROOT)
+
+
+def numbers(path, section):
+    """The last field of each line in the *CAP or *RES sections, and the *D_NET totals."""
+    found = []
+    inside = False
+    with open(path) as spef:
+        for line in spef:
+            word = line.split()[0] if line.strip() else ""
+            if word == "*D_NET" and section == "*D_NET":
+                found.append(float(line.split()[-1]))
+            elif word.startswith("*") and not word[1:].isdigit():
+                inside = word == section
+            elif inside and word:
+                found.append(float(line.split()[-1]))
+    return found
+
+
+class SpefCorner(unittest.TestCase):
+    def setUp(self):
+        self.folder = tempfile.TemporaryDirectory()
+        self.out = os.path.join(self.folder.name, "slow.spef")
+
+    def tearDown(self):
+        self.folder.cleanup()
+
+    def test_capacitance_scaled_resistance_kept(self):
+        result = script("spef_corner.py", NOMINAL, self.out, "--scale", "1.12", "--corner", "slow")
+        self.assertEqual(result.returncode, 0, result.stderr)
+        for section, factor in (("*D_NET", 1.12), ("*CAP", 1.12), ("*RES", 1.0)):
+            for before, after in zip(numbers(NOMINAL, section), numbers(self.out, section)):
+                self.assertAlmostEqual(after, before * factor, places=12)
+        with open(self.out) as spef:
+            text = spef.read()
+        self.assertIn('*DATE ""', text)
+        self.assertTrue(text.splitlines()[1].startswith("// slow corner, written by scripts/spef_corner.py"))
+
+    def test_matches_a_scaled_unit(self):
+        # Sign-off scales the C_UNIT instead of the values; the two must compare equal.
+        script("spef_corner.py", NOMINAL, self.out, "--scale", "1.12", "--corner", "slow")
+        unit = os.path.join(self.folder.name, "unit.spef")
+        with open(NOMINAL) as spef, open(unit, "w") as out:
+            out.write(spef.read().replace("*C_UNIT 1 PF", "*C_UNIT 1.12 PF"))
+        result = script("spef_compare.py", self.out, unit)
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertIn("spef_compare: match", result.stdout)
+
+    def test_other_unit_refused(self):
+        bad = os.path.join(self.folder.name, "ff.spef")
+        with open(NOMINAL) as spef, open(bad, "w") as out:
+            out.write(spef.read().replace("*C_UNIT 1 PF", "*C_UNIT 1 FF"))
+        result = script("spef_corner.py", bad, self.out, "--scale", "1.12", "--corner", "slow")
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("C_UNIT", result.stderr)
+        self.assertFalse(os.path.exists(self.out))
+
+
+class SpefCompare(unittest.TestCase):
+    def test_changed_net_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            changed = os.path.join(folder, "changed.spef")
+            with open(NOMINAL) as spef, open(changed, "w") as out:
+                out.write(spef.read().replace("*D_NET *3 0.004", "*D_NET *3 0.00404"))
+            result = script("spef_compare.py", changed, NOMINAL)
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("largest net capacitance change: 1.00e-02 (n1)", result.stdout)
+
+    def test_same_file_matches(self):
+        result = script("spef_compare.py", NOMINAL, NOMINAL)
+        self.assertEqual(result.returncode, 0, result.stdout)
+
+
+class HandoffSdc(unittest.TestCase):
+    def setUp(self):
+        self.folder = tempfile.TemporaryDirectory()
+        self.out = os.path.join(self.folder.name, "mode.sdc")
+
+    def tearDown(self):
+        self.folder.cleanup()
+
+    def convert(self, sdc=MODE_SDC, arrival=ARRIVAL):
+        return script("handoff_sdc.py", sdc, arrival, self.out, "--corner", "slow")
+
+    def variant(self, old, new):
+        path = os.path.join(self.folder.name, "variant.sdc")
+        with open(MODE_SDC) as sdc, open(path, "w") as out:
+            text = sdc.read()
+            self.assertIn(old, text)
+            out.write(text.replace(old, new))
+        return path
+
+    def test_budgets_absolute(self):
+        result = self.convert()
+        self.assertEqual(result.returncode, 0, result.stderr)
+        with open(self.out) as sdc:
+            lines = sdc.read().splitlines()
+        self.assertIn("set_input_delay -clock core -max 5.3000 $data_in", lines)
+        self.assertIn("set_input_delay -clock core -min 1.1000 $data_in", lines)
+        self.assertIn("set_output_delay -clock core -max 2.2000 [get_ports out]", lines)
+        self.assertIn("set_output_delay -clock core -min -0.6000 [get_ports out]", lines)
+        self.assertIn("set_input_delay 0.0 -clock core [get_ports sel]", lines)
+        self.assertFalse([line for line in lines if re.search(r"source|at_mean_arrival|\{\*\}", line)])
+        clock = lines.index("create_clock -name core -period 10.0 [get_ports clk]")
+        self.assertEqual(lines[clock + 2], "set_propagated_clock [all_clocks]")
+        self.assertTrue(lines[0].startswith("# Written by scripts/handoff_sdc.py"))
+
+    def test_budget_without_side_fails(self):
+        result = self.convert(self.variant("{*}$edge -max 4.0", "{*}$edge 4.0"))
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("-max or -min", result.stderr)
+
+    def test_other_use_of_the_arrival_fails(self):
+        result = self.convert(self.variant("set data_in [get_ports {in*}]", "set data_in [get_ports {in*}]\nputs $edge"))
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("$edge", result.stderr)
+
+    def test_other_source_fails(self):
+        result = self.convert(self.variant("source /opt/signoff/sdc.tcl", "source /opt/signoff/sdc.tcl\nsource extra.tcl"))
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("sources a file", result.stderr)
+
+    def test_missing_clock_fails(self):
+        arrival = os.path.join(self.folder.name, "arrival.tsv")
+        with open(arrival, "w") as out:
+            out.write("other\t1.0\t0.9\t1.1\tu_reg/CLK\n")
+        result = self.convert(arrival=arrival)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("no arrival for clock core", result.stderr)
+        self.assertFalse(os.path.exists(self.out))
+
+
+class Manifest(unittest.TestCase):
+    def setUp(self):
+        self.folder = tempfile.TemporaryDirectory()
+        for name, text in (("a.lef", "lef\n"), ("a.v", "module a; endmodule\n")):
+            with open(os.path.join(self.folder.name, name), "w") as out:
+                out.write(text)
+
+    def tearDown(self):
+        self.folder.cleanup()
+
+    def test_rows(self):
+        result = script("handoff_manifest.py", self.folder.name, "a.lef", "a.v", "--run", "test", "--layout", NOMINAL)
+        self.assertEqual(result.returncode, 0, result.stderr)
+        with open(os.path.join(self.folder.name, "MANIFEST.tsv")) as manifest:
+            lines = manifest.read().splitlines()
+        self.assertTrue(lines[0].startswith("# Written by scripts/handoff_manifest.py"))
+        rows = [line.split("\t") for line in lines[3:]]
+        self.assertEqual([row[0] for row in rows], ["a.lef", "a.v"])
+        self.assertEqual(rows[0][1:3], ["4", hashlib.sha256(b"lef\n").hexdigest()])
+        self.assertRegex(rows[0][3], r"^\S+$")
+        self.assertEqual(rows[0][4], "test")
+
+    def test_stray_file_fails(self):
+        with open(os.path.join(self.folder.name, "old.lib"), "w") as out:
+            out.write("stale\n")
+        result = script("handoff_manifest.py", self.folder.name, "a.lef", "a.v", "--run", "test", "--layout", NOMINAL)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("old.lib", result.stderr)
+
+    def test_missing_file_fails(self):
+        result = script("handoff_manifest.py", self.folder.name, "a.lef", "a.v", "a.gds", "--run", "test", "--layout", NOMINAL)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("a.gds", result.stderr)
+
+
+if __name__ == "__main__":
+    unittest.main()
