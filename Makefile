@@ -1,5 +1,9 @@
 # fraser-roi build: synthesis and layout of roi_partition and the top fraser_roi
 
+# make alone builds both levels to GDS with their views and hand-off sets. The include below
+# defines a target first, which would otherwise be the default.
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 
 LEVELS = roi_partition fraser_roi
@@ -7,7 +11,7 @@ LEVELS = roi_partition fraser_roi
 .PHONY: all synth floorplan pdn place early check views-roi_partition views-fraser_roi
 .PHONY: scan cts grt route eco finish views gds pictures signoff
 
-all: place
+all: gds views handoff
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
