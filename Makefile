@@ -76,6 +76,9 @@ $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/MANIFEST.tsv)
 HANDOFF_RUN ?= $(abspath $(BUILD))
 
+# The cell Liberty that sign-off reads, and with it every hand-off session (flow/handoff/setup.tcl)
+HANDOFF_CELL_LIBERTY = $(PLATFORM)/lib
+
 # Sign-off's parasitic corners: the nominal extraction with every capacitance scaled by 1.12 at
 # slow and 0.88 at fast, and resistance nominal at all three
 SPEF_SCALE_slow = 1.12
@@ -106,7 +109,8 @@ $(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/handoff/nominal.spef scripts/spef_cor
 	python3 scripts/spef_corner.py $$< $$@ --corner $$* --scale $$(SPEF_SCALE_$$*)
 
 $(HANDOFF)/$(1)/MANIFEST.tsv: $$(addprefix $(HANDOFF)/$(1)/,$$($(1)_HANDOFF_FILES)) scripts/handoff_manifest.py FORCE
-	python3 scripts/handoff_manifest.py $(HANDOFF)/$(1) $$($(1)_HANDOFF_FILES) --run '$(HANDOFF_RUN)' --layout $(BUILD)/$(1)/final.def
+	python3 scripts/handoff_manifest.py $(HANDOFF)/$(1) $$($(1)_HANDOFF_FILES) --run '$(HANDOFF_RUN)' --layout $(BUILD)/$(1)/final.def \
+	  --cell-liberty $(HANDOFF_CELL_LIBERTY)
 endef
 
 # $(call handoff_sdc_rules,LEVEL,MODE,CORNER)
@@ -120,8 +124,11 @@ $(BUILD)/$(1)/handoff/arrival_$(2)_$(3).sig: $(BUILD)/$(1)/finish.def $(HANDOFF)
 $(BUILD)/$(1)/handoff/arrival_$(2)_$(3).tsv: $(BUILD)/$(1)/handoff/arrival_$(2)_$(3).sig
 	$$(call handoff_session,$(1),arrival,arrival_$(2)_$(3),$$@,HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3),$$(OPENROAD) -no_splash)
 
-$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1)/$(2).sdc $(BUILD)/$(1)/handoff/arrival_$(2)_$(3).tsv scripts/handoff_sdc.py
-	python3 scripts/handoff_sdc.py constraints/$(1)/$(2).sdc $(BUILD)/$(1)/handoff/arrival_$(2)_$(3).tsv $$@ --corner $(3)
+# A level may add lines for a plain timer to the hand-off SDC alone (constraints/LEVEL/handoff/MODE.sdc)
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1)/$(2).sdc $(BUILD)/$(1)/handoff/arrival_$(2)_$(3).tsv scripts/handoff_sdc.py \
+		$(wildcard constraints/$(1)/handoff/$(2).sdc)
+	python3 scripts/handoff_sdc.py constraints/$(1)/$(2).sdc $(BUILD)/$(1)/handoff/arrival_$(2)_$(3).tsv $$@ --corner $(3) \
+	  $(addprefix --add ,$(wildcard constraints/$(1)/handoff/$(2).sdc))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))) \

@@ -3,7 +3,8 @@
 
 Each budget counts from the register that the sign-off command's at_mean_arrival names as
 reference pin, the one nearest the mean clock arrival, at its late arrival for -max and its early one for -min,
-as the timing session of that corner (flow/handoff/arrival.tcl) measured them.
+as the timing session of that corner (flow/handoff/arrival.tcl) measured them. Lines of an
+addition file (--add) go at the end, each with the comment above it.
 """
 
 import argparse
@@ -14,6 +15,12 @@ import sys
 SIGNOFF_SDC = "/opt/signoff/sdc.tcl"
 
 MEAN = re.compile(r"^(\s*)set (\w+) \[at_mean_arrival (\S+)\]\s*$")
+# An addition may only disable an arc, hold a pin constant or give a port a zero delay
+ADDITION = re.compile(
+    r"^(set_disable_timing (-from \w+ -to \w+ )?\[get_cells [^]$\\]+\]"
+    r"|set_case_analysis [01] \[get_(ports|pins) [^]$\\]+\]"
+    r"|set_input_delay 0(\.0*)? -clock \w+ \[get_ports [^]$\\]+\])$")
+
 DELAY = re.compile(
     r"^(\s*)(set_input_delay|set_output_delay) \{\*\}\$(\w+) "
     r"((?:-(?:max|min|rise|fall|add_delay|clock_fall) )*)"
@@ -92,16 +99,42 @@ def convert(lines, arrivals, corner, source):
     return out
 
 
+def read_additions(path):
+    """The addition file without its title: each command must have its reason on the line above."""
+    with open(path) as lines:
+        text = lines.read().splitlines()
+    while text and text[0].startswith("#"):
+        text.pop(0)
+    out = []
+    previous = ""
+    for line in text:
+        stripped = line.strip()
+        if stripped and not stripped.startswith("#"):
+            where = f"{path}: {stripped}"
+            if not ADDITION.match(stripped):
+                raise SdcError(f"{where}: only set_disable_timing, set_case_analysis and a zero "
+                               "set_input_delay may be added")
+            if not previous.startswith("#") or len(previous) < 3:
+                raise SdcError(f"{where}: no reason on the line above")
+        out.append(line.rstrip())
+        previous = stripped
+    if not any(line and not line.startswith("#") for line in out):
+        raise SdcError(f"{path}: no command to add")
+    return out
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("sdc")
     parser.add_argument("arrival")
     parser.add_argument("out")
     parser.add_argument("--corner", required=True)
+    parser.add_argument("--add", help="file of lines for the hand-off SDC alone")
     args = parser.parse_args()
     try:
         with open(args.sdc) as sdc:
             body = convert(sdc, read_arrivals(args.arrival), args.corner, args.sdc)
+        additions = read_additions(args.add) if args.add else []
     except (OSError, ValueError, SdcError) as error:
         sys.exit(f"handoff_sdc: {error}")
 
@@ -112,8 +145,11 @@ def main():
     body[clocks[-1] + 1:clocks[-1] + 1] = [
         "# The layout's clock trees are built, and the budgets below count on propagated clocks.",
         "set_propagated_clock [all_clocks]"]
-    lines = [f"# Written by scripts/handoff_sdc.py for the {args.corner} corner, from {args.sdc}",
-             f"# and {args.arrival}", ""] + body
+    if additions:
+        body += ["", "# Additions for a plain timer, which sign-off does without", f"# from {args.add}"] + additions
+    sources = [args.sdc, args.arrival] + ([args.add] if args.add else [])
+    lines = [f"# Written by scripts/handoff_sdc.py for the {args.corner} corner, from {', '.join(sources[:-1])}",
+             f"# and {sources[-1]}", ""] + body
     partial = args.out + ".partial"
     with open(partial, "w") as out:
         out.write("\n".join(lines).rstrip("\n") + "\n")

@@ -3,20 +3,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
-read_kit {} $block_lefs
-read_def $build/$level/final.def
 
-# The cell views are sign-off's: the platform's Liberty, an older revision (0.1.3) than the kit's
-# (0.1.4) that the layout reads. Sign-off picks its reference register by the arrivals they give.
-set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-read_liberty $platform/lib/sg13g2_stdcell_$suffix.lib
-set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-foreach macro $sram_masters {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_$suffix.lib
-}
-foreach view [mode_block_libs $mode $corner] {
-    read_liberty $view
-}
+# Sign-off's cell views, since sign-off picks its reference register by the arrivals they give
+read_views $corner [mode_block_libs $mode $corner]
+read_def $build/$level/final.def
 
 # The mode's own constraints, drivers and derates included, since they move the clock arrival.
 # The SPEF is read after them, because a load set later is timed wrongly until the SPEF is read

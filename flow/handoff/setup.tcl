@@ -16,3 +16,23 @@ proc mode_block_libs {mode corner} {
     if {![info exists ::partition]} { return {} }
     list $handoff/$::partition/${::partition}_${mode}_$corner.lib
 }
+
+# Cell views
+# Every timed session reads the cell Liberty that sign-off reads, the flow platform's (revision
+# 0.1.3), and not the kit's 0.1.4 that read_kit gives the layout. With the newer cells the
+# partition's set lost up to 0.19 ns of setup against sign-off.
+set cell_liberty $platform/lib
+
+proc read_views {corner block_libs} {
+    global block_lefs cell_liberty kit sram_masters
+    read_kit {} $block_lefs
+    set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+    read_liberty $cell_liberty/sg13g2_stdcell_$suffix.lib
+    set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+    foreach macro $sram_masters {
+        read_liberty $kit/sg13g2_sram/lib/${macro}_$suffix.lib
+    }
+    foreach view $block_libs {
+        read_liberty $view
+    }
+}
