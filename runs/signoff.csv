@@ -1,30 +1,30 @@
 name,figure,value
 fraser_roi,bench_prim_latency_cycles,8
 fraser_roi,bench_wave_words_per_kcycle,1000
-fraser_roi,cell_area_um2,771445
+fraser_roi,cell_area_um2,772288
 fraser_roi,core_area_um2,7.54076e+06
 fraser_roi,die_area_um2,7.58897e+06
 fraser_roi,excepted_endpoints,708
 fraser_roi,exceptions,43
-fraser_roi,hold_slack_ns,0.145442
+fraser_roi,hold_slack_ns,0.134831
 fraser_roi,max_delays_ns,58.749
 fraser_roi,period_ns,8.333
-fraser_roi,power_mw,101.496
-fraser_roi,setup_slack_ns,0.16212
-fraser_roi,synth_cells,25334
+fraser_roi,power_mw,101.948
+fraser_roi,setup_slack_ns,0.512776
+fraser_roi,synth_cells,25314
 fraser_roi,timed_endpoints,52439
-fraser_roi,wire_length_um,3.28313e+06
+fraser_roi,wire_length_um,3.14068e+06
 roi_partition,bench_prim_latency_cycles,8
 roi_partition,bench_wave_words_per_kcycle,1000
-roi_partition,cell_area_um2,379765
+roi_partition,cell_area_um2,386366
 roi_partition,core_area_um2,1.42157e+06
 roi_partition,die_area_um2,1.4422e+06
 roi_partition,excepted_endpoints,0
 roi_partition,exceptions,6
-roi_partition,hold_slack_ns,0.080103
+roi_partition,hold_slack_ns,0.07137
 roi_partition,period_ns,8.333
-roi_partition,power_mw,16.5806
-roi_partition,setup_slack_ns,0.40355
-roi_partition,synth_cells,12171
-roi_partition,timed_endpoints,27207
-roi_partition,wire_length_um,1.11957e+06
+roi_partition,power_mw,16.6688
+roi_partition,setup_slack_ns,0.393337
+roi_partition,synth_cells,12659
+roi_partition,timed_endpoints,27243
+roi_partition,wire_length_um,1.10104e+06
