@@ -3,8 +3,8 @@ Design review
 
 The specification was reviewed before design work began, by working concrete cases through it
 and recomputing its budgets. Each finding below held, and its fix is part of the specification.
-S2-1 and S2-2 were found when the fixed design was worked through again. A run marked planned has
-not been run yet. The results are those of the runs named in the README.
+S2-1 to S2-6 come from a second review, in which the fixed plan was worked through again. Each row
+names the run that covers it and that run's result.
 
 .. list-table::
    :header-rows: 1
@@ -38,16 +38,21 @@ not been run yet. The results are those of the runs named in the README.
        that says s. A descriptor held for 65,536 periods also looked fresh after the count wrapped.
      - high
      - Retrieval judges each sample's age as it reads it and marks old samples lost. Queue entries
-       carry a saturating age.
-     - ``+test=age`` and ``+test=period_wrap`` through a real wrap of the count (both pass). A
-       window held past the wrap after it has left the queue is not covered
+       carry a saturating age, and each window that a partition holds carries an expired bit
+       (S2-6).
+     - ``+test=age`` in sign-off's bench (run 017, passes), and ``+test=period_wrap`` and
+       ``+test=held_wrap`` through a real wrap of the count (``scripts/run_period_wrap.sh``, landing
+       checks, both pass)
    * - DR-04
      - A track that ends a hit on all 128 channels in one period gives 128 primitives against 64
        output cycles. With two primitives held per partition, 56 of 128 were lost.
      - high
      - A 16-entry primitive FIFO in each partition, bypassed when empty so the 8-cycle latency
        stays, with a drop counter.
-     - ``+test=burst`` (passes on the RTL; one random start of the routed top failed it, open)
+     - ``+test=burst`` in sign-off's bench on RTL and both netlists (run 017, passes), and on the
+       routed top with the routed partitions from reset and from ten more random starts
+       (``scripts/gatesim_starts.sh``, run 017, pass). Run 007's one failing start came from a
+       bench and a newer case file meeting in one run, not from the design (run 014)
    * - DR-05
      - With every boundary input registered, a sender could not know in time that a word was taken,
        so it sent every other cycle, 500 words per 1,000 cycles.
@@ -70,7 +75,9 @@ not been run yet. The results are those of the runs named in the README.
      - medium
      - The used filter words are cleared before the first sample, each pedestal is seeded from its
        channel's first sample, and windows are clipped to the first period after reset.
-     - sign-off gate-level runs from random memories and all ones (pass on the partition)
+     - sign-off gate-level runs from random memories and all ones (run 017, pass at both
+       levels), and the routed top with the routed partitions from ten more random starts (run
+       017, pass)
    * - DR-08
      - If group 2's first ``adc_sof`` came one period late, coincidences across 63/64 and 95/96 were
        judged one period off and its windows read the wrong samples.
@@ -109,7 +116,8 @@ not been run yet. The results are those of the runs named in the README.
      - high
      - Utilization includes scan flops. The estimate is 346,000 um² of cells with the primitive FIFO,
        the outline 1,150 x 1,245 um and the die 4,730 x 1,577 um, until the first synthesis.
-     - floorplan check in CI (52.0% at the start of placement)
+     - floorplan check in CI (52.0% at the start of placement in the first layout, 52.4% in the
+       fixed outline after the expired bit, run 017)
    * - DR-13
      - Partition clock pins see the clock about 1.3 ns before the top's flops. At the top the ADC
        ports end at those pins while the stream ports end at top flops, and port registers must lie
@@ -117,8 +125,8 @@ not been run yet. The results are those of the runs named in the README.
      - high
      - The top's configuration lists the partitions as registers clocked apart, because each pin
        leads its registers by the partition's tree, which its Liberty view carries.
-     - top's sign-off clocks check (the partitions are listed; port skew of the top's own registers
-       still fails at the slow corner, open)
+     - top's sign-off clocks check in all three modes (run 017, 21 of 21 items pass; port
+       registers within 0.5 ns of their mean)
    * - DR-14
      - The spacing rule was stated only for two lines both wider than 5 um. A 10 um strap 2 um from a
        4 um strap across the die passes that and fails the deck.
@@ -132,7 +140,7 @@ not been run yet. The results are those of the runs named in the README.
      - Margin restated. The read-data flops sit within about 50 um of ``B_DOUT`` on the SRAM's own
        clock branch.
      - read path slack in func_a at slow: +0.82 ns at the first placement; after routing
-       it is not reported apart, and the partition's worst setup slack there is +0.41 ns
+       it is not reported apart, and the partition's worst setup slack there is +0.39 ns (run 017)
    * - DR-16
      - The cell bars are twice each level's estimate (32,000 and 30,000), and sign-off allows 1.5
        times that.
@@ -158,3 +166,49 @@ not been run yet. The results are those of the runs named in the README.
      - One valid bit per buffered period in each partition, set only for a complete period in step.
        Retrieval marks samples of any other period lost.
      - ``+test=mode_switch`` and ``+test=skew``, windows across the gap (pass)
+   * - S2-3
+     - A two-entry receive buffer behind a registered ready loses a word on a stall. Ready seen in
+       cycle n reaches the sender in n+1, its word arrives in n+2 and is counted in n+3, so three
+       words are in flight when ready falls, and with the merger always taking words ready toggles
+       every three cycles, 500 words per 1,000 cycles.
+     - high
+     - Already handled when the RTL was written: every boundary receiver holds four entries and
+       drops ready once it holds two, and the waveform receivers at the top hold eight, so that a
+       stall never overruns and a window streams without bubbles. An assertion in each receiver
+       fails on an overrun.
+     - ``+test=workload`` (1,000 words per 1,000 cycles) and ``+test=random_ready`` with two seeds,
+       checked word for word (run 017, pass)
+   * - S2-4
+     - Nothing aligned the top's period count to ``adc_sof``. If all four groups' ``adc_sof`` rose
+       together at count phase 23, every group stayed out of step and no window was ever issued.
+       Following group 0 alone masks the three good groups when group 0 slips.
+     - high
+     - Already handled when the RTL was written: each partition returns a registered ``stat_sof``.
+       The timer locks to the first one after reset or after it unlocks, and unlocks after two
+       whole periods with no ``adc_sof`` at phase 0 from any group. Once locked, a group that
+       slips is reported and masked alone, since the others still meet the count.
+     - ``+test=skew`` (one group out of step, the rest unmasked) and ``+test=mode_switch``
+       (capture resumes after each switch), run 017, pass. The clock-switch testbench shows
+       capture resumed within 29 cycles (landing checks)
+   * - S2-5
+     - After a reset of one domain the APB registers and the core's configuration disagreed. A
+       threshold of 200 written before ``rst_n`` alone stayed readable as 200 while the core went
+       back to its default, and nothing sent it again.
+     - medium
+     - Already handled when the RTL was written: the configuration transfer repeats
+       continuously, so the core takes every register again within one round trip (10 pclk
+       periods, 400 ns) of either reset. After ``rst_n`` that is shorter than the 64-cycle memory
+       clear, so the first sample is filtered with the programmed configuration.
+     - ``+test=reset_core``, ``+test=reset_apb`` and ``+test=reset_both``, from random start
+       states (run 017, pass)
+   * - S2-6
+     - A window stalled inside retrieval looked fresh again when the 16-bit period count wrapped.
+       With start period 100, 32 periods long, dispatched and then held by ``wave_ready`` for
+       65,576 periods, retrieval compared period 120 with 140, found an age of 20 and sent a later
+       period's sample as good.
+     - high
+     - Fixed after RTL freeze: each window held in a partition, in its descriptor buffer or being
+       read, carries an expired bit that is set once its last period is 64 or more periods old,
+       and every sample of an expired window goes out lost.
+     - ``+test=held_wrap`` (``scripts/run_period_wrap.sh``, landing checks, passes; the design
+       without the expired bit fails it with 270 errors)
