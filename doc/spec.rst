@@ -435,6 +435,12 @@ The partition outline is 1,150 x 1,245 um (1,431,750 um²), which starts at 51.9
 includes the 1,024 flops of the primitive FIFO. These figures are estimates until the first
 synthesis, which sets the outline, the die and the trunk lengths again.
 
+The first synthesis set the partition at 1,159.68 x 1,243.62 um (a core of 2,396 sites by 327
+rows, 52.0% at the start of placement) and the die at 4,768.8 x 1,591.38 um. Both were recorded at
+RTL freeze as limits of the specification, and the floorplan scripts take them as fixed numbers,
+so a later change moves the utilization and not the outline. The expired bit of the retrieval
+took the partition to 52.4%.
+
 Inside a partition the three SRAMs stack along the west edge, unrotated so that their Metal4
 supply pins stay vertical under the Metal5 straps. From south to north:
 
@@ -458,7 +464,10 @@ strip along the south edge holds the top's ADC port buffers, which leaves
 partition's slice of the coincidence map is placed above that partition, so boundary neighbours
 stay local. The descriptor queue, readout merger and clock control sit in the centre under the
 stream pins, and apb_regs in the west near its pins. The channels between partitions are 30 um
-wide along their whole length, so they meet the 30 um limit where no SRAM borders them.
+wide along their whole length, so they meet the 30 um limit where no SRAM borders them. They hold
+no cells, since a cell there can reach the band only through the few tracks that the partitions'
+obstructions leave, and the strip's rows run below the partitions, so that each ADC port buffer
+sits under its partition's pins.
 
 
 Clocking
