@@ -74,9 +74,11 @@ hold, the top lost 0.010 ns of hold and gained 0.351 ns of setup (run 015 gives 
 
 The top's three surviving mutants, and the one in control logic, are an inverted bit of the queue's
 saturation constant (127 becomes 126, which still has bit 6 set), a read bit of the SRAM's
-collision model, a bit of the filter's slot-ready update, and retrieval's ``issue_period`` loaded in
-every cycle instead of on each read, which takes a new value only after the age stage has used it.
-We read each as changing no output; the command's proofs did not settle them at this size.
+collision model, the clear of the filter's second slot-ready bit, which would matter only if a
+sample reached that slot before its read-ahead returned, which the two-cycle sample spacing rules
+out, and retrieval's ``issue_period`` loaded in every cycle instead of on each read, which takes a
+new value only after the age stage has used it. We read each as changing no output for legal
+inputs; the command's proofs did not settle them at this size, and no test was added for them.
 
 Our own checks
 --------------
