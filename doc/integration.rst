@@ -398,8 +398,8 @@ Both levels are judged by the installed ``signoff`` command, one configuration e
      - sign-off
    * - DRC
      - sign-off, main and extra rules, SRAMs as black boxes
-     - sign-off, main rules, partitions as black boxes on their passing run. The extra rules with
-       the partitions read inside: run 016
+     - sign-off, main rules, partitions as black boxes on their passing run. Main and extra rules
+       with the partitions read inside, 0 markers: run 016
    * - LVS
      - sign-off, SRAMs as black boxes
      - sign-off, partitions as black boxes on their passing run

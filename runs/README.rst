@@ -28,6 +28,12 @@ Run  Level          Stage reached       WNS (ns)  TNS (ns)  Hold (ns)           
 012  fraser_roi     sign-off in parts   +0.162    0         +0.145                0         n/a    771,444
 013  roi_partition  sign-off, PASS      +0.404    0         +0.080                0         0      379,765
 013  fraser_roi     sign-off, PASS      +0.162    0         +0.145                0         0      771,445
+014  fraser_roi     gate-level runs     see run   see run   see run               n/a       n/a    n/a
+015  roi_partition  sign-off, trial     +0.393    0         +0.071                0         0      386,366
+015  fraser_roi     sign-off, trial     +0.513    0         +0.135                0         0      772,288
+016  fraser_roi     DRC, extra rules    n/a       n/a       n/a                   n/a       0      n/a
+017  roi_partition  sign-off, PASS      +0.393    0         +0.071                0         0      386,366
+017  fraser_roi     sign-off, PASS      +0.513    0         +0.135                0         0      772,288
 ===  =============  ==================  ========  ========  ====================  ========  =====  ==========
 
 Run 007's DRC column is the router's count. Its whole run was stopped during DRC and LVS and gave
@@ -46,4 +52,10 @@ Run 013 is a clean clone signed off with ``make signoff SIGNOFF_FLAGS=--record``
 levels passed whole runs: the partition in 715 s, the top in about 12 minutes, its DRC and LVS
 taking the partition as a black box on the partition's passing run.
 ``runs/signoff.csv`` is written by the sign-off command itself (``--record``); run 013 wrote it
-with the same values as run 012.
+with the same values as run 012, and run 017 wrote the present ones.
+
+Run 014 repeated run 007's failing gate-level start and found its cause in the bench; run 015
+made the expired bit and closed the top again on the working checkout, judged in trial sign-off
+runs; run 016 is the top's DRC with the kit's extra rules and the partitions read inside; run 017
+is the release build of commit fbb89cb from a clean clone, signed off with ``make signoff
+SIGNOFF_FLAGS=--record``, with the release bars passing on the same build.
