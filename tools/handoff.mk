@@ -19,7 +19,7 @@ define handoff_session
 	@mkdir -p $(HANDOFF)/$(1) $(BUILD)/$(1)/handoff
 	@rm -f $(4)
 	@echo "$(6) -exit flow/handoff/$(2).tcl ($(1) $(5))"
-	@if ! HANDOFF_LEVEL=$(1) $(5) $(6) -exit flow/handoff/$(2).tcl > $(BUILD)/$(1)/handoff/$(3).log 2>&1; then \
+	@if ! HANDOFF_LEVEL=$(1) HANDOFF_CELL_LIBERTY=$(HANDOFF_CELL_LIBERTY) $(5) $(6) -exit flow/handoff/$(2).tcl > $(BUILD)/$(1)/handoff/$(3).log 2>&1; then \
 	    tail -20 $(BUILD)/$(1)/handoff/$(3).log; rm -f $< $(4); exit 1; \
 	fi
 	@for file in $(4); do test -s $$file || { echo "$(2).tcl wrote no $$file"; rm -f $<; exit 1; }; done
