@@ -77,6 +77,7 @@ handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/MANIFEST.tsv)
 HANDOFF_RUN ?= $(abspath $(BUILD))
 
 # The cell Liberty that sign-off reads, and with it every hand-off session (flow/handoff/setup.tcl)
+# and the manifest
 HANDOFF_CELL_LIBERTY = $(PLATFORM)/lib
 
 # Sign-off's parasitic corners: the nominal extraction with every capacitance scaled by 1.12 at

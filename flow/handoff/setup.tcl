@@ -20,8 +20,9 @@ proc mode_block_libs {mode corner} {
 # Cell views
 # Every timed session reads the cell Liberty that sign-off reads, the flow platform's (revision
 # 0.1.3), and not the kit's 0.1.4 that read_kit gives the layout. With the newer cells the
-# partition's set lost up to 0.19 ns of setup against sign-off.
-set cell_liberty $platform/lib
+# partition's set lost up to 0.19 ns of setup against sign-off. The make include names the folder,
+# so that the manifest states the revision of the files read here.
+set cell_liberty $::env(HANDOFF_CELL_LIBERTY)
 
 proc read_views {corner block_libs} {
     global block_lefs cell_liberty kit sram_masters
