@@ -3,7 +3,6 @@
 
 import argparse
 import concurrent.futures
-import hashlib
 import json
 import os
 import re
@@ -12,6 +11,8 @@ import sys
 import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+from handoff_manifest import cell_revision, sha256  # noqa: E402
 SESSION = os.path.join(HERE, "handoff_timing.tcl")
 SESSION_END = "handoff timing: session ended"
 SESSION_TIMEOUT_S = 3600
@@ -55,16 +56,7 @@ def set_files(set_dir, level, view, mode, corner):
     return files
 
 
-REVISION = re.compile(r'^\s*revision\s*:\s*"\$Revision:\s*(\S+)\s*\$"')
 MANIFEST_CELLS = re.compile(r"^# cell Liberty (\S+), revision (\S+)$")
-
-
-def cell_revision(path):
-    for line in read_lines(path)[:100]:
-        match = REVISION.match(line)
-        if match:
-            return match.group(1)
-    raise Failure(f"{path}: no revision in its header")
 
 
 def set_revision(set_dir, level):
@@ -96,11 +88,7 @@ def check_manifest(set_dir, level, needed):
         if os.path.getsize(file) != int(size):
             problems.append(f"{level}/{name} has {os.path.getsize(file)} bytes, MANIFEST says {size}")
             continue
-        sha = hashlib.sha256()
-        with open(file, "rb") as handle:
-            for block in iter(lambda: handle.read(1 << 20), b""):
-                sha.update(block)
-        if sha.hexdigest() != digest:
+        if sha256(file) != digest:
             problems.append(f"{level}/{name} does not match its SHA-256 in MANIFEST.tsv")
     for file in sorted(needed):
         if os.path.dirname(file) == f"{set_dir}/{level}" and os.path.basename(file) not in listed:
@@ -424,15 +412,10 @@ def main():
         except Failure as error:
             failures.append(str(error))
     try:
-        cell_revisions = {cell_revision(f"{arguments.cell_dir}/sg13g2_stdcell_{CORNERS[corner]}.lib")
-                          for corner in {job[3] for job in jobs}}
-    except Failure as error:
+        revision = cell_revision(arguments.cell_dir)
+    except RuntimeError as error:
         print(f"handoff timing: FAIL, {error}")
         return 1
-    if len(cell_revisions) > 1:
-        print(f"handoff timing: FAIL, the corners of {arguments.cell_dir} differ in revision")
-        return 1
-    revision = cell_revisions.pop()
     other = sorted({f"{level} {value}" for level, value in revisions.items() if value != revision})
 
     # Sessions
