@@ -37,6 +37,17 @@ def script(name, *args):
                           capture_output=True, text=True, cwd=ROOT)
 
 
+def edited_copy(source, destination, old, new):
+    """Copy of a test input with one text replaced; the text must be there."""
+    with open(source) as data:
+        text = data.read()
+    if old not in text:
+        raise AssertionError(f"{source} holds no {old!r}")
+    with open(destination, "w") as out:
+        out.write(text.replace(old, new))
+    return destination
+
+
 def numbers(path, section):
     """The last field of each line in the *CAP or *RES sections, and the *D_NET totals."""
     found = []
@@ -75,17 +86,13 @@ class SpefCorner(unittest.TestCase):
     def test_matches_a_scaled_unit(self):
         # Sign-off scales the C_UNIT instead of the values; the two must compare equal.
         script("spef_corner.py", NOMINAL, self.out, "--scale", "1.12", "--corner", "slow")
-        unit = os.path.join(self.folder.name, "unit.spef")
-        with open(NOMINAL) as spef, open(unit, "w") as out:
-            out.write(spef.read().replace("*C_UNIT 1 PF", "*C_UNIT 1.12 PF"))
+        unit = edited_copy(NOMINAL, os.path.join(self.folder.name, "unit.spef"), "*C_UNIT 1 PF", "*C_UNIT 1.12 PF")
         result = script("spef_compare.py", self.out, unit)
         self.assertEqual(result.returncode, 0, result.stdout)
         self.assertIn("spef_compare: match", result.stdout)
 
     def test_other_unit_refused(self):
-        bad = os.path.join(self.folder.name, "ff.spef")
-        with open(NOMINAL) as spef, open(bad, "w") as out:
-            out.write(spef.read().replace("*C_UNIT 1 PF", "*C_UNIT 1 FF"))
+        bad = edited_copy(NOMINAL, os.path.join(self.folder.name, "ff.spef"), "*C_UNIT 1 PF", "*C_UNIT 1 FF")
         result = script("spef_corner.py", bad, self.out, "--scale", "1.12", "--corner", "slow")
         self.assertNotEqual(result.returncode, 0)
         self.assertIn("C_UNIT", result.stderr)
@@ -95,9 +102,7 @@ class SpefCorner(unittest.TestCase):
 class SpefCompare(unittest.TestCase):
     def test_changed_net_fails(self):
         with tempfile.TemporaryDirectory() as folder:
-            changed = os.path.join(folder, "changed.spef")
-            with open(NOMINAL) as spef, open(changed, "w") as out:
-                out.write(spef.read().replace("*D_NET *3 0.004", "*D_NET *3 0.00404"))
+            changed = edited_copy(NOMINAL, os.path.join(folder, "changed.spef"), "*D_NET *3 0.004", "*D_NET *3 0.00404")
             result = script("spef_compare.py", changed, NOMINAL)
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertIn("largest net capacitance change: 1.00e-02 (n1)", result.stdout)
@@ -120,20 +125,10 @@ class HandoffSdc(unittest.TestCase):
         return script("handoff_sdc.py", sdc, arrival, self.out, "--corner", "slow", *extra)
 
     def additions(self, old, new):
-        path = os.path.join(self.folder.name, "additions.sdc")
-        with open(ADDITIONS) as sdc, open(path, "w") as out:
-            text = sdc.read()
-            self.assertIn(old, text)
-            out.write(text.replace(old, new))
-        return path
+        return edited_copy(ADDITIONS, os.path.join(self.folder.name, "additions.sdc"), old, new)
 
     def variant(self, old, new):
-        path = os.path.join(self.folder.name, "variant.sdc")
-        with open(MODE_SDC) as sdc, open(path, "w") as out:
-            text = sdc.read()
-            self.assertIn(old, text)
-            out.write(text.replace(old, new))
-        return path
+        return edited_copy(MODE_SDC, os.path.join(self.folder.name, "variant.sdc"), old, new)
 
     def test_budgets_absolute(self):
         result = self.convert()
