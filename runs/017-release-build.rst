@@ -133,7 +133,10 @@ and func_b at typ and +0.034 ns at fast; the partition, under 0.0001 ns. The top
 partition netlists and their SPEF is held to the worse of the two levels' sign-off figures and may
 reach the top's own: its hold equals the partition's sign-off figure in every session, and its
 setup lies between the partition's and the top's (func_b slow: 1.851 ns against 1.404 and 1.869).
-With the kit's cell Liberty (revision 0.1.4) instead, for information, every session still meets
+After a review that took duplicated code out of the hand-off scripts (commits ed0057e to
+3ddb3c3), ``make handoff`` on the same build gave all 52 files byte-identical, and the check passed
+again (123 s) and still failed on its bad input. With the kit's cell Liberty (revision 0.1.4)
+instead, for information, every session still meets
 timing (worst setup +0.225 ns in the partition's func_a at slow, worst hold +0.049 ns at fast),
 but seven differ from the sign-off's figures by more than 1% of the period, by up to -0.168 ns
 (partition, func_b slow). Sign-off and the hand-off set hold to revision 0.1.3; the layout flow
