@@ -12,6 +12,14 @@ HANDOFF_BLOCK_LEFS_roi_partition =
 HANDOFF_BLOCK_LEFS_fraser_roi = $(HANDOFF)/roi_partition/roi_partition.lef
 HANDOFF_BLOCK_LIBS_roi_partition =
 HANDOFF_BLOCK_LIBS_fraser_roi = $(HANDOFF)/roi_partition/roi_partition_$(1)_$(2).lib
+HANDOFF_BLOCK_LEFS_fraser_roi_eco = $(HANDOFF_BLOCK_LEFS_fraser_roi)
+HANDOFF_BLOCK_LIBS_fraser_roi_eco = $(HANDOFF)/roi_partition/roi_partition_$(1)_$(2).lib
+
+# Constraints of each level's modes: the ECO top keeps the released top's
+HANDOFF_CONSTRAINTS_roi_partition = constraints/roi_partition
+HANDOFF_CONSTRAINTS_fraser_roi = constraints/fraser_roi
+HANDOFF_CONSTRAINTS_fraser_roi_eco = constraints/fraser_roi
+HANDOFF_LEVELS = roi_partition fraser_roi fraser_roi_eco
 
 # $(call handoff_session,LEVEL,SCRIPT,LOG,OUTPUTS,VARIABLES,TOOL)
 # The old outputs go first, and a session that fails drops its sig too, so that make runs it again.
@@ -19,7 +27,7 @@ define handoff_session
 	@mkdir -p $(HANDOFF)/$(1) $(BUILD)/$(1)/handoff
 	@rm -f $(4)
 	@echo "$(6) -exit flow/handoff/$(2).tcl ($(1) $(5))"
-	@if ! HANDOFF_LEVEL=$(1) HANDOFF_CELL_LIBERTY=$(HANDOFF_CELL_LIBERTY) $(5) $(6) -exit flow/handoff/$(2).tcl > $(BUILD)/$(1)/handoff/$(3).log 2>&1; then \
+	@if ! HANDOFF_LEVEL=$(1) HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS_$(1)) HANDOFF_CELL_LIBERTY=$(HANDOFF_CELL_LIBERTY) $(5) $(6) -exit flow/handoff/$(2).tcl > $(BUILD)/$(1)/handoff/$(3).log 2>&1; then \
 	    tail -20 $(BUILD)/$(1)/handoff/$(3).log; rm -f $< $(4); exit 1; \
 	fi
 	@for file in $(4); do test -s $$file || { echo "$(2).tcl wrote no $$file"; rm -f $<; exit 1; }; done
@@ -36,7 +44,7 @@ endef
 
 # $(call handoff_view_rules,LEVEL,MODE,CORNER)
 define handoff_view_rules
-$(1)_$(2)_$(3)_INPUTS = $(BUILD)/$(1)/final.def $(HANDOFF)/$(1)/$(1)_$(3).spef constraints/$(1)/$(2).sdc \
+$(1)_$(2)_$(3)_INPUTS = $(BUILD)/$(1)/final.def $(HANDOFF)/$(1)/$(1)_$(3).spef $(HANDOFF_CONSTRAINTS_$(1))/$(2).sdc \
 	$(HANDOFF_BLOCK_LEFS_$(1)) $(call HANDOFF_BLOCK_LIBS_$(1),$(2),$(3)) $(HANDOFF_FLOW) flow/$(1)/setup.tcl
 
 $(BUILD)/$(1)/handoff/view_$(2)_$(3).sig: $(BUILD)/$(1)/finish.def $(HANDOFF)/$(1)/$(1)_$(3).spef \
@@ -47,5 +55,5 @@ $(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib: $(BUILD)/$(1)/handoff/view_$(2)_$(3).sig
 	$$(call handoff_session,$(1),view,view_$(2)_$(3),$$@,HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3),$(LAYPNR))
 endef
 
-$(foreach level,roi_partition fraser_roi,$(eval $(call handoff_layout_rules,$(level))) \
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_layout_rules,$(level))) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view_rules,$(level),$(mode),$(corner))))))

@@ -166,3 +166,37 @@ xcheck:
 
 # Hand-off sessions of each level, for make handoff
 include tools/handoff.mk
+
+# Release 1.1: the channel-mask ECO on the released top, from the patched sources in ECO_SRC (the
+# Makefile applies eco/*.patch there and writes the edit list)
+ECO_SRC = $(BUILD)/eco/src
+ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(COMMON_RTL) $(TOP_RTL) rtl/partition/roi_partition.sv)
+
+$(BUILD)/fraser_roi_eco/synth.sig: $(ECO_SRC)/applied.sig $(PARTITION_VIEW) FORCE
+	$(call content_sig,$@,$(ECO_TOP_RTL) $(PARTITION_VIEW) tools/synth.tcl constraints/fraser_roi/func_a.sdc)
+
+$(BUILD)/fraser_roi_eco/synth.v: $(BUILD)/fraser_roi_eco/synth.sig
+	SYNTH_TOP=fraser_roi SYNTH_OUT=$(BUILD)/fraser_roi_eco SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_CLOCK=clk_a SYNTH_UNCERTAINTY=0.25 SYNTH_FILES="$(ECO_TOP_RTL)" SYNTH_BLACKBOX=roi_partition \
+	SYNTH_PARAMETERS="MAP_DEPTH=$(MAP_DEPTH)" SYNTH_INCLUDE="" SYNTH_BLOCK_LIBS="$(PARTITION_VIEW)" \
+	SYNTH_SDC=constraints/fraser_roi/func_a.sdc \
+	$(GATESYN) tools/synth.tcl > $(BUILD)/fraser_roi_eco/synth.log 2>&1 || (tail -20 $(BUILD)/fraser_roi_eco/synth.log; exit 1)
+	@grep -h "FLOW-040" $(BUILD)/fraser_roi_eco/synth.log || true
+
+# ECO stages on the released top's final layout: patch (cones, places, clock leaves, scan), route,
+# eco (repair against sign-off's extraction and cell views) and finish
+ECO_FLOW = $(FLOW_COMMON) flow/fraser_roi/setup.tcl flow/fraser_roi_eco/setup.tcl constraints/fraser_roi/func_a.sdc
+
+# $(call eco_stage_rules,STAGE,INPUTS)
+define eco_stage_rules
+$(BUILD)/fraser_roi_eco/$(1).sig: $(2) FORCE
+	$$(call content_sig,$$@,$(2) $(ECO_FLOW) flow/fraser_roi_eco/$(1).tcl)
+
+$(BUILD)/fraser_roi_eco/$(1).def: $(BUILD)/fraser_roi_eco/$(1).sig
+	$$(call layout_stage,fraser_roi_eco,$(1))
+endef
+
+$(eval $(call eco_stage_rules,patch,$(BUILD)/fraser_roi/final.def $(BUILD)/fraser_roi_eco/edits.tsv $(PARTITION_LIBS) $(BUILD)/roi_partition/roi_partition.lef))
+$(eval $(call eco_stage_rules,route,$(BUILD)/fraser_roi_eco/patch.def))
+$(eval $(call eco_stage_rules,eco,$(BUILD)/fraser_roi_eco/route.def))
+$(eval $(call eco_stage_rules,finish,$(BUILD)/fraser_roi_eco/eco.def))
