@@ -1,7 +1,8 @@
 # fraser-roi build: synthesis and layout of roi_partition and the top fraser_roi
 
-# make alone builds both levels to GDS with their views and hand-off sets. The include below
-# defines a target first, which would otherwise be the default.
+# make alone builds both levels to GDS with their views, the channel-mask ECO of the top (release
+# 1.1) and the hand-off sets. The include below defines a target first, which would otherwise be
+# the default.
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
@@ -11,7 +12,7 @@ LEVELS = roi_partition fraser_roi
 .PHONY: all synth floorplan pdn place early check views-roi_partition views-fraser_roi
 .PHONY: scan cts grt route eco finish views gds pictures signoff
 
-all: gds views handoff
+all: gds views eco-layout handoff
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
@@ -73,7 +74,7 @@ $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 # SPEF of each corner, and Liberty and SDC of every mode and corner, with a manifest. HANDOFF_RUN
 # names the run in the manifest.
 .PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/MANIFEST.tsv)
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/MANIFEST.tsv)
 HANDOFF_RUN ?= $(abspath $(BUILD))
 
 # The cell Liberty that sign-off reads, and with it every hand-off session (flow/handoff/setup.tcl)
@@ -126,13 +127,13 @@ $(BUILD)/$(1)/handoff/arrival_$(2)_$(3).tsv: $(BUILD)/$(1)/handoff/arrival_$(2)_
 	$$(call handoff_session,$(1),arrival,arrival_$(2)_$(3),$$@,HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3),$$(OPENROAD) -no_splash)
 
 # A level may add lines for a plain timer to the hand-off SDC alone (constraints/LEVEL/handoff/MODE.sdc)
-$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1)/$(2).sdc $(BUILD)/$(1)/handoff/arrival_$(2)_$(3).tsv scripts/handoff_sdc.py \
-		$(wildcard constraints/$(1)/handoff/$(2).sdc)
-	python3 scripts/handoff_sdc.py constraints/$(1)/$(2).sdc $(BUILD)/$(1)/handoff/arrival_$(2)_$(3).tsv $$@ --corner $(3) \
-	  $(addprefix --add ,$(wildcard constraints/$(1)/handoff/$(2).sdc))
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_CONSTRAINTS_$(1))/$(2).sdc $(BUILD)/$(1)/handoff/arrival_$(2)_$(3).tsv scripts/handoff_sdc.py \
+		$(wildcard $(HANDOFF_CONSTRAINTS_$(1))/handoff/$(2).sdc)
+	python3 scripts/handoff_sdc.py $(HANDOFF_CONSTRAINTS_$(1))/$(2).sdc $(BUILD)/$(1)/handoff/arrival_$(2)_$(3).tsv $$@ --corner $(3) \
+	  $(addprefix --add ,$(wildcard $(HANDOFF_CONSTRAINTS_$(1))/handoff/$(2).sdc))
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))) \
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rules,$(level),$(mode),$(corner))))))
 
 # Hand-off SPEF against the SPEF of a sign-off run of the same layout, net by net
@@ -144,6 +145,47 @@ SIGNOFF_CORNER_fast = fast_1p32V_m40C
 handoff-compare: handoff
 	$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),python3 scripts/spef_compare.py \
 	  $(HANDOFF)/$(level)/$(level)_$(corner).spef $(SIGNOFF_RUN)/$(level)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef &&)) true
+
+# Release 1.1: the channel-mask ECO on the released top. The RTL, bench and model changes are
+# patches in eco/, applied to a copy of the released sources in $(ECO_SRC); rtl/ stays at release 1.0.
+
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_BASE = $(COMMON_RTL) $(PARTITION_RTL) $(TOP_RTL) $(sort $(wildcard tb/*.sv tb/cells/*.v model/*.py sim/*.v))
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/applied.sig
+$(BUILD)/eco/sources.sig: FORCE
+	$(call content_sig,$@,$(ECO_BASE) $(ECO_PATCHES))
+
+$(ECO_SRC)/applied.sig: $(BUILD)/eco/sources.sig
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model sim design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	cp $< $@
+
+# The edit list: the patched registers' cones against the released layout's netlist
+ECO_CELL_LEF = $(PLATFORM)/lef/sg13g2_stdcell.lef
+ECO_CELL_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+$(BUILD)/fraser_roi_eco/edits.tsv: $(BUILD)/fraser_roi_eco/synth.v $(BUILD)/fraser_roi/finish.def eco/changed_registers.txt \
+		scripts/eco_cones.py scripts/eco_netlist.py
+	python3 scripts/eco_cones.py --new $< --layout $(BUILD)/fraser_roi/final.v --lef $(ECO_CELL_LEF) \
+	  --lef $(BUILD)/roi_partition/roi_partition.lef --liberty $(ECO_CELL_LIB) --macro roi_partition \
+	  --changed eco/changed_registers.txt --inserted-port 'scan_out*' --edits $@ --report $(BUILD)/fraser_roi_eco/cones.tsv
+
+# The ECO top's GDS: its final layout with the cells' and the released partition's layouts
+fraser_roi_eco_GDS_LEFS = $(fraser_roi_GDS_LEFS)
+fraser_roi_eco_GDS_CELLS = $(fraser_roi_GDS_CELLS)
+$(eval $(call gds_rules,fraser_roi_eco))
+
+.PHONY: eco-layout eco-frozen-list eco-frozen-check
+eco-layout: $(BUILD)/fraser_roi_eco/final.gds
+
+# The ECO sign-off's list of removed start cells, committed; the check fails when the layout's differs
+eco-frozen-list: $(BUILD)/fraser_roi_eco/finish.def
+	python3 scripts/eco_frozen.py $(BUILD)/fraser_roi_eco/patch_cells.tsv signoff/fraser_roi_eco.frozen.toml
+eco-frozen-check: $(BUILD)/fraser_roi_eco/finish.def
+	python3 scripts/eco_frozen.py $(BUILD)/fraser_roi_eco/patch_cells.tsv signoff/fraser_roi_eco.frozen.toml --check
 
 # Floorplan and scan targets of each placed level
 .PHONY: check-roi_partition check-fraser_roi
@@ -177,6 +219,20 @@ clock-tree: gds
 tm2-spacing: gds-fraser_roi
 	python3 scripts/tm2_spacing.py $(BUILD)/fraser_roi/final.def
 
+# The same checks of the ECO top's final layout
+.PHONY: own-checks-eco scan-shift-eco flat-timing-eco clock-tree-eco tm2-spacing-eco xcheck-eco
+own-checks-eco: scan-shift-eco flat-timing-eco clock-tree-eco tm2-spacing-eco xcheck-eco
+scan-shift-eco: eco-layout gds-roi_partition
+	SHIFT_OUT=$(BUILD)/scan_shift_eco scripts/scan_shift.sh fraser_roi $(BUILD)/fraser_roi_eco/final.v
+flat-timing-eco: eco-layout gds
+	FLAT_TOP=fraser_roi_eco FLAT_OUT=$(BUILD)/flat_timing_eco $(STA) -no_splash -exit scripts/flat_timing.tcl
+clock-tree-eco: eco-layout gds
+	FLAT_TOP=fraser_roi_eco FLAT_OUT=$(BUILD)/clock_tree_eco $(STA) -no_splash -exit scripts/clock_tree.tcl
+tm2-spacing-eco: eco-layout
+	python3 scripts/tm2_spacing.py $(BUILD)/fraser_roi_eco/final.def
+xcheck-eco: eco-sources
+	XCHECK_ROOT=$(ECO_SRC) BUILD=$(BUILD)/eco tools/xcheck.sh
+
 # Landing checks, the test command of the README
 .PHONY: ci
 ci:
@@ -188,8 +244,14 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-roi_partition || status=1; \
 	$(MAKE) signoff-fraser_roi || status=1; \
+	$(MAKE) signoff-fraser_roi_eco || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k own-checks-eco || status=1; \
 	exit $$status
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: gds-% views-%
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*
+# The ECO top, whose configuration reads the partition's run like the released top's
+.PHONY: signoff-fraser_roi_eco
+signoff-fraser_roi_eco: eco-layout eco-frozen-check eco-sources views-roi_partition
+	$(SIGNOFF) run signoff/fraser_roi_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fraser_roi_eco

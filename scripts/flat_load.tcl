@@ -4,11 +4,13 @@ set flat_build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "bu
 set flat_constraints [expr {[info exists ::env(FLAT_SDC_DIR)] ? $::env(FLAT_SDC_DIR) : "constraints/fraser_roi"}]
 set flat_kit [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]/ihp-sg13g2/libs.ref
 set flat_partitions {u_part0 u_part1 u_part2 u_part3}
+# The top's build folder: fraser_roi, or fraser_roi_eco for the channel-mask ECO of release 1.1
+set flat_top [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "fraser_roi"}]
 
 proc flat_inputs {} {
-    global flat_build flat_constraints
-    set files [list $flat_build/roi_partition/final.v $flat_build/fraser_roi/final.v \
-        $flat_build/roi_partition/final.spef $flat_build/fraser_roi/final.spef]
+    global flat_build flat_constraints flat_top
+    set files [list $flat_build/roi_partition/final.v $flat_build/$flat_top/final.v \
+        $flat_build/roi_partition/final.spef $flat_build/$flat_top/final.spef]
     foreach mode {func_a func_b scan_shift} {
         lappend files $flat_constraints/$mode.sdc
     }
@@ -17,7 +19,7 @@ proc flat_inputs {} {
 
 # One corner a session, as sign-off times it. The extraction has one corner, so both corners read the same SPEF.
 proc flat_read {corner mode} {
-    global flat_build flat_constraints flat_kit flat_partitions
+    global flat_build flat_constraints flat_kit flat_partitions flat_top
     set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
     set macros [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
     read_liberty $flat_kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
@@ -27,10 +29,10 @@ proc flat_read {corner mode} {
 
     # The partition comes in as its netlist, not its Liberty view, so its paths are timed inside it
     read_verilog $flat_build/roi_partition/final.v
-    read_verilog $flat_build/fraser_roi/final.v
+    read_verilog $flat_build/$flat_top/final.v
     link_design fraser_roi
 
-    read_spef $flat_build/fraser_roi/final.spef
+    read_spef $flat_build/$flat_top/final.spef
     foreach instance $flat_partitions {
         read_spef -path $instance $flat_build/roi_partition/final.spef
     }

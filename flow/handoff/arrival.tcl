@@ -12,7 +12,7 @@ read_def $build/$level/final.def
 # The SPEF is read after them, because a load set later is timed wrongly until the SPEF is read
 # again.
 set ::clock_tree_built 0
-read_sdc constraints/$level/$mode.sdc
+read_sdc $constraint_dir/$mode.sdc
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_spef $handoff/$level/${level}_$corner.spef

@@ -3,6 +3,8 @@
 set level $::env(HANDOFF_LEVEL)
 source [file join [file dirname [info script]] .. $level setup.tcl]
 set handoff $build/handoff
+# The constraints of the level's modes; the ECO top (release 1.1) keeps the released top's
+set constraint_dir [expr {[info exists ::env(HANDOFF_CONSTRAINTS)] ? $::env(HANDOFF_CONSTRAINTS) : "constraints/$level"}]
 set work $build/$level/handoff
 
 set block_lefs {}
