@@ -309,6 +309,11 @@ def main():
         if inst and lay.combinational(inst):
             stack.extend(lay.input_nets(inst))
 
+    # Port buffers stay as they are, and their outputs are what the logic reads of an input
+    for inst, (cell, conns) in lay.n.instances.items():
+        if BUFFER.fullmatch(cell) and lay.input_nets(inst) and lay.input_nets(inst)[0] in lay.n.ports:
+            public.update(n for p, n in conns.items() if n and lay.directions(cell).get(p) == "OUTPUT")
+
     # the layout's nets by their vectors, for reuse: only nets that keep their function, those that
     # an unchanged endpoint reads or that a register, macro or port drives. A net that only changed
     # endpoints read may be rewired below, and reading it could close a loop.
@@ -316,6 +321,9 @@ def main():
     for net in list(lay.driver):
         inst, _ = lay.driver[net]
         if net not in public and inst and lay.combinational(inst):
+            continue
+        if not inst:
+            # a port's own net: its loads are the port buffers, which the logic reads behind
             continue
         vector = lay.simulate(net)
         if informative(vector):

@@ -116,3 +116,25 @@ build = "build"
 [frozen]
 start = "$build/fraser_roi/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# Goals of the ECO: no start cell moved, release 1.0's margins held within 0.05 ns (setup +0.513 ns,
+# hold +0.135 ns at its sign-off), and the primitive latency and waveform throughput unchanged
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.463
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.085
+
+[[goal]]
+figure = "bench_prim_latency_cycles"
+max = 8
+
+[[goal]]
+figure = "bench_wave_words_per_kcycle"
+min = 990

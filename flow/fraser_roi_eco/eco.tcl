@@ -69,8 +69,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {$hold < $eco_hold_margin} {
         repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
     }
-    if {$setup < $setup_margin} {
-        repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+    if {$setup < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
     }
     detailed_placement
     connect_supplies

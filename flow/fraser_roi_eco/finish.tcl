@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set flow_sdc [layout_sdc $level $sdc flow]
 set ::clock_tree_built 1
-open_stage $level eco $flow_sdc $block_lefs $block_libs {slow fast}
+open_stage $level shift $flow_sdc $block_lefs $block_libs {slow fast}
 
 # Fill
 filler_placement $fill_cells

@@ -19,6 +19,12 @@ proc fail {text} {
     exit 1
 }
 
+# Names as the layout's DEF reader stores them: brackets of a flat name escaped
+proc flat_name {name} {
+    if {[string first "\\" $name] >= 0} { return $name }
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} { fail "no instance $name" }
@@ -73,11 +79,11 @@ foreach line [split [read $in] \n] {
             set master [$db findMaster $b]
             if {$master eq "NULL"} { fail "no cell $b" }
             if {[$block findInst $a] ne "NULL"} { fail "instance $a exists already" }
-            lappend new_insts [odb::dbInst_create $block $master $a]
+            lappend new_insts [odb::dbInst_create $block $master [flat_name $a]]
         }
         net {
             if {[$block findNet $a] ne "NULL"} { fail "net $a exists already" }
-            odb::dbNet_create $block $a
+            odb::dbNet_create $block [flat_name $a]
         }
         connect {
             [find_pin [find_inst $a] $b] connect [find_net $c]
@@ -175,9 +181,12 @@ proc pin_point {iterm} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
+    # the last rounds place what is still left by every net it has
+    set relaxed [expr {$round >= 4}]
     set places {}
     foreach inst $new_insts {
+        if {$relaxed && [$inst isPlaced]} continue
         set xs 0
         set ys 0
         set n 0
@@ -185,14 +194,24 @@ for {set round 0} {$round < 4} {incr round} {
         foreach pattern $place_by_inputs {
             if {[string match $pattern [$inst getName]]} { set inputs_only 1 }
         }
+        set outputs_only 0
+        foreach pattern $place_by_outputs {
+            if {[string match $pattern [$inst getName]]} { set outputs_only 1 }
+        }
+        if {$relaxed} {
+            set inputs_only 0
+            set outputs_only 0
+        }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
             if {$inputs_only && ![$iterm isInputSignal]} continue
             if {$inputs_only && [[$iterm getMTerm] getName] in {RESET_B SCD SCE}} continue
-            if {[llength [$net getITerms]] > 40} continue
+            if {$outputs_only && ![$iterm isOutputSignal]} continue
+            if {!$relaxed && [llength [$net getITerms]] > 40} continue
             foreach other [$net getITerms] {
                 if {[$other getInst] eq $inst} continue
+                if {$outputs_only && [[$other getMTerm] getName] eq "SCD"} continue
                 set point [pin_point $other]
                 if {$point eq {}} continue
                 incr xs [lindex $point 0]
@@ -456,14 +475,18 @@ set new_insts [concat $new_insts $clock_cells]
 # Places for the new cells alone: the global placer, from the places above and with every start
 # cell fixed, then legal sites
 foreach inst [$block getInsts] {
-    if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set held [dict exists $start [$inst getName]]
+    foreach pattern $place_by_outputs {
+        if {[string match $pattern [$inst getName]]} { set held 1 }
+    }
+    if {$held && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus FIRM
     }
 }
 global_placement -skip_initial_place -skip_io -density $eco_density
 foreach inst [$block getInsts] {
-    if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
-        $inst setPlacementStatus LOCKED
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus [expr {[dict exists $start [$inst getName]] ? "LOCKED" : "PLACED"}]
     }
 }
 detailed_placement

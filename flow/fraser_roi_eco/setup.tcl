@@ -14,24 +14,29 @@ set edits $build/$level/edits.tsv
 set leaf_size 8
 set mid_fanout 8
 
-# The new mask shadows serve the coincidence map and the merger at the east end, 4 mm from their
-# clock gate by the APB block. They sit by their loads, under clones of that gate with a root
-# buffer each, which take the core clock three buffers above a nearby register of the map, queue
-# or merger, so that the new sinks see as many stages as that register.
-# The APB side's new registers sit by their inputs, beside their old twins.
-set gate_clone_registers {u_apb.u_cfg.shadow*}
+# New registers sit by their inputs, beside their old twins by the APB block, and hang on their
+# twins' clock trees. The mask shadows' loads lie 3 to 4 mm east, by the map and the merger, but
+# their input crosses from pclk under one core period, and in scan shift the core tree runs about
+# 2.6 ns behind the APB side there, more than hold cells can make up inside that period. The mask
+# reaches the merger's lookup ahead of the channel that selects it, so the long wire costs little.
+set place_by_inputs {u_apb.staging* u_apb.transfer* u_apb.u_cfg.shadow*}
+set place_by_outputs {}
+set eco_density 0.9
+# Clones of the shadows' clock gate by their loads (not used: see above)
+set gate_clone_registers {}
 set gate_clone_taps {u_map.* u_queue.* u_merger.*}
 set clone_size 64
 set root_buffer sg13g2_buf_16
 set trunk_taps clk_tap*_buffer
-set place_by_inputs {u_apb.staging* u_apb.transfer*}
-set eco_density 0.9
 
 # Scan: new registers go into the chain of their group's first old register, right after it.
 
 # Every start cell keeps its place: placement moves only the ECO's own cells.
 set eco_hold_margin $hold_margin
 set eco_rounds 3
+# Setup is repaired up to the release's margin at sign-off (+0.513 ns), which the changed paths
+# have to keep: repair can only work on the ECO's own cells and the buffers it adds.
+set eco_setup_margin 0.55
 
 # Sign-off's cell views (flow platform, revision 0.1.3), for repair against sign-off's delays
 set signoff_lib $platform/lib
