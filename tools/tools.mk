@@ -184,7 +184,7 @@ $(BUILD)/fraser_roi_eco/synth.v: $(BUILD)/fraser_roi_eco/synth.sig
 	@grep -h "FLOW-040" $(BUILD)/fraser_roi_eco/synth.log || true
 
 # ECO stages on the released top's final layout: patch (cones, places, clock leaves, scan), route,
-# eco (repair against sign-off's extraction and cell views) and finish
+# eco (repair against sign-off's extraction and cell views), shift (hold in scan shift) and finish
 ECO_FLOW = $(FLOW_COMMON) flow/fraser_roi/setup.tcl flow/fraser_roi_eco/setup.tcl constraints/fraser_roi/func_a.sdc
 
 # $(call eco_stage_rules,STAGE,INPUTS)
@@ -199,4 +199,5 @@ endef
 $(eval $(call eco_stage_rules,patch,$(BUILD)/fraser_roi/final.def $(BUILD)/fraser_roi_eco/edits.tsv $(PARTITION_LIBS) $(BUILD)/roi_partition/roi_partition.lef))
 $(eval $(call eco_stage_rules,route,$(BUILD)/fraser_roi_eco/patch.def))
 $(eval $(call eco_stage_rules,eco,$(BUILD)/fraser_roi_eco/route.def))
-$(eval $(call eco_stage_rules,finish,$(BUILD)/fraser_roi_eco/eco.def))
+$(eval $(call eco_stage_rules,shift,$(BUILD)/fraser_roi_eco/eco.def constraints/fraser_roi/scan_shift.sdc))
+$(eval $(call eco_stage_rules,finish,$(BUILD)/fraser_roi_eco/shift.def))
