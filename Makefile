@@ -150,7 +150,7 @@ handoff-compare: handoff
 # patches in eco/, applied to a copy of the released sources in $(ECO_SRC); rtl/ stays at release 1.0.
 
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_BASE = $(COMMON_RTL) $(PARTITION_RTL) $(TOP_RTL) $(sort $(wildcard tb/*.sv tb/cells/*.v model/*.py sim/*.v))
+ECO_BASE = design.json $(COMMON_RTL) $(PARTITION_RTL) $(TOP_RTL) $(sort $(wildcard tb/*.sv tb/cells/*.v model/*.py sim/*.v))
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/applied.sig
@@ -199,11 +199,16 @@ early-fraser_roi: views-roi_partition
 
 # Layout pictures for the documents, drawn by OpenROAD and cut down to a small palette
 OPENROAD ?= openroad
-pictures: doc/images/roi_partition.png doc/images/fraser_roi.png
+pictures: doc/images/roi_partition.png doc/images/fraser_roi.png doc/images/fraser_roi_eco.png
 doc/images/%.png: $(BUILD)/%/finish.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=$* PICTURE_WIDTH=1200 PICTURE_FILE=$(BUILD)/$*/picture.png \
 	$(OPENROAD) -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || (tail -20 $(BUILD)/$*/picture.log; exit 1)
 	convert $(BUILD)/$*/picture.png -resize 640x -colors 64 PNG8:$@
+
+# The ECO top's logic band, with the ECO's cells in colour
+doc/images/fraser_roi_eco.png: $(BUILD)/fraser_roi_eco/finish.def $(BUILD)/fraser_roi/finish.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py $(BUILD)/fraser_roi_eco/final.def $(BUILD)/fraser_roi/final.def $@ \
+	  --lef $(PLATFORM)/lef/sg13g2_stdcell.lef --width 2000
 
 # Our own checks of the final layouts, which sign-off does not make
 STA ?= sta

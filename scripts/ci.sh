@@ -59,8 +59,13 @@ step gds_merge "${PYTHON_EXE:-python3}" -m unittest discover -s tests -p 'test_g
 # hand-off scripts: SPEF corners, SDC budgets and manifest, each also on a bad input
 step handoff_scripts python3 -m unittest discover -s tests -p 'test_handoff.py' -v
 
+# channel-mask ECO scripts: the cone patch on a small netlist, and their failures on bad input
+step eco_scripts "${PYTHON_EXE:-python3}" -m unittest discover -s tests -p 'test_eco_cones.py' -v
+
 # sign-off: lock, design and the testbench on the RTL, with coverage and mutants
 step bench_top signoff_partial "$out/bench_top" run signoff/fraser_roi.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_top"
+step eco_sources make eco-sources
+step bench_eco signoff_partial "$out/bench_eco" run signoff/fraser_roi_eco.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_eco"
 step bench_partition signoff_partial "$out/bench_partition" run signoff/roi_partition.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_partition"
 
 # clock-switch testbench and the four-state check after reset
