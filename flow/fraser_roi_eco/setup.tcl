@@ -34,13 +34,17 @@ set trunk_taps clk_tap*_buffer
 # Every start cell keeps its place: placement moves only the ECO's own cells.
 set eco_hold_margin $hold_margin
 set eco_rounds 3
+# Shift hold is repaired at all three corners, since sign-off's typical corner read the shadows'
+# inputs 0.01 ns worse than its fast one, and to the release's hold margin
+set shift_hold_corners {slow typ fast}
+set eco_shift_hold_margin 0.15
 # Setup is repaired up to the release's margin at sign-off (+0.513 ns), which the changed paths
 # have to keep: repair can only work on the ECO's own cells and the buffers it adds.
 set eco_setup_margin 0.55
 
 # Sign-off's cell views (flow platform, revision 0.1.3), for repair against sign-off's delays
 set signoff_lib $platform/lib
-proc read_signoff_views {block_lefs block_libs} {
+proc read_signoff_views {block_lefs block_libs {corners {slow fast}}} {
     global platform kit sram_masters signoff_lib
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $platform/lef/sg13g2_stdcell.lef
@@ -50,11 +54,11 @@ proc read_signoff_views {block_lefs block_libs} {
     foreach lef $block_lefs {
         read_lef $lef
     }
-    define_corners slow fast
-    foreach corner {slow fast} {
-        set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+    define_corners {*}$corners
+    foreach corner $corners {
+        set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
         read_liberty -corner $corner $signoff_lib/sg13g2_stdcell_$suffix.lib
-        set macro_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+        set macro_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
         foreach macro $sram_masters {
             read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$macro_suffix.lib
         }

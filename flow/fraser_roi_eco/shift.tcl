@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] setup.tcl]
 file delete -force $build/$level/shift.timing.rpt
 set shift_sdc [layout_sdc $level constraints/fraser_roi/scan_shift.sdc shift]
 set ::clock_tree_built 1
-read_signoff_views $block_lefs $block_libs
+read_signoff_views $block_lefs [dict create slow [dict get $block_libs slow] typ $build/$partition/${partition}_typ.lib fast [dict get $block_libs fast]] $shift_hold_corners
 read_def $build/$level/eco.def
 read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
@@ -52,7 +52,7 @@ foreach {layer adjustment} $layer_adjustments {
 proc read_signoff_parasitics {name} {
     global build level
     signoff_extraction $build/$level/$name.spef
-    foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88} {
         exec python3 scripts/spef_corner.py $build/$level/$name.spef $build/$level/${name}_$corner.spef --corner $corner --scale $scale
         read_spef -corner $corner $build/$level/${name}_$corner.spef
     }
@@ -62,10 +62,10 @@ for {set round 1} {$round <= 2} {incr round} {
     read_signoff_parasitics shift_round$round
     set hold [sta::worst_slack -min]
     puts [format "shift round %d: hold WNS %.3f ns" $round $hold]
-    if {$hold >= $eco_hold_margin} break
+    if {$hold >= $eco_shift_hold_margin} break
     set before [cell_snapshot]
     remove_fillers
-    repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+    repair_timing -hold -hold_margin $eco_shift_hold_margin -skip_cell_moves
     detailed_placement
     connect_supplies
     if {[unroute_changed $before] == 0} break
