@@ -199,5 +199,5 @@ endef
 $(eval $(call eco_stage_rules,patch,$(BUILD)/fraser_roi/final.def $(BUILD)/fraser_roi_eco/edits.tsv $(PARTITION_LIBS) $(BUILD)/roi_partition/roi_partition.lef))
 $(eval $(call eco_stage_rules,route,$(BUILD)/fraser_roi_eco/patch.def))
 $(eval $(call eco_stage_rules,eco,$(BUILD)/fraser_roi_eco/route.def))
-$(eval $(call eco_stage_rules,shift,$(BUILD)/fraser_roi_eco/eco.def constraints/fraser_roi/scan_shift.sdc))
+$(eval $(call eco_stage_rules,shift,$(BUILD)/fraser_roi_eco/eco.def constraints/fraser_roi/scan_shift.sdc $(BUILD)/roi_partition/roi_partition_typ.lib))
 $(eval $(call eco_stage_rules,finish,$(BUILD)/fraser_roi_eco/shift.def))
