@@ -65,6 +65,7 @@ step eco_scripts "${PYTHON_EXE:-python3}" -m unittest discover -s tests -p 'test
 # sign-off: lock, design and the testbench on the RTL, with coverage and mutants
 step bench_top signoff_partial "$out/bench_top" run signoff/fraser_roi.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_top"
 step eco_sources make eco-sources
+step eco_model python3 -m unittest discover -s build/eco/src/model -p 'test_*.py'
 step bench_eco signoff_partial "$out/bench_eco" run signoff/fraser_roi_eco.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_eco"
 step bench_partition signoff_partial "$out/bench_partition" run signoff/roi_partition.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_partition"
 
