@@ -5,6 +5,12 @@ This page gives what is seen at the ports of both levels and at the APB register
 rising-edge. A cycle is one period of the core clock, which is clk_a in mode A and clk_b in mode B,
 and a sample period is 64 cycles.
 
+The page describes release 1.1. Release 1.1 adds a channel mask to release 1.0: four registers,
+CHANNEL_MASK0 to CHANNEL_MASK3, with one bit per channel. A masked channel's hit flags are kept out
+of the coincidence map and its primitives are discarded at the top. Release 1.0 lacks these
+registers and the 128 mask bits of the configuration word. The ports of both levels, their order and
+their timing are those of release 1.0, and the partition is unchanged.
+
 
 Top ports
 ---------
@@ -191,6 +197,9 @@ flops. The path from a ready port reaches only the output register stage behind 
 
 In scan_shift every port that scan_clk times has 16 ns each way.
 
+Release 1.1 has no port changes. The ports above, their order, widths, edges and timing are those of
+release 1.0, and so are the pins.
+
 
 Partition ports
 ---------------
@@ -343,6 +352,10 @@ south edge.
 The partition is instantiated four times with no parameter override. Its group number is known only
 at the top, which prepends it to the channel.
 
+The partition is the same in release 1.1. It does not see the channel mask, so it filters a masked
+channel, finds its hits, buffers its samples and sends its primitives and hit flags as usual. The
+mask is applied at the top.
+
 
 Boundary streams
 ----------------
@@ -397,6 +410,10 @@ word a cycle. The example below has the receiver's output stalled from the start
      - 4
      - low
      - nothing
+
+In release 1.1 the top's primitive receivers do not keep a masked channel's primitive, as given in
+`Where requests meet`_. Such a word is not counted among the words held, so it does not pull ready
+low, and ready follows the words that are kept. The waveform receivers keep every word.
 
 
 Formats
@@ -495,12 +512,23 @@ Latency
      - its hit flag leaves the partition at phase 16 of period W+1
    * - ``rst_n`` rising
      - samples taken after the core reset release and a 64-cycle memory clear
-   * - a write to THRESHOLD, FIR or COINC
-     - in use in the core within 10 pclk periods of ``pready``
+   * - a write to THRESHOLD, FIR, COINC or CHANNEL_MASK0 to CHANNEL_MASK3
+     - in use in the core within 10 pclk periods of ``pready``, measured by the release 1.1 bench run
+       ``mask_regs``
 
-The limit on primitive latency is 11 cycles. Window readout has no fixed latency. A window is issued
-once the odd period that ends it has been judged, so its last sample has been written before it is
-read, and the window is good as long as the first sample is younger than 64 periods when it is read.
+The limit on primitive latency is 11 cycles. Release 1.1 adds no register stage to the primitive
+path, so an unmasked channel's primitive still appears after edge 8, and a masked channel's
+primitive is not sent at all.
+
+The 10 pclk periods are the configuration round trip that release 1.0 states, and it stands for
+release 1.1's 177-bit word, whose width does not enter the handshake. The release 1.1 bench run
+``mask_regs`` measures it: transfers follow each other 240 ns (6 pclk periods) apart, and a
+CHANNEL_MASK1 write was in use in the core 22 to 47 ns after its ``pready`` (run 019). The run
+fails if either figure passes 10 pclk periods.
+
+Window readout has no fixed latency. A window is issued once the odd period that ends it has been
+judged, so its last sample has been written before it is read, and the window is good as long as the
+first sample is younger than 64 periods when it is read.
 
 
 Where requests meet
@@ -518,7 +546,8 @@ Where requests meet
    * - Filter state read and write of one channel
      - The state of channel c+1 is read while c is processed, and c is written back after. A
        channel's read and write follow in this fixed order, 64 cycles apart, so they never meet.
-   * - APB write to THRESHOLD, FIR or COINC during a configuration transfer
+   * - APB write to THRESHOLD, FIR, COINC or CHANNEL_MASK0 to CHANNEL_MASK3 during a configuration
+       transfer
      - The write waits with ``pready`` low until the transfer completes, then takes effect in the
        APB register, and the next transfer carries it. The wait is at most 10 pclk periods while
        ``rst_n`` is high, and lasts as long as ``rst_n`` is low.
@@ -529,7 +558,14 @@ Where requests meet
        never a mix.
    * - Primitives from several partitions in one cycle
      - One is taken a cycle, round robin. After serving group g the arbiter starts its search at
-       group g+1 (mod 4), and after reset at group 0. Each group's own order is kept.
+       group g+1 (mod 4), and after reset at group 0. Each group's own order is kept. A masked
+       channel's primitive never reaches the arbiter and takes no turn.
+   * - A masked channel's primitive at the top's receiver
+     - The primitive is discarded as it enters, by the mask that is in the core in the cycle in which
+       the partition presents it. The receiver writes it into its free slot but does not count it,
+       so the next word overwrites it. It takes no round-robin turn, is not sent and is not counted
+       in PRIM_DROP. The other primitives leave in the order they would have had if it had not
+       arrived.
    * - Waveform words from several partitions
      - Windows leave in descriptor order. A partition whose window is not at the head waits with its
        ready low.
@@ -543,7 +579,14 @@ Where requests meet
    * - Merger order FIFO full
      - Dispatch waits.
    * - Primitive FIFO full
-     - The new primitive is dropped and counted in PRIM_DROP.
+     - The new primitive is dropped and counted in PRIM_DROP. The FIFO is in the partition, which
+       does not see the mask, so this holds for a masked channel's primitive too.
+   * - A channel's mask bit changes while its flags are in the coincidence map
+     - The mask in the core at a ``hit_strobe`` decides whether the flags that this strobe shifts into
+       the map are stored or stored as 0. Flags stored before keep their values and are judged by
+       the usual rules. *fraser-roi specification*, Top units, gives how long they still count.
+   * - A channel's mask bit changes while its descriptors are queued, dispatched or being read
+     - They are not affected, and their windows are sent as usual.
    * - ``clk_sel`` changes while a switch is in progress
      - The new value is taken after the switch has finished, as a switch of its own.
 
@@ -552,9 +595,15 @@ APB registers
 -------------
 
 The registers follow APB3 on pclk with no wait states, except for the configuration write wait
-above. Registers sit at the word addresses below. Any other address, including one with
-``paddr[1:0]`` not zero, is unmapped and answers with ``pslverr`` high and ``prdata`` 0, and a write
-there has no effect. A write to a read-only register is ignored without error. Unused bits read 0.
+above. Registers sit at the word addresses below, which are the register map of release 1.1. Any
+other address, including one with ``paddr[1:0]`` not zero, is unmapped and answers with ``pslverr``
+high and ``prdata`` 0, and a write there has no effect. This includes 0x02C and every address from
+0x040 up, which stay unmapped as in release 1.0. A write to a read-only register is ignored without
+error. Unused bits read 0.
+
+CHANNEL_MASK0 to CHANNEL_MASK3 at 0x030 to 0x03C are new in release 1.1. Release 1.0 lacks them: in
+release 1.0 these four addresses are unmapped and answer as above. Every other row of the map is the
+same in both releases.
 
 While ``presetn`` is low, and until its release has passed the APB side's reset synchronizer,
 ``pready`` is low and no transfer is accepted. An access that starts in the first cycle after
@@ -612,20 +661,139 @@ While ``presetn`` is low, and until its release has passed the APB side's reset 
      - IRQ_ENABLE
      - RW
      - [3:0] one enable per IRQ_STATUS bit (0)
+   * - 0x030
+     - CHANNEL_MASK0
+     - RW
+     - [31:0] bit i masks channel i (0), release 1.1 only
+   * - 0x034
+     - CHANNEL_MASK1
+     - RW
+     - [31:0] bit i masks channel 32 + i (0), release 1.1 only
+   * - 0x038
+     - CHANNEL_MASK2
+     - RW
+     - [31:0] bit i masks channel 64 + i (0), release 1.1 only
+   * - 0x03C
+     - CHANNEL_MASK3
+     - RW
+     - [31:0] bit i masks channel 96 + i (0), release 1.1 only
 
 R is the channel radius (0 turns windows off), T the time radius in periods, clamped to
 (``MAP_DEPTH`` - 2) / 2, and PRE and POST the periods added before the first and after the last
 coincident flag.
+
+.. list-table:: CHANNEL_MASKg (g = 0 to 3), release 1.1
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Default
+     - Field
+   * - [31:0]
+     - 0
+     - bit i masks channel 32g + i, which is local channel i of group g. 1 masks the channel and 0
+       leaves it unmasked.
+
+.. list-table:: Channels of the mask registers
+   :header-rows: 1
+   :widths: 18 10 14 12 46
+
+   * - Register
+     - Address
+     - Channels
+     - Group
+     - Configuration word bits
+   * - CHANNEL_MASK0
+     - 0x030
+     - 0 to 31
+     - 0
+     - [80:49]
+   * - CHANNEL_MASK1
+     - 0x034
+     - 32 to 63
+     - 1
+     - [112:81]
+   * - CHANNEL_MASK2
+     - 0x038
+     - 64 to 95
+     - 2
+     - [144:113]
+   * - CHANNEL_MASK3
+     - 0x03C
+     - 96 to 127
+     - 3
+     - [176:145]
+
+The mask of a channel acts at the top only. Its hit flags are stored in the coincidence map as 0, so
+it opens no window of its own and is nobody's neighbour, and its primitives are discarded as they
+enter the readout merger and are not sent. Its partition still filters it, finds its hits and
+buffers its samples, and its samples go out only inside a window of its own. A mask change does not
+act on the flags already in the map at once, nor on descriptors already queued, dispatched or being
+read. *fraser-roi specification*, Top units, gives the rules.
 
 The counters live in the core, saturate, are cleared only by ``rst_n`` and are not cleared by a
 read. STATUS and the counters are snapshots of the core, at most one round trip (10 pclk periods)
 old. The registers that are read-write hold what software wrote, and the core uses them after the
 next configuration transfer.
 
+The configuration registers are THRESHOLD, FIR, COINC and, in release 1.1, CHANNEL_MASK0 to
+CHANNEL_MASK3. They are written on pclk and cleared to their defaults by ``presetn``, and a read
+returns what software wrote, not what the core uses. The next configuration transfer carries them
+into the core as one word, which release 1.1 widens from 49 to 177 bits by the 128 mask bits in
+[176:49]. Until the first transfer after ``rst_n`` completes, the core uses the defaults, which for
+the mask means that no channel is masked. A CHANNEL_MASK write waits during a transfer and while
+``rst_n`` is low, like the other configuration writes (see `Where requests meet`_).
+
+.. list-table:: Configuration word
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Register
+     - Field
+   * - [11:0]
+     - THRESHOLD
+     - [11:0] hit threshold
+   * - [19:12]
+     - FIR
+     - [7:0] c0
+   * - [27:20]
+     - FIR
+     - [15:8] c1
+   * - [35:28]
+     - FIR
+     - [23:16] c2
+   * - [37:36]
+     - COINC
+     - [1:0] R
+   * - [40:38]
+     - COINC
+     - [6:4] T
+   * - [44:41]
+     - COINC
+     - [11:8] PRE
+   * - [48:45]
+     - COINC
+     - [15:12] POST
+   * - [80:49]
+     - CHANNEL_MASK0
+     - [31:0], channels 0 to 31, release 1.1 only
+   * - [112:81]
+     - CHANNEL_MASK1
+     - [31:0], channels 32 to 63, release 1.1 only
+   * - [144:113]
+     - CHANNEL_MASK2
+     - [31:0], channels 64 to 95, release 1.1 only
+   * - [176:145]
+     - CHANNEL_MASK3
+     - [31:0], channels 96 to 127, release 1.1 only
+
+Release 1.0's word is bits [48:0] above, with the same layout.
+
 An IRQ_STATUS bit is set when a snapshot of its counters differs from the previous snapshot. Note
 that a reset also changes a counter. After ``rst_n`` the first snapshot with a counter cleared from
 a non-zero value sets its bit, and after ``presetn`` the first snapshot with a non-zero counter
-does. ``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE bit by bit, from a flop, and is low while
+does. ``irq`` is high when any IRQ_STATUS bit and its IRQ_ENABLE bit are both set (AND bit by bit, then OR), from a flop, and is low while
 ``presetn`` is low.
 
 
@@ -648,7 +816,7 @@ No port takes a transfer while the logic behind it is in reset.
      - valid low
      - as usual
    * - APB
-     - configuration writes wait, all else as usual
+     - configuration writes (CHANNEL_MASK0 to CHANNEL_MASK3 included) wait, all else as usual
      - ``pready`` low, nothing accepted
    * - ``irq``
      - as usual

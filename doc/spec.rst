@@ -13,6 +13,13 @@ It is hardened once and placed four times (``u_part0`` to ``u_part3``, west to e
 registers, the period timer and the clock control. Ports, registers and formats are given in
 *fraser-roi interface*.
 
+This specification covers release 1.1. Release 1.1 adds a channel mask to the signed-off release
+1.0, as a functional ECO on the routed top. Four APB registers, CHANNEL_MASK0 to CHANNEL_MASK3, hold
+one bit per channel. A masked channel's hit flags are stored in the coincidence map as 0 and its
+primitives are discarded as they enter the readout merger. The partitions are unchanged, and so are
+the ports of both levels and the top's pins, outline and placement of release 1.0. Release 1.0 has
+no mask. With no channel masked, release 1.1 handles flags and primitives as release 1.0 does.
+
 .. list-table:: Clocks
    :header-rows: 1
    :widths: 12 20 20 48
@@ -71,6 +78,12 @@ their primitives appear on ``prim_data`` 8 cycles after each of those samples is
 flags of 1000 to 1002 are coincident with each other at channel radius 1. With PRE = 4 and
 POST = 4 both channels get a window that starts at period 996 and ends at 1007, six data words
 each.
+
+A channel can be masked. Its partition still filters its samples, finds its hits and buffers its
+samples, since the partitions do not see the mask. The top stores its flags in the coincidence map
+as 0, so that it stops opening windows and stops making its neighbours coincident, and it discards
+its primitives as they enter the readout merger. Its samples go out only inside a window of its own,
+which can still be formed from flags stored before the mask reached the core.
 
 
 Partition units
@@ -178,13 +191,16 @@ Top units
    * - period_timer
      - Phase (6 bits) and period (16 bits) counters, locked to the first ``adc_sof``
    * - coinc_map
-     - Hit flags of all 128 channels over ``MAP_DEPTH`` periods, coincidence test, window forming
+     - Hit flags of all 128 channels over ``MAP_DEPTH`` periods, masked channels' flags stored as 0,
+       coincidence test, window forming
    * - desc_queue
      - 32-entry descriptor FIFO with a saturating age per entry, dispatch to the partitions
    * - readout_merger
-     - Round-robin primitive merge and in-order window readout
+     - Round-robin primitive merge with masked channels' primitives discarded at entry, and in-order
+       window readout
    * - apb_regs
-     - APB3 registers on pclk, configuration and status transfers to and from the core
+     - APB3 registers on pclk, the channel mask among them, configuration and status transfers to
+       and from the core
    * - clk_ctrl
      - Glitch-free clk_a/clk_b mux, scan clock muxes, reset synchronizers
 
@@ -231,6 +247,32 @@ As an example, take T = 0, PRE = 2, POST = 4 and coincident flags on two neighbo
 period 20 alone. The window starts at 18 and has E = 25. It is issued after period 25 is judged, in
 the round that follows the strobe of period 26, and covers 18 to 25 in four data words.
 
+**Mask in the map.** In release 1.1 the mask acts on the flags as they are stored, not as they are
+judged. The flag of channel c in period p is stored as 0 when c is masked in the core at the
+``hit_strobe`` of period p+1, the strobe that shifts period p's flags into the map. The mask in the
+core is the one that the last configuration transfer carried, and no channel is masked until the
+first transfer after ``rst_n`` has completed. Flags stored before keep their values and are judged
+by the rules above, and so is a window that is already open on c.
+
+Say c is masked from the strobe that stores period p on, and count rounds from the one that follows
+that strobe, which judges period p - T. The flags of c in periods p - T to p - 1, stored before the
+mask, are judged in the first T rounds, so for up to T more rounds c can still open or extend a
+window of its own. A neighbour's flag in period j still meets c's stored flags while j - T <= p - 1,
+and the last such period, p - 1 + T, is judged in round 2T, so for up to 2T rounds c's old flags can
+still make a neighbour coincident. From then on c opens no window and is nobody's neighbour, until
+its bit is cleared. Clearing a bit works the same way in reverse. The flags of c are stored again
+from the next strobe on, but the flags stored as 0 stay 0, so for up to T rounds c still opens or
+extends no window, and for up to 2T rounds its neighbours still miss those flags, though they may
+meet its new ones. Descriptors already queued, dispatched or being read are not affected by a mask
+change.
+
+As an example, take R = 1, T = 1, PRE = 4 and POST = 4, with channel 40 over threshold in every
+period and channel 41 in period 1001 alone. The mask of 40 reaches the core after the strobe that
+stores period 1000 and before the one that stores 1001. Channel 40's flag of 1000 is stored and its
+flags from 1001 on are stored as 0. When period 1000 is judged, 40's stored flag meets 41's flag of
+1001, so it opens a window for the masked channel 40 that starts at 996 and ends at 1005. When 1001
+is judged, 41's flag meets 40's stored flag of 1000, so 41 is coincident too.
+
 **Descriptor queue.** The queue holds 32 entries and takes up to two pushes a cycle, channel k
 before k+64. Each entry carries an age, set at push to the current period minus its start and
 increased once a period, saturating at 127, so an old entry never looks fresh when the period
@@ -243,6 +285,19 @@ one, round robin, and adds the group number. The waveform side takes the window 
 the order FIFO, sends its header and then that partition's data words up to ``wave_last``, and
 moves straight to the next window. With data waiting, it sends one word every cycle.
 
+In release 1.1 the primitive side discards a masked channel's primitive as it enters. The decision
+is made in the cycle in which the partition presents the primitive at the top's boundary receiver,
+by the mask that is in the core in that cycle, with the channel taken as 32g plus the local channel
+in bits [61:57] of the partition's primitive. The receiver writes the word into its free slot but
+does not count it, so the next word overwrites it. The primitive therefore takes no round-robin
+turn, is not sent, is not counted in PRIM_DROP and does not pull the receiver's ready low, and the
+other primitives leave in the order they would have had if it had not arrived. The partition does
+not see the mask, so a masked channel's primitive still goes through the partition's FIFO, and one
+that the partition drops at its full FIFO is counted in PRIM_DROP as in release 1.0, masked or not.
+The decision adds no register stage, so unmasked channels keep their throughput and their primitive
+latency of 8 cycles. The waveform side is unchanged: a masked channel's samples are still buffered,
+and they go out only inside a window of its own.
+
 **APB registers.** The registers live on pclk. Configuration crosses into the core by a
 four-phase request and acknowledge into shadow registers, and status and counters cross back the
 same way. Both transfers repeat continuously, so the core's configuration and the APB side's
@@ -250,6 +305,24 @@ status lag the other side by at most one round trip. The shadows and the status 
 have no reset. Only the request and acknowledge flops, and the registers that APB software sees,
 are reset. Until the first configuration transfer after ``rst_n`` completes, the core uses the
 reset defaults.
+
+The channel mask is configuration like THRESHOLD, FIR and COINC. CHANNEL_MASK0 to CHANNEL_MASK3 are
+written on pclk, cleared to 0 by ``presetn`` and carried into the core by the next configuration
+transfer, and a write to them waits with ``pready`` low during a transfer and while ``rst_n`` is
+low, like the other configuration writes. Release 1.1 widens the configuration word from 49 to 177
+bits, with the mask in bits [176:49]: CHANNEL_MASK0 in [80:49], CHANNEL_MASK1 in [112:81],
+CHANNEL_MASK2 in [144:113] and CHANNEL_MASK3 in [176:145]. The reset default of the mask is no
+channel masked. The other fields leave the handshake already switched between the shadows and the
+defaults, while the mask leaves it as the shadows themselves together with the handshake's flag that
+the shadows hold a transfer. That flag is cleared by ``rst_n`` and set by the first copy after it,
+and the coincidence map and the merger each apply it after selecting their channel's bit. Until the
+first transfer after ``rst_n`` completes, therefore, no channel is masked, even though the shadows
+may still hold the mask of an earlier transfer.
+
+Release 1.0 states a configuration round trip of at most 10 pclk periods. The width of the word does
+not enter the handshake, and the figure stands for the 177-bit word: the release 1.1 bench run
+``mask_regs`` measured transfers 240 ns (6 pclk periods) apart, and a CHANNEL_MASK1 write in use in
+the core 22 to 47 ns after its ``pready`` (run 019).
 
 
 Memories
@@ -360,29 +433,33 @@ follow the port directly.
 
 **rst_n alone.** While ``rst_n`` is low the ADC inputs are ignored, ``prim_valid`` and
 ``wave_valid`` are low, and every boundary stream is empty with ready low. Both clock gates close
-within one period of their raw clocks, so the core clock stops without a short pulse. A write to
-a configuration register waits with ``pready`` low, because the core cannot take it. Reads and
-the other APB registers work as usual, and the status registers keep their last snapshot.
+within one period of their raw clocks, so the core clock stops without a short pulse. A write to a
+configuration register, CHANNEL_MASK0 to CHANNEL_MASK3 included, waits with ``pready`` low, because
+the core cannot take it. Reads and the other APB registers work as usual, and the status registers
+keep their last snapshot.
 
 When ``rst_n`` rises, the clock control takes the synchronized ``clk_sel`` as its selection and
-turns that side on, the core reset is released two core edges later, and the 256x32 clear takes
-64 cycles. The first sample is then taken, and the timer locks on the first ``adc_sof``. The
-configuration transfer resumes at once. Its round trip is at most 10 pclk periods (400 ns), which
-is shorter than the clear (533 ns in mode A, 667 ns in mode B), so the first sample after reset
-is filtered with the programmed configuration. The first status snapshot after reset shows the
-counters cleared.
+turns that side on, the core reset is released two core edges later, and the 256x32 clear takes 64
+cycles. The first sample is then taken, and the timer locks on the first ``adc_sof``. The
+configuration transfer resumes at once. Its round trip is at most 10 pclk periods (400 ns), the
+figure of release 1.0, which the release 1.1 bench run ``mask_regs`` confirms for the 177-bit
+word. That is shorter than the clear (533 ns in mode A, 667 ns in mode B), so the first
+sample after reset is filtered with the programmed configuration, and the programmed mask is in the
+core before it. Until that first transfer no channel is masked, although the shadows keep the mask
+they held. The first status snapshot after reset shows the counters cleared.
 
 **presetn alone.** While ``presetn`` is low, ``pready`` is low, no APB transfer is accepted and
-``irq`` is low. The core keeps running on its shadows. When ``presetn`` rises, the next
-configuration transfer carries the reset defaults into the core. The core does not copy the APB
-registers themselves, which ``presetn`` clears at once, but a transfer word that no reset clears.
-That word is loaded only while the handshake is idle and never while ``presetn`` is low, so a
-``presetn`` that falls while the core is still copying under a request it has not yet seen fall
-leaves the word unchanged, and no shadow ever holds a mix of old and default bits.
+``irq`` is low. The core keeps running on its shadows, the mask included. When ``presetn`` rises,
+the next configuration transfer carries the reset defaults into the core, so from then on no channel
+is masked. The core does not copy the APB registers themselves, which ``presetn`` clears at once,
+but a transfer word that no reset clears. That word is loaded only while the handshake is idle and
+never while ``presetn`` is low, so a ``presetn`` that falls while the core is still copying under a
+request it has not yet seen fall leaves the word unchanged, and no shadow ever holds a mix of old
+and default bits.
 
 **Both together.** From any start state both sides come up empty, the core on the reset defaults
-until the first transfer, and the APB registers on their defaults. The order in which the two
-resets rise is free.
+until the first transfer, with no channel masked, and the APB registers on their defaults. The order
+in which the two resets rise is free.
 
 **Minimum lengths.** Asynchronous assertion clears every reset flop at once, so a minimum length
 comes from what still needs clock edges or a handshake while the reset is held.
@@ -468,6 +545,9 @@ wide along their whole length, so they meet the 30 um limit where no SRAM border
 no cells, since a cell there can reach the band only through the few tracks that the partitions'
 obstructions leave, and the strip's rows run below the partitions, so that each ADC port buffer
 sits under its partition's pins.
+
+Release 1.1 is a functional ECO on the routed top of release 1.0. It keeps the top's pins, outline
+and placement of release 1.0, and the partitions are unchanged.
 
 
 Clocking
@@ -555,7 +635,9 @@ Timing budgets
    * - 8
      - ``prim_data`` and ``prim_valid`` register
 
-That is 8 cycles against the limit of 11, so 3 cycles are spare.
+That is 8 cycles against the limit of 11, so 3 cycles are spare. Release 1.1 discards a masked
+channel's primitive as the top's receive buffer takes it at edge 7 and adds no stage, so the 8
+cycles stand for every unmasked channel.
 
 **SRAM read.** The 512x32 read is the slowest macro path. At the slow corner the kit's Liberty
 gives 6.56 to 6.70 ns from clock to ``B_DOUT`` for short loads and clock slews up to 0.2 ns. The
@@ -635,13 +717,19 @@ RTL freeze
 The RTL is frozen at commit 1e25802. From there on an RTL change needs a reason from a report, a
 review or a failing test, recorded in the run records or the design review table.
 
+Release 1.1 changes the released RTL by the channel mask alone: the APB registers, the core side of
+the configuration transfer, the coincidence map's store of the newest column, the readout merger and
+the top's stream receivers. The partition RTL is that of release 1.0.
+
 
 Verification
 ------------
 
-The top-level testbench checks every output against the reference model and this specification.
-The partition is tested where it stands, by the top's testbench. Each run ends with a pass or fail
-line, and two runs print figures that sign-off collects.
+The top-level testbench checks every output against the reference model and this specification. The
+partition is tested where it stands, by the top's testbench. Each run ends with a pass or fail line,
+and two runs print figures that sign-off collects. The last four runs of the list belong to release
+1.1 and cover the channel mask. They run in the ECO's own sign-off as an extra bench, and two of
+them print figures as well.
 
 .. list-table::
    :header-rows: 1
@@ -690,6 +778,29 @@ line, and two runs print figures that sign-off collects.
    * - ``+test=held_wrap``
      - ``wave_ready`` held low across a wrap with windows already out of the queue, which must come
        out lost, and windows after the wrap, which must come out good (own script, likewise)
+   * - ``+test=mask_track``
+     - release 1.1: a busy channel masked between two strobes and cleared again, with neighbours
+       whose flags meet its flags stored before the mask and after the clear, and a second channel
+       masked while its hit is open, whose neighbour reaches back to its stored flags. Windows and
+       primitives are checked in the model's order, and DESC_DROP and PRIM_DROP must stay 0
+   * - ``+test=mask_burst``
+     - release 1.1: masked primitives against the round robin with ``prim_ready`` high, arriving
+       alone and beside other groups' primitives, then all 128 channels ending a hit in one period
+       against a held ``prim_ready`` that fills the partition FIFOs, with masked channels among
+       those queued and dropped. PRIM_DROP must equal the model's drops, which count the masked
+       primitives that the partitions drop, and ``irq`` must rise
+   * - ``+test=mask_regs``
+     - release 1.1: every bit of the four mask registers written and read back both ways, the
+       unmapped addresses 0x02C, 0x031, 0x03E and 0x040 (``pslverr``, read 0), a CHANNEL_MASK1
+       write timed to reach the core while group 1's primitives arrive, which brackets the cycle in
+       which the mask is in use and prints the spacing of the configuration transfers and
+       ``FIGURE mask_in_use_ns N``, ``presetn`` alone clearing the masks, ``rst_n`` alone with a
+       mask write during it, which must not complete before ``rst_n`` rises, a read in the first
+       cycle after ``rst_n``, and both resets with ``presetn`` held low, in which the core must run
+       unmasked although its shadows still hold a mask
+   * - ``+test=workload_masked``
+     - release 1.1: the workload with one channel of each group masked (channels 3, 40, 77 and
+       126), prints ``FIGURE wave_words_per_kcycle N``
 
 The period count wraps only after 65,536 periods (4.2 million cycles), so the wrap has two runs of
 its own outside sign-off's list. ``scripts/run_period_wrap.sh`` builds the testbench once and runs
