@@ -3,8 +3,10 @@ Design review
 
 The specification was reviewed before design work began, by working concrete cases through it
 and recomputing its budgets. Each finding below held, and its fix is part of the specification.
-S2-1 to S2-6 come from a second review, in which the fixed plan was worked through again. Each row
-names the run that covers it and that run's result.
+S2-1 to S2-6 come from a second review, in which the fixed plan was worked through again. ECO-1 to
+ECO-3 come from the review of the channel-mask ECO plan (release 1.1), in which the released
+specification, interface and top RTL were worked through with the plan. Each row names the run that
+covers it and that run's result.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +214,34 @@ names the run that covers it and that run's result.
        and every sample of an expired window goes out lost.
      - ``+test=held_wrap`` (``scripts/run_period_wrap.sh``, landing checks, passes; the design
        without the expired bit fails it with 270 errors)
+   * - ECO-1
+     - The mask adds 128 flops to each of three clock groups (APB registers, transfer word, core
+       shadows) that hold 49 sinks each in release 1.0. The kit's fanout limit of 8 binds the
+       clock tree, and the leaf nets behind those gates have about 7 free sinks in all, so hanging
+       the new flops on them gives about 25 loads a net and fails the electrical check.
+     - high
+     - The ECO builds leaf buffers of its own for each group, 8 flops each, under two mid
+       buffers on the net two levels above an old twin's leaf, so that old and new sinks see as
+       many stages.
+     - ECO sign-off ``clocks`` and ``electrical`` (run 019, pass); own insertion and skew, and
+       the clock-pin slew (run 019 and the README)
+   * - ECO-2
+     - With R = 1, T = 1, channel 40 firing every period and channel 41 only in period 1001, a
+       mask of 40 that reaches the core between the strobes of 1000 and 1001 still leaves 40's
+       stored flag of 1000 in the map, so 40 opens a window (start 996, E = 1005) and makes 41
+       coincident. The plan claimed neither could happen.
+     - high
+     - The rule is stated by period: the flag of period p is stored as 0 when the mask is in the
+       core at the strobe of p+1, and older flags count for up to T rounds for their own windows
+       and 2T rounds as a neighbour.
+     - ``+test=mask_track`` of the ECO's bench against the model, windows checked period by
+       period (run 019, pass)
+   * - ECO-3
+     - With ``prim_ready`` low and 32 hits ending in one period, a masked channel's primitive can
+       be dropped at the unchanged partition's full FIFO before the merger sees it, and the
+       partition counts it, which the plan's rule (masked primitives never counted) did not allow.
+     - medium
+     - Only the merger's discard goes uncounted; a drop at the partition's FIFO is counted as
+       before.
+     - ``+test=mask_burst`` of the ECO's bench, PRIM_DROP and the order of the unmasked
+       primitives against the model (run 019, pass)

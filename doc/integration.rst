@@ -360,6 +360,42 @@ and their SPEF, gives the partition's sign-off hold and a setup slack between th
 sign-off figures.
 
 
+Release 1.1
+-----------
+
+Release 1.1 adds the channel mask (CHANNEL_MASK0 to CHANNEL_MASK3 at 0x030 to 0x03C, see
+*fraser-roi interface*, APB registers) as a functional ECO on release 1.0's routed top. The
+partitions are the released ones, views and all. The ECO top keeps release 1.0's ports, pins,
+pin order, outline and the place of every cell that it keeps; sign-off's frozen check compares the
+final layout with release 1.0's (no cell moved or resized). Figures in this section are from run
+019 unless another run is named.
+
+What changes for the chip:
+
+- Software gains four registers, reset value 0 (no channel masked). Every other address, and the
+  unmapped answer at 0x02C and from 0x040 up, is as in release 1.0. A masked channel's hits are
+  kept out of the coincidence map from the ``hit_strobe`` at which the mask is in the core, and
+  its primitives are dropped at the top; its waveform samples go out only inside a window of its
+  own.
+- ``pwdata[31:24]``, unread in release 1.0, now feed the mask registers, each through a port
+  buffer of its own.
+- Scan: the 256 new APB-side flops (mask staging and transfer registers) join top chain 3 on the
+  pclk tree, now 508 flops, and the 128 new core shadows join top chain 2, now 2,604 flops. The
+  longest chain takes 2,604 shift cycles, 104 us at 25 MHz; the ports are unchanged.
+- The top's cells: 2,985 added (384 flops, their leaf and mid clock buffers, the patched logic,
+  repair buffers and hold cells), 246 removed (dead gates of the patched cones and their antenna
+  diodes), none moved.
+
+The ECO top's hand-off set sits beside release 1.0's in ``build/handoff/fraser_roi_eco/``, built
+by the same ``make handoff`` and with the same content as the table above, file names starting
+``fraser_roi_eco``. The cell inside is still ``fraser_roi``, with the same ports. The abstract
+(``fraser_roi_eco.lef``) has release 1.0's pin shapes and obstructions; only the antenna figures
+of the pins whose nets the ECO rewired differ (40 of 290 in the working build's set, among them
+``pwdata[31:24]``, which now reach a gate). The netlists hold the new registers, and the SPEF and
+the nine Liberty views come from the ECO layout, timed with the constraints of release 1.0's
+top. A chip that takes release 1.1 replaces release 1.0's top files
+by these and keeps the partition's.
+
 Checks by level
 ---------------
 

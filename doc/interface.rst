@@ -550,7 +550,12 @@ Where requests meet
        transfer
      - The write waits with ``pready`` low until the transfer completes, then takes effect in the
        APB register, and the next transfer carries it. The wait is at most 10 pclk periods while
-       ``rst_n`` is high, and lasts as long as ``rst_n`` is low.
+       ``rst_n`` is high, and lasts as long as ``rst_n`` is low, with one exception: a transfer
+       whose acknowledge was already high when ``rst_n`` fell ends as the core's reset clears that
+       acknowledge, so one waiting write can complete within the first few pclk periods of the
+       reset. Its value stays in the APB register and reaches the core with the first transfer
+       after ``rst_n`` rises. This holds in release 1.0 too; the release 1.1 bench saw a write
+       issued 20 ns into a 240 ns ``rst_n`` pulse complete 119 ns into it.
    * - W1C write to IRQ_STATUS in the pclk cycle a snapshot sets the same bit
      - The set wins, so the event is not lost.
    * - APB read of a status register in the cycle a snapshot lands

@@ -435,7 +435,9 @@ follow the port directly.
 ``wave_valid`` are low, and every boundary stream is empty with ready low. Both clock gates close
 within one period of their raw clocks, so the core clock stops without a short pulse. A write to a
 configuration register, CHANNEL_MASK0 to CHANNEL_MASK3 included, waits with ``pready`` low, because
-the core cannot take it. Reads and the other APB registers work as usual, and the status registers
+the core cannot take it; the APB side learns of the core's reset only through the handshake, so a
+write that waits while an acknowledge is up when ``rst_n`` falls can still complete in the first
+few pclk periods of the reset (*fraser-roi interface*, Where requests meet). Reads and the other APB registers work as usual, and the status registers
 keep their last snapshot.
 
 When ``rst_n`` rises, the clock control takes the synchronized ``clk_sel`` as its selection and
