@@ -8,33 +8,39 @@ in shift is given where it bound. Overflow is what global route could not place 
 track capacity, and DRC counts the router's markers, or the deck's in a sign-off run. Area is
 standard-cell area without fill.
 
-===  =============  ==================  ========  ========  ====================  ========  =====  ==========
-Run  Level          Stage reached       WNS (ns)  TNS (ns)  Hold (ns)             Overflow  DRC    Area (um²)
-===  =============  ==================  ========  ========  ====================  ========  =====  ==========
-001  both           synthesis           see run   see run   n/a                   n/a       n/a    n/a
-002  roi_partition  routed, first       +0.471    0         -0.527 (slow)         0         0      387,380
-002  roi_partition  routed, ECO         +0.324    0         +0.095                0         0      380,819
-003  roi_partition  sign-off, stopped   +0.32     0         +0.09                 0         n/a    380,819
-004  fraser_roi     clock tree          +0.359    0         +0.100                n/a       n/a    n/a
-005  fraser_roi     sign-off groups     +0.314    0         -2.295 (shift, slow)  0         0      673,230
-006  roi_partition  sign-off, whole     +0.408    0         +0.081                0         0      381,080
-007  fraser_roi     sign-off, whole     +0.100    0         +0.096                0         0      750,300
-008  fraser_roi     sign-off groups     +0.577    0         +0.130                0         0      771,305
-009  roi_partition  sign-off, PASS      +0.404    0         +0.080                0         0      379,760
-010  fraser_roi     sign-off, partial   +0.467    0         +0.138                0         n/a    see run
-011  roi_partition  sign-off, PASS      +0.404    0         +0.080                0         0      379,765
-011  fraser_roi     sign-off, stopped   +0.162    0         +0.145                0         n/a    771,445
-012  roi_partition  sign-off, PASS      +0.404    0         +0.080                0         0      379,765
-012  fraser_roi     sign-off in parts   +0.162    0         +0.145                0         n/a    771,444
-013  roi_partition  sign-off, PASS      +0.404    0         +0.080                0         0      379,765
-013  fraser_roi     sign-off, PASS      +0.162    0         +0.145                0         0      771,445
-014  fraser_roi     gate-level runs     see run   see run   see run               n/a       n/a    n/a
-015  roi_partition  sign-off, trial     +0.393    0         +0.071                0         0      386,366
-015  fraser_roi     sign-off, trial     +0.513    0         +0.135                0         0      772,288
-016  fraser_roi     DRC, extra rules    n/a       n/a       n/a                   n/a       0      n/a
-017  roi_partition  sign-off, PASS      +0.393    0         +0.071                0         0      386,366
-017  fraser_roi     sign-off, PASS      +0.513    0         +0.135                0         0      772,288
-===  =============  ==================  ========  ========  ====================  ========  =====  ==========
+===  ==============  ==================  ========  ========  ====================  ========  =====  ==========
+Run  Level           Stage reached       WNS (ns)  TNS (ns)  Hold (ns)             Overflow  DRC    Area (um²)
+===  ==============  ==================  ========  ========  ====================  ========  =====  ==========
+001  both            synthesis           see run   see run   n/a                   n/a       n/a    n/a
+002  roi_partition   routed, first       +0.471    0         -0.527 (slow)         0         0      387,380
+002  roi_partition   routed, ECO         +0.324    0         +0.095                0         0      380,819
+003  roi_partition   sign-off, stopped   +0.32     0         +0.09                 0         n/a    380,819
+004  fraser_roi      clock tree          +0.359    0         +0.100                n/a       n/a    n/a
+005  fraser_roi      sign-off groups     +0.314    0         -2.295 (shift, slow)  0         0      673,230
+006  roi_partition   sign-off, whole     +0.408    0         +0.081                0         0      381,080
+007  fraser_roi      sign-off, whole     +0.100    0         +0.096                0         0      750,300
+008  fraser_roi      sign-off groups     +0.577    0         +0.130                0         0      771,305
+009  roi_partition   sign-off, PASS      +0.404    0         +0.080                0         0      379,760
+010  fraser_roi      sign-off, partial   +0.467    0         +0.138                0         n/a    see run
+011  roi_partition   sign-off, PASS      +0.404    0         +0.080                0         0      379,765
+011  fraser_roi      sign-off, stopped   +0.162    0         +0.145                0         n/a    771,445
+012  roi_partition   sign-off, PASS      +0.404    0         +0.080                0         0      379,765
+012  fraser_roi      sign-off in parts   +0.162    0         +0.145                0         n/a    771,444
+013  roi_partition   sign-off, PASS      +0.404    0         +0.080                0         0      379,765
+013  fraser_roi      sign-off, PASS      +0.162    0         +0.145                0         0      771,445
+014  fraser_roi      gate-level runs     see run   see run   see run               n/a       n/a    n/a
+015  roi_partition   sign-off, trial     +0.393    0         +0.071                0         0      386,366
+015  fraser_roi      sign-off, trial     +0.513    0         +0.135                0         0      772,288
+016  fraser_roi      DRC, extra rules    n/a       n/a       n/a                   n/a       0      n/a
+017  roi_partition   sign-off, PASS      +0.393    0         +0.071                0         0      386,366
+017  fraser_roi      sign-off, PASS      +0.513    0         +0.135                0         0      772,288
+018  fraser_roi_eco  sign-off, trial A   +0.055    0         -0.840 (shift, slow)  0         0      817,380
+018  fraser_roi_eco  sign-off, trial B   +0.568    0         +0.075 (shift, typ)   0         0      822,241
+018  fraser_roi_eco  sign-off, trial C   +0.532    0         +0.136                n/a       n/a    see run
+019  roi_partition   sign-off, PASS      +0.393    0         +0.071                0         0      386,366
+019  fraser_roi      sign-off, PASS      +0.513    0         +0.135                0         0      772,288
+019  fraser_roi_eco  sign-off, PASS      +0.532    0         +0.136                0         0      826,982
+===  ==============  ==================  ========  ========  ====================  ========  =====  ==========
 
 Run 007's DRC column is the router's count. Its whole run was stopped during DRC and LVS and gave
 no verdict. Run 009 is the release build of commit 32f6e4f from a clean clone; its partition is
@@ -59,3 +65,9 @@ made the expired bit and closed the top again on the working checkout, judged in
 runs; run 016 is the top's DRC with the kit's extra rules and the partitions read inside; run 017
 is the release build of commit fbb89cb from a clean clone, signed off with ``make signoff
 SIGNOFF_FLAGS=--record``, with the release bars passing on the same build.
+
+Run 018 made the channel-mask ECO on release 1.0's routed top in the working checkout and judged
+it in three trial sign-off runs of ``signoff/fraser_roi_eco.toml`` (A and B whole, C partial),
+whose ``levels`` check failed on a stale partition run in that build folder; run 019 is the release
+build of commit cd0d391 from a clean clone, signed off with ``make signoff SIGNOFF_FLAGS=--record``:
+the partition and the released top byte-identical to run 017, and the ECO top (release 1.1).

@@ -14,6 +14,21 @@ fraser_roi,setup_slack_ns,0.512776
 fraser_roi,synth_cells,25314
 fraser_roi,timed_endpoints,52439
 fraser_roi,wire_length_um,3.14068e+06
+fraser_roi_eco,bench_prim_latency_cycles,8
+fraser_roi_eco,bench_wave_words_per_kcycle,1000
+fraser_roi_eco,cell_area_um2,826982
+fraser_roi_eco,core_area_um2,7.54076e+06
+fraser_roi_eco,die_area_um2,7.58897e+06
+fraser_roi_eco,excepted_endpoints,1220
+fraser_roi_eco,exceptions,43
+fraser_roi_eco,hold_slack_ns,0.136469
+fraser_roi_eco,max_delays_ns,58.749
+fraser_roi_eco,period_ns,8.333
+fraser_roi_eco,power_mw,102.447
+fraser_roi_eco,setup_slack_ns,0.531915
+fraser_roi_eco,synth_cells,26807
+fraser_roi_eco,timed_endpoints,54999
+fraser_roi_eco,wire_length_um,3.66049e+06
 roi_partition,bench_prim_latency_cycles,8
 roi_partition,bench_wave_words_per_kcycle,1000
 roi_partition,cell_area_um2,386366
