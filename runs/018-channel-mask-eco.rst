@@ -96,19 +96,14 @@ scan shift at all three corners to 0.15 ns, with the shift constraints loaded.
 
 Worst paths at sign-off, func_a:
 
-==========================================  ==================================  ===========
-Path                                        Release 1.0 (run 017)               ECO (run C)
-==========================================  ==================================  ===========
-Setup, slow                                 ``order_read_ptr[3]`` to            +0.513 ns /
-                                            ``u_wave_out.skid_data[8]``         +0.532 ns
-                                                                                (``configured``
-                                                                                to
-                                                                                ``judged_a[15]``)
-Hold, fast                                  ``pwdata[6]`` to ``staging[6]``     +0.135 ns /
-                                                                                +0.136 ns
-                                                                                (``pwdata[0]`` to
-                                                                                ``transfer[113]``)
-==========================================  ==================================  ===========
+===========  ==========================================  ==========================================
+Check        Release 1.0 (run 017)                       ECO (trial run C)
+===========  ==========================================  ==========================================
+Setup, slow  +0.513 ns, ``u_merger.order_read_ptr[3]``   +0.532 ns, ``u_apb.u_cfg.configured`` to
+             to ``u_merger.u_wave_out.skid_data[8]``     ``u_map.judged_a[15]``
+Hold, fast   +0.135 ns, ``pwdata[6]`` to                 +0.136 ns, ``pwdata[0]`` to
+             ``u_apb.staging[6]``                        ``u_apb.transfer[113]``
+===========  ==========================================  ==========================================
 
 The ECO's worst setup path now starts at the shadows' ``configured`` flag, which the mask's gating
 gave new loads; the release's worst path is unchanged by the patch.
