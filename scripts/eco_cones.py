@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
-"""Functional patch of a routed top: which endpoints the new netlist changes, and the edits that
-copy their fan-in cones into the layout's netlist.
+"""Functional patch of a routed top: the edits that make the layout's netlist compute what the
+patched netlist computes.
 
-Both synthesized netlists (release and patched) come from the same synthesis script, so an endpoint
-whose cone has the same structure in both (cells, pins and leaves, compared by a hash) is unchanged
-and keeps the layout's logic. Every other endpoint, and every register that only the patched netlist
-has, gets a copy of its cone from the patched netlist. A cone ends at ports, register and macro
-outputs; its leaves are found in the layout by name (register and macro outputs) or behind the
-port buffers (inputs). Equivalence of the patched layout with the patched netlist is proved at
-sign-off, which also catches an endpoint that this script missed.
+Both netlists are simulated bit-parallel from the same random leaves (ports, register and macro
+outputs, named alike in both); half the vectors hold input buses to small values, so that address
+decodes near 0 are met. The registers that the change touches are listed by name; any other
+endpoint that simulates differently stops the script. For each listed endpoint the layout's own
+gates are rewired in place where only changed endpoints read them and nothing that an endpoint
+relies on lies behind them; elsewhere the patched netlist's gates are copied, reading the layout's
+nets that carry the same value. New registers become scan flops. The patched layout is then
+simulated against the patched netlist, endpoint by endpoint, before any edit is written. This is
+a simulation, not a proof: sign-off's equivalence check proves the result.
 
 Writes an edit list (TSV) for the layout stage and a report. Fails on anything it can't place.
 """
@@ -107,11 +109,8 @@ def liberty_functions(path):
     return functions
 
 FLOP = re.compile(r"sg13g2_s?df\w+")
-GATE = re.compile(r"sg13g2_s?lgcp_\d")
 CLOCK_PINS = {"CLK", "GATE_N"}
-TIE = re.compile(r"sg13g2_tie(hi|lo)")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+")
-INVERTER = re.compile(r"sg13g2_inv_\d+")
 SCAN_TWIN = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1"}
 
 
@@ -270,8 +269,6 @@ def main():
     for inst in added:
         if new.n.instances[inst][0] not in SCAN_TWIN:
             raise SystemExit(f"eco cones: FAIL, new register {inst} has no scan twin here")
-    missing = sorted(i for i in {i for i, _ in lay_points if i} if i not in new.n.instances
-                     and not i.startswith(("eco_", "clkbuf", "clkload")))
     listed = []
     unlisted = []
     for key, net in sorted(new_points.items()):
@@ -561,7 +558,6 @@ def main():
         handle.write(f"layout gates rewired in place\t{rewired}\n")
         handle.write(f"pins reconnected\t{sum(1 for r in rows if r[0] == 'reconnect')}\n")
         handle.write(f"layout nets reused\t{reused}\n")
-        handle.write(f"layout registers without a twin\t{len(missing)}\n")
         for module, count in sorted(by_module.items()):
             handle.write(f"endpoints in {module}\t{count}\n")
         for cell, count in sorted(cells.items()):

@@ -194,24 +194,15 @@ for {set round 0} {$round < 6} {incr round} {
         foreach pattern $place_by_inputs {
             if {[string match $pattern [$inst getName]]} { set inputs_only 1 }
         }
-        set outputs_only 0
-        foreach pattern $place_by_outputs {
-            if {[string match $pattern [$inst getName]]} { set outputs_only 1 }
-        }
-        if {$relaxed} {
-            set inputs_only 0
-            set outputs_only 0
-        }
+        if {$relaxed} { set inputs_only 0 }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
             if {$inputs_only && ![$iterm isInputSignal]} continue
             if {$inputs_only && [[$iterm getMTerm] getName] in {RESET_B SCD SCE}} continue
-            if {$outputs_only && ![$iterm isOutputSignal]} continue
             if {!$relaxed && [llength [$net getITerms]] > 40} continue
             foreach other [$net getITerms] {
                 if {[$other getInst] eq $inst} continue
-                if {$outputs_only && [[$other getMTerm] getName] eq "SCD"} continue
                 set point [pin_point $other]
                 if {$point eq {}} continue
                 incr xs [lindex $point 0]
@@ -276,149 +267,8 @@ dict for {reg sibling} $clock_of {
 set clock_cells {}
 set group_index 0
 
-# The clock gate above a register: up the tree through buffers
-proc gate_above {inst} {
-    set net [[find_pin $inst CLK] getNet]
-    for {set level 0} {$level < 10} {incr level} {
-        set driver NULL
-        foreach t [$net getITerms] {
-            if {[$t isOutputSignal]} { set driver [$t getInst] }
-        }
-        if {$driver eq "NULL"} { return NULL }
-        set master [[$driver getMaster] getName]
-        if {[string match sg13g2_*lgcp* $master]} { return $driver }
-        if {![string match sg13g2_buf_* $master]} { return NULL }
-        set net [[find_pin $driver A] getNet]
-    }
-    return NULL
-}
-
-# Leaf buffers of up to leaf_size registers each under a driver net
-proc build_leaves {items driver_net leaf_master tag} {
-    global block clock_cells
-    set leaves {}
-    set k 0
-    foreach members [cluster $items $::leaf_size] {
-        set buffer [odb::dbInst_create $block $leaf_master "eco_clkleaf_${tag}_[incr k]"]
-        set net [odb::dbNet_create $block "eco_clknet_leaf_${tag}_$k"]
-        $net setSigType CLOCK
-        [find_pin $buffer X] connect $net
-        [find_pin $buffer A] connect $driver_net
-        foreach member $members {
-            set pin [find_pin [lindex $member 0] CLK]
-            $pin disconnect
-            $pin connect $net
-        }
-        $buffer setLocation {*}[centre $members]
-        $buffer setPlacementStatus PLACED
-        lappend leaves [list $buffer {*}[centre $members]]
-        lappend clock_cells $buffer
-    }
-    return $leaves
-}
-
 dict for {sibling regs} $groups {
     incr group_index
-    set clone 0
-    foreach pattern $gate_clone_registers {
-        if {[string match $pattern $sibling]} { set clone 1 }
-    }
-    if {$clone} {
-        set gate [gate_above [find_inst $sibling]]
-        if {$gate eq "NULL"} { fail "no clock gate above $sibling" }
-        set leaf_net [[find_pin [find_inst $sibling] CLK] getNet]
-        set leaf_net_of($sibling) $leaf_net
-        set leaf_buffer [[lindex [lmap t [$leaf_net getITerms] { if {[$t isOutputSignal]} { set t } else continue }] 0] getInst]
-        set leaf_master [$leaf_buffer getMaster]
-        # taps: three buffers above a core register near the cluster, so that the clone, a root
-        # buffer and a leaf buffer make as many stages as the register's own path from there
-        set cores {}
-        foreach inst [$block getInsts] {
-            if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
-            foreach pattern $gate_clone_taps {
-                if {[string match $pattern [$inst getName]]} {
-                    lappend cores [list $inst {*}[$inst getLocation]]
-                    break
-                }
-            }
-        }
-        set items {}
-        foreach reg $regs {
-            set inst [find_inst $reg]
-            lappend items [list $inst [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
-        }
-        set c 0
-        foreach members [cluster $items $clone_size] {
-            lassign [centre $members] cx cy
-            set near [lsort -integer -index 0 [lmap core $cores {
-                lassign $core inst x y
-                list [expr {abs($x - $cx) + abs($y - $cy)}] $inst
-            }]]
-            set best NULL
-            foreach candidate [lrange $near 0 400] {
-                lassign $candidate distance inst
-                set net [[find_pin $inst CLK] getNet]
-                set ok 1
-                for {set up 0} {$up < 3} {incr up} {
-                    set driver NULL
-                    foreach t [$net getITerms] {
-                        if {[$t isOutputSignal]} { set driver [$t getInst] }
-                    }
-                    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-                        set ok 0
-                        break
-                    }
-                    set net [[find_pin $driver A] getNet]
-                }
-                if {!$ok} continue
-                # ungated: buffers alone from the tap up to the trunk
-                set above $net
-                set ungated 0
-                for {set up 0} {$up < 12} {incr up} {
-                    set driver NULL
-                    foreach t [$above getITerms] {
-                        if {[$t isOutputSignal]} { set driver [$t getInst] }
-                    }
-                    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
-                    if {[string match $trunk_taps [$driver getName]]} {
-                        set ungated 1
-                        break
-                    }
-                    set above [[find_pin $driver A] getNet]
-                }
-                if {!$ungated} continue
-                set loads [llength [lmap t [$net getITerms] { if {[$t isInputSignal]} { set t } else continue }]]
-                if {$loads >= 8} continue
-                set best $net
-                set best_distance $distance
-                set best_register [$inst getName]
-                break
-            }
-            if {$best eq "NULL"} { fail "no clock net with room for a gate by $sibling" }
-            set copy [odb::dbInst_create $block [$gate getMaster] "eco_clkgate_${group_index}_[incr c]"]
-            foreach pin {GATE SCE} {
-                [find_pin $copy $pin] connect [[find_pin $gate $pin] getNet]
-            }
-            [find_pin $copy CLK] connect $best
-            set gated [odb::dbNet_create $block "eco_clknet_gate_${group_index}_$c"]
-            $gated setSigType CLOCK
-            [find_pin $copy GCLK] connect $gated
-            set root [odb::dbInst_create $block [$db findMaster $root_buffer] "eco_clkroot_${group_index}_$c"]
-            set rooted [odb::dbNet_create $block "eco_clknet_root_${group_index}_$c"]
-            $rooted setSigType CLOCK
-            [find_pin $root A] connect $gated
-            [find_pin $root X] connect $rooted
-            build_leaves $members $rooted $leaf_master "${group_index}_$c"
-            set leaves [lmap t [$rooted getITerms] { if {[$t isInputSignal]} { set t } else continue }]
-            foreach cell [list $copy $root] {
-                $cell setLocation $cx $cy
-                $cell setPlacementStatus PLACED
-                lappend clock_cells $cell
-            }
-            puts "eco patch: clock group of $sibling: gate [$copy getName] on [$best getName], three stages above $best_register [format %.0f [expr {$best_distance / 1000.0}]] um away, [llength $members] registers, [llength $leaves] leaves"
-        }
-        continue
-    }
     set leaf_net [[find_pin [find_inst $sibling] CLK] getNet]
     set leaf_net_of($sibling) $leaf_net
     set leaf_buffer [[lindex [lmap t [$leaf_net getITerms] { if {[$t isOutputSignal]} { set t } else continue }] 0] getInst]
@@ -433,7 +283,7 @@ dict for {sibling regs} $groups {
     set items {}
     foreach reg $regs {
         set inst [find_inst $reg]
-        lappend items [list $inst {*}[centre [list [list x {*}[[$inst getBBox] xMin] [[$inst getBBox] yMin]]]]]
+        lappend items [list $inst [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
     }
     set leaves {}
     set k 0
@@ -475,18 +325,14 @@ set new_insts [concat $new_insts $clock_cells]
 # Places for the new cells alone: the global placer, from the places above and with every start
 # cell fixed, then legal sites
 foreach inst [$block getInsts] {
-    set held [dict exists $start [$inst getName]]
-    foreach pattern $place_by_outputs {
-        if {[string match $pattern [$inst getName]]} { set held 1 }
-    }
-    if {$held && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus FIRM
     }
 }
 global_placement -skip_initial_place -skip_io -density $eco_density
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM"} {
-        $inst setPlacementStatus [expr {[dict exists $start [$inst getName]] ? "LOCKED" : "PLACED"}]
+        $inst setPlacementStatus LOCKED
     }
 }
 detailed_placement

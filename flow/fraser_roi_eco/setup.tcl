@@ -20,14 +20,7 @@ set mid_fanout 8
 # 2.6 ns behind the APB side there, more than hold cells can make up inside that period. The mask
 # reaches the merger's lookup ahead of the channel that selects it, so the long wire costs little.
 set place_by_inputs {u_apb.staging* u_apb.transfer* u_apb.u_cfg.shadow*}
-set place_by_outputs {}
 set eco_density 0.9
-# Clones of the shadows' clock gate by their loads (not used: see above)
-set gate_clone_registers {}
-set gate_clone_taps {u_map.* u_queue.* u_merger.*}
-set clone_size 64
-set root_buffer sg13g2_buf_16
-set trunk_taps clk_tap*_buffer
 
 # Scan: new registers go into the chain of their group's first old register, right after it.
 
@@ -73,4 +66,69 @@ proc signoff_extraction {spef} {
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
     write_spef $spef
+}
+
+# Sign-off's extraction, one SPEF a corner with its capacitance scale, read into the session
+proc read_signoff_parasitics {name corners} {
+    global build level
+    signoff_extraction $build/$level/$name.spef
+    foreach corner $corners {
+        set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+        exec python3 scripts/spef_corner.py $build/$level/$name.spef $build/$level/${name}_$corner.spef --corner $corner --scale $scale
+        read_spef -corner $corner $build/$level/${name}_$corner.spef
+    }
+}
+
+# Cells that the patch stage added, by name
+proc patch_added {} {
+    global build level
+    set added {}
+    set in [open $build/$level/patch_cells.tsv]
+    foreach line [split [read $in] \n] {
+        lassign [split $line \t] change name
+        if {$change eq "added"} { dict set added $name 1 }
+    }
+    close $in
+    return $added
+}
+
+# Start cells of a repair stage: every cell of release 1.0 still there (neither added by the patch,
+# nor fill, nor a repair cell, which carries the prefix eco_). They are held from resizing and
+# locked in place; returns their names.
+proc hold_start_cells {added} {
+    set start {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $added $name] || [string match FILLER* $name] || [string match eco_* $name]} continue
+        dict set start $name 1
+        $inst setDoNotTouch 1
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+    return $start
+}
+
+proc release_start_cells {start} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+# Repair names its cells by a counter, and may give a new cell the name of a dead gate that the
+# patch removed, or of a cell that an earlier stage made: every cell that this stage's repair
+# made takes the prefix given.
+proc rename_repair_cells {start added prefix} {
+    set renamed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start $name] || [dict exists $added $name] || [string match FILLER* $name] ||
+            [string match eco_* $name]} continue
+        if {![$inst rename "$prefix$name"]} {
+            puts "eco: FAIL, can't rename $name"
+            exit 1
+        }
+        incr renamed
+    }
+    puts "eco: $renamed repair cells renamed with $prefix"
 }
