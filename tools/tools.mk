@@ -34,14 +34,15 @@ COMMON_RTL = $(sort $(wildcard rtl/common/*.sv))
 PARTITION_RTL = $(sort $(wildcard rtl/partition/*.sv))
 TOP_RTL = $(sort $(wildcard rtl/top/*.sv))
 
-# $(call synthesize,LEVEL,CLOCK,UNCERTAINTY,FILES,BLACKBOXES,PARAMETERS,BLOCK_LIBS)
+# $(call synthesize,LEVEL,CLOCK,UNCERTAINTY,FILES,BLACKBOXES,PARAMETERS,BLOCK_LIBS[,FOLDER])
+# FOLDER, by default LEVEL, is the folder under $(BUILD) for the results.
 define synthesize
-	SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(or $(8),$(1)) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_CLOCK=$(2) SYNTH_UNCERTAINTY=$(3) SYNTH_FILES="$(4)" SYNTH_BLACKBOX="$(5)" \
 	SYNTH_PARAMETERS="$(6)" SYNTH_INCLUDE="" SYNTH_BLOCK_LIBS="$(7)" \
 	SYNTH_SDC=constraints/$(1)/func_a.sdc \
-	$(GATESYN) tools/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth.log; exit 1)
-	@grep -h "FLOW-040" $(BUILD)/$(1)/synth.log || true
+	$(GATESYN) tools/synth.tcl > $(BUILD)/$(or $(8),$(1))/synth.log 2>&1 || (tail -20 $(BUILD)/$(or $(8),$(1))/synth.log; exit 1)
+	@grep -h "FLOW-040" $(BUILD)/$(or $(8),$(1))/synth.log || true
 endef
 
 $(BUILD)/roi_partition/synth.sig: FORCE
@@ -176,12 +177,7 @@ $(BUILD)/fraser_roi_eco/synth.sig: $(ECO_SRC)/applied.sig $(PARTITION_VIEW) FORC
 	$(call content_sig,$@,$(ECO_TOP_RTL) $(PARTITION_VIEW) tools/synth.tcl constraints/fraser_roi/func_a.sdc)
 
 $(BUILD)/fraser_roi_eco/synth.v: $(BUILD)/fraser_roi_eco/synth.sig
-	SYNTH_TOP=fraser_roi SYNTH_OUT=$(BUILD)/fraser_roi_eco SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_CLOCK=clk_a SYNTH_UNCERTAINTY=0.25 SYNTH_FILES="$(ECO_TOP_RTL)" SYNTH_BLACKBOX=roi_partition \
-	SYNTH_PARAMETERS="MAP_DEPTH=$(MAP_DEPTH)" SYNTH_INCLUDE="" SYNTH_BLOCK_LIBS="$(PARTITION_VIEW)" \
-	SYNTH_SDC=constraints/fraser_roi/func_a.sdc \
-	$(GATESYN) tools/synth.tcl > $(BUILD)/fraser_roi_eco/synth.log 2>&1 || (tail -20 $(BUILD)/fraser_roi_eco/synth.log; exit 1)
-	@grep -h "FLOW-040" $(BUILD)/fraser_roi_eco/synth.log || true
+	$(call synthesize,fraser_roi,clk_a,0.25,$(ECO_TOP_RTL),roi_partition,MAP_DEPTH=$(MAP_DEPTH),$(PARTITION_VIEW),fraser_roi_eco)
 
 # ECO stages on the released top's final layout: patch (cones, places, clock leaves, scan), route,
 # eco (repair against sign-off's extraction and cell views), shift (hold in scan shift) and finish
