@@ -260,3 +260,20 @@ $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: gds-% views-%
 .PHONY: signoff-fraser_roi_eco
 signoff-fraser_roi_eco: eco-layout eco-frozen-check eco-sources views-roi_partition
 	$(SIGNOFF) run signoff/fraser_roi_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fraser_roi_eco
+
+# Release 2.0: the low-power respin of both levels. Its sources are release 1.1's patched sources
+# with the power changes, whole replacement files in lp/rtl, copied over them in $(LP_SRC).
+LP_SRC = $(BUILD)/lp/src
+LP_FILES = $(sort $(shell find lp/rtl -type f -name '*.sv'))
+
+.PHONY: lp-sources
+lp-sources: $(LP_SRC)/applied.sig
+$(BUILD)/lp/sources.sig: $(ECO_SRC)/applied.sig FORCE
+	$(call content_sig,$@,$(ECO_SRC)/applied.sig $(LP_FILES))
+
+$(LP_SRC)/applied.sig: $(BUILD)/lp/sources.sig
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/sim $(LP_SRC)/
+	cp -r lp/rtl $(LP_SRC)/
+	cp $< $@
