@@ -263,7 +263,6 @@ signoff-fraser_roi_eco: eco-layout eco-frozen-check eco-sources views-roi_partit
 
 # Release 2.0: the low-power respin of both levels. Its sources are release 1.1's patched sources
 # with the power changes, whole replacement files in lp/rtl, copied over them in $(LP_SRC).
-LP_SRC = $(BUILD)/lp/src
 LP_FILES = $(sort $(shell find lp/rtl -type f -name '*.sv'))
 
 .PHONY: lp-sources
@@ -277,3 +276,21 @@ $(LP_SRC)/applied.sig: $(BUILD)/lp/sources.sig
 	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/sim $(LP_SRC)/
 	cp -r lp/rtl $(LP_SRC)/
 	cp $< $@
+
+# The respin levels' GDS: each final layout with the cells', SRAMs' and respin partition's layouts
+roi_partition_lp_GDS_LEFS = $(roi_partition_GDS_LEFS)
+roi_partition_lp_GDS_CELLS = $(roi_partition_GDS_CELLS)
+fraser_roi_lp_GDS_LEFS = $(GDS_LEFS) $(LP_PARTITION_LEF)
+fraser_roi_lp_GDS_CELLS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(BUILD)/roi_partition_lp/final.gds
+$(eval $(call gds_rules,roi_partition_lp))
+$(eval $(call gds_rules,fraser_roi_lp))
+
+.PHONY: lp lp-partition signoff-roi_partition_lp signoff-fraser_roi_lp
+lp: $(BUILD)/fraser_roi_lp/final.gds views-fraser_roi_lp
+lp-partition: $(BUILD)/roi_partition_lp/final.gds views-roi_partition_lp
+
+signoff-roi_partition_lp: lp-partition lp-sources
+	$(SIGNOFF) run signoff/roi_partition_lp.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/roi_partition_lp
+# The respin top's power counts its partitions at their own sign-off run's figure
+signoff-fraser_roi_lp: lp lp-sources
+	$(SIGNOFF) run signoff/fraser_roi_lp.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fraser_roi_lp

@@ -17,9 +17,9 @@ extra_rules = false
 
 [[macro]]
 name = "roi_partition"
-lef = "$build/roi_partition_lp/roi_partition.lef"
+lef = "$build/roi_partition_lp/roi_partition_lp.lef"
 gds = "$build/roi_partition_lp/final.gds"
-lib = { slow = "$build/roi_partition_lp/roi_partition_slow.lib", typical = "$build/roi_partition_lp/roi_partition_typ.lib", fast = "$build/roi_partition_lp/roi_partition_fast.lib" }
+lib = { slow = "$build/roi_partition_lp/roi_partition_lp_slow.lib", typical = "$build/roi_partition_lp/roi_partition_lp_typ.lib", fast = "$build/roi_partition_lp/roi_partition_lp_fast.lib" }
 
 # In the functional modes the scan ports carry no traffic. The constraints give the core tree's
 # chains the stream budgets on the core clock and the APB chain the APB budget, so that every port

@@ -11,11 +11,16 @@ set scan_flop sg13g2_sdfrbpq_1
 
 set_thread_count 8
 
+# A level timed as at sign-off reads sign-off's cell views (the flow platform's copy) and keeps the
+# technology LEF's cut resistances. Released levels read the kit's views.
+set signoff_views 0
+
 # Views of one corner or several, with the SRAMs and any hardened block given as LEF and Liberty.
 # Block views come as a dict of corner and file, or as one file for a single corner.
 proc read_kit {corners {block_lefs {}} {block_libs {}}} {
     global kit sram_masters
-    global platform
+    global platform signoff_views
+    set cell_views [expr {$signoff_views ? "$platform/lib" : "$kit/sg13g2_stdcell/lib"}]
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $platform/lef/sg13g2_stdcell.lef
     foreach macro $sram_masters {
@@ -31,7 +36,7 @@ proc read_kit {corners {block_lefs {}} {block_libs {}}} {
     foreach corner $corners {
         set option [expr {$several ? [list -corner $corner] : {}}]
         set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-        read_liberty {*}$option $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib
+        read_liberty {*}$option $cell_views/sg13g2_stdcell_$suffix.lib
         set macro_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
         foreach macro $sram_masters {
             read_liberty {*}$option $kit/sg13g2_sram/lib/${macro}_$macro_suffix.lib
@@ -55,8 +60,18 @@ proc make_kit_tracks {} {
 
 # Wire values of the kit's flow platform
 proc set_kit_wires {} {
-    global platform
-    source $platform/setRC.tcl
+    global platform signoff_views
+    if {!$signoff_views} {
+        source $platform/setRC.tcl
+        return
+    }
+    set file [open $platform/setRC.tcl]
+    foreach line [split [read $file] \n] {
+        if {[string match {set_*_rc *} $line] && ![string match {* -via *} $line]} {
+            eval $line
+        }
+    }
+    close $file
 }
 
 # Extraction rules, which sign-off uses too. Once they are set, estimates foretell extraction: the

@@ -7,6 +7,7 @@ proc open_stage {level previous sdc {block_lefs {}} {block_libs {}} {corner slow
     read_sdc $sdc
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
+        if {$::keep_clock_tree} { hold_clock_tree }
     }
 }
 
@@ -91,4 +92,133 @@ proc unroute_changed {before} {
     }
     puts "eco: [dict size $nets] nets to route again"
     return [dict size $nets]
+}
+
+# Extraction of the routed block, read back as SPEF. A level timed as at sign-off gets one SPEF a
+# corner, with wire capacitance scaled as sign-off scales it (1.12 at slow, 0.88 at fast).
+proc read_extraction {name} {
+    global build level signoff_views
+    extract_parasitics
+    write_spef $build/$level/$name.spef
+    if {!$signoff_views} {
+        read_spef $build/$level/$name.spef
+        return
+    }
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+        exec python3 scripts/spef_corner.py $build/$level/$name.spef $build/$level/${name}_$corner.spef \
+            --corner $corner --scale $scale
+        read_spef -corner $corner $build/$level/${name}_$corner.spef
+    }
+}
+
+# Clock gates and buffers once the tree stands. A respin level names a buffer for each clock gate's
+# output (clock_gate_buffer) and the buffers that the tree's cells may be sized to
+# (clock_buffer_sizes); released levels name neither, and their trees stay as built.
+set clock_gate_buffer {}
+set clock_buffer_sizes {}
+set clock_slew_aim 0.2
+set keep_clock_tree 0
+set cts_options {}
+
+# Setup slack that the ECO on the routed block repairs to
+set eco_setup_margin 0
+
+proc shape_clock_tree {} {
+    global clock_gate_buffer clock_buffer_sizes clock_slew_aim
+    if {$clock_gate_buffer eq {} && [llength $clock_buffer_sizes] == 0} return
+    if {$clock_gate_buffer ne {}} {
+        buffer_clock_gates $clock_gate_buffer
+    }
+    if {[llength $clock_buffer_sizes]} {
+        size_clock_buffers $clock_buffer_sizes $clock_slew_aim
+    }
+    detailed_placement
+    if {$::keep_clock_tree} { hold_clock_tree }
+}
+
+# Timing repair sizes clock buffers for skew, which undid the sizing above. A level that keeps its
+# tree marks every buffer and inverter on a clock net untouchable in each stage.
+proc hold_clock_tree {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match {sg13g2_[bi][un][fv]_*} [[$inst getMaster] getName]]} continue
+        foreach term [$inst getITerms] {
+            if {![$term isOutputSignal]} continue
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { lappend cells [$inst getName] }
+        }
+    }
+    if {[llength $cells]} { set_dont_touch $cells }
+    puts "clock tree: [llength $cells] cells kept"
+}
+
+# A gate has the drive of the kit's smallest cells, so each gate drives one buffer, placed beside
+# it, and that buffer drives the gate's subtree.
+proc buffer_clock_gates {buffer} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set loads [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? [continue] : $term }}]
+        if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+        lassign [[$inst findITerm GCLK] getAvgXY] found x y
+        set name [string map {. _} [$inst getName]]
+        insert_buffer -buffer_cell $buffer -net [$net getName] -location [list [microns $x] [microns $y]] \
+            -buffer_name ${name}_clock -net_name ${name}_clock
+        incr added
+    }
+    foreach inst [$block getInsts] {
+        if {![string match *_clock* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        [[$inst findITerm X] getNet] setSigType CLOCK
+    }
+    puts "clock gates: $added buffered"
+}
+
+# Each buffer of the clock network starts at the smallest of the given cells and steps up while the
+# slew at its output or at one of its loads is over the aim at the slow corner. Each round sizes every
+# buffer from one timing update. Placed cells only: the trunk and other fixed cells stay as they are.
+proc size_clock_buffers {cells aim} {
+    set buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $cells || [$inst getPlacementStatus] ne "PLACED"} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set pins [list [get_pins [$inst getName]/X]]
+        foreach term [$net getITerms] {
+            if {![$term isOutputSignal]} { lappend pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] }
+        }
+        lappend buffers [list [$inst getName] [lsearch $cells [[$inst getMaster] getName]] $pins]
+    }
+    set before {}
+    foreach buffer $buffers { dict incr before [lindex $cells [lindex $buffer 1]] }
+    foreach buffer $buffers { replace_cell [lindex $buffer 0] [lindex $cells 0] }
+    estimate_parasitics -placement
+    set size [dict create]
+    foreach buffer $buffers { dict set size [lindex $buffer 0] 0 }
+    set steps {}
+    for {set round 1} {$round <= [llength $cells]} {incr round} {
+        set stepped 0
+        foreach buffer $buffers {
+            lassign $buffer name original pins
+            set worst 0.0
+            foreach pin $pins { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+            set index [dict get $size $name]
+            if {$worst > $aim && $index < [llength $cells] - 1} {
+                dict set size $name [incr index]
+                lappend steps $name [lindex $cells $index]
+                incr stepped
+            }
+        }
+        foreach {name cell} $steps { replace_cell $name $cell }
+        set steps {}
+        puts "clock buffers: round $round, $stepped stepped up"
+        if {$stepped == 0} break
+    }
+    set after {}
+    dict for {name index} $size { dict incr after [lindex $cells $index] }
+    puts "clock buffers sized: before $before, after $after"
 }

@@ -113,17 +113,18 @@ foreach inst [$block getInsts] {
     set source [[$inst findITerm CLK] getNet]
     if {[$source getName] in $tree_nets} { lappend gated_nets [[[$inst findITerm GCLK] getNet] getName] }
 }
-foreach port {clk_a clk_b} {
+foreach port $tree_ports {
     lappend tree_nets [[[$block findBTerm $port] getNet] getName]
 }
 # The kit's fanout limit binds the trees' upper levels too. The builder keeps to it there only when
 # the design states it: without it, one tap drove 14 branches.
 set_max_fanout $cts_cluster [current_design]
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $cts_cluster -max_skew $cts_max_skew -max_slew $cts_max_slew
+clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $cts_cluster -max_skew $cts_max_skew -max_slew $cts_max_slew {*}$cts_options
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $cts_cluster -max_skew $cts_max_skew -max_slew $cts_max_slew
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $cts_cluster -max_skew $cts_max_skew -max_slew $cts_max_slew {*}$cts_options
 detailed_placement
+shape_clock_tree
 
 # Port budgets now follow the tree
 set ::clock_tree_built 1

@@ -6,11 +6,13 @@ foreach part {kit stage scan report} {
 }
 
 set level fraser_roi
+set module fraser_roi
 set netlist $build/$level/synth.v
 set sdc constraints/$level/func_a.sdc
 set partition roi_partition
-set partition_lef $build/$partition/$partition.lef
-set partition_lib $build/$partition/${partition}_slow.lib
+set partition_view $build/$partition/$partition
+set partition_lef $partition_view.lef
+set partition_lib ${partition_view}_slow.lib
 
 # Floorplan
 # The die is fixed at the 4,768.8 x 1,591.38 um (3:1) recorded at RTL freeze: four partitions of
@@ -48,7 +50,7 @@ set tm2_strap_offset 20.0
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
 set place_density 0.50
-set partition_libs [dict create slow $partition_lib fast $build/$partition/${partition}_fast.lib]
+set partition_libs [dict create slow $partition_lib fast ${partition_view}_fast.lib]
 
 # Routed stages
 # The partitions come in as blocks, and the top routes after the APB tree balance.
@@ -75,6 +77,8 @@ set trunk_offset 16.0
 set trunk_layers Metal5-TopMetal1
 
 # Clock tree
+# Trees are built on the nets of these clock ports as well, so that their long wires are buffered
+set tree_ports {clk_a clk_b}
 set cts_cluster 8
 set cts_max_skew 0.15
 set cts_max_slew 0.20
@@ -164,4 +168,10 @@ proc keep_port_buffers {} {
         }
     }
     puts "port buffers: $kept input nets kept"
+}
+
+# Respin
+# A respin level (FLOW_LEVEL) runs these stage scripts with these settings, then its own.
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) ne $level} {
+    source [file join $flow_dir $::env(FLOW_LEVEL) setup.tcl]
 }

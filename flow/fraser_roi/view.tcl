@@ -8,7 +8,7 @@ set corner $::env(VIEW_CORNER)
 # The view's constraints leave out the port drivers, which would otherwise be counted into every arc.
 set view_sdc [layout_sdc $level $sdc view_$corner {"set_driving_cell *"}]
 set ::clock_tree_built 1
-open_stage $level finish $view_sdc [list $partition_lef] [list $build/$partition/${partition}_$corner.lib] $corner
+open_stage $level finish $view_sdc [list $partition_lef] [list ${partition_view}_$corner.lib] $corner
 
 set_kit_wires
 set_kit_extraction

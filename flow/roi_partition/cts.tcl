@@ -10,8 +10,9 @@ set_kit_extraction
 estimate_parasitics -placement
 
 # Tree
-clock_tree_synthesis -sink_clustering_size $cts_cluster -max_skew $cts_max_skew -max_slew $cts_max_slew
+clock_tree_synthesis -sink_clustering_size $cts_cluster -max_skew $cts_max_skew -max_slew $cts_max_slew {*}$cts_options
 detailed_placement
+shape_clock_tree
 
 # Port budgets now follow the tree
 set ::clock_tree_built 1

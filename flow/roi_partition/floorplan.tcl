@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_kit slow
 read_verilog $netlist
-link_design $level
+link_design $module
 read_sdc $sdc
 
 # Outline

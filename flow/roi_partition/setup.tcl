@@ -6,6 +6,7 @@ foreach part {kit stage scan report} {
 }
 
 set level roi_partition
+set module roi_partition
 set netlist $build/$level/synth.v
 set sdc constraints/$level/func_a.sdc
 
@@ -86,3 +87,9 @@ set max_wire 1500
 # capacitance at the fast corner, which our extraction does not.
 set eco_rounds 2
 set eco_hold_floor 0.05
+
+# Respin
+# A respin level (FLOW_LEVEL) runs these stage scripts with these settings, then its own.
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) ne $level} {
+    source [file join $flow_dir $::env(FLOW_LEVEL) setup.tcl]
+}

@@ -2,3 +2,22 @@
 
 set level roi_partition_lp
 set netlist $build/$level/synth.v
+
+# Timing as at sign-off: its cell views, cut resistances and corner extraction
+set signoff_views 1
+
+# Clock tree
+# Each clock gate drives one buffer, and every buffer of the tree is then sized to its load, with
+# the slow corner's slew held well under the 150 ps limit at typical. With sign-off's cell views
+# the builder drove the top's leaves with pairs of its largest inverters, so it builds with buffers
+# alone. Timing repair would size the tree again for skew, so the tree stays as built.
+set cts_options {-no_inverters}
+set clock_gate_buffer sg13g2_buf_4
+set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_slew_aim 0.16
+set keep_clock_tree 1
+
+# ECO on the routed block
+# The flow's final slack on sign-off's views read 0.135 ns against sign-off's 0.224 ns. Routed
+# repair aims at 0.25 ns, for sign-off's goal of 0.2 ns with room.
+set eco_setup_margin 0.25

@@ -15,9 +15,7 @@ foreach {layer adjustment} $layer_adjustments {
 # Repair works from the extracted wires only once they come back as SPEF. Loads are held to a
 # margin under their limits, since the slow corner's extraction at sign-off adds 12% to our rules.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-    extract_parasitics
-    write_spef $build/$level/eco.spef
-    read_spef $build/$level/eco.spef
+    read_extraction eco
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
     puts [format "eco round %d: setup WNS %.3f ns, hold WNS %.3f ns" $round $setup $hold]
@@ -29,8 +27,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {$hold < $eco_hold_floor} {
         repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
     }
-    if {$setup < 0} {
-        repair_timing -setup -setup_margin 0 -skip_cell_moves
+    if {$setup < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
     }
     detailed_placement
     filler_placement $fill_cells
@@ -42,7 +40,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     detailed_route -output_drc $build/$level/eco.drc.rpt -verbose 1
 }
 
-extract_parasitics
+read_extraction eco
 report_stage $level eco
 report_corners $build/$level/eco.timing.rpt
 save_stage $level eco

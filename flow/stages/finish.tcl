@@ -10,9 +10,7 @@ save_stage $level finish
 save_stage $level final
 write_verilog $build/$level/final.v
 
-extract_parasitics
-write_spef $build/$level/final.spef
-read_spef $build/$level/final.spef
+read_extraction final
 report_stage $level final
 report_corners $build/$level/final.timing.rpt
 report_clock_skew >> $build/$level/final.timing.rpt
