@@ -64,14 +64,15 @@ $(BUILD)/fraser_roi/synth.sig.depth: $(BUILD)/fraser_roi/synth.sig
 # The placed-design check and the picture script are no inputs of any stage.
 FLOW_COMMON = $(sort $(filter-out flow/common/placed_checks.tcl flow/common/picture.tcl,$(wildcard flow/common/*.tcl)))
 
-# $(call layout_stage,LEVEL,STAGE); the stage's wall time goes to STAGE.time
+# $(call layout_stage,LEVEL,STAGE[,FLOW]); the stage's wall time goes to STAGE.time. FLOW names the
+# released level whose stage scripts a respin level runs, with the respin's settings (FLOW_LEVEL).
 # The old database goes first, so that a stage that fails leaves none behind for the next one, and
 # a failure ends the recipe (and the sig is dropped, so that make runs the stage again).
 define layout_stage
-	@echo "$(LAYPNR) -exit flow/$(1)/$(2).tcl"
-	@rm -f $(BUILD)/$(1)/$(2).def; \
+	@echo "$(if $(3),FLOW_LEVEL=$(1) )$(LAYPNR) -exit flow/$(or $(3),$(1))/$(2).tcl"
+	@mkdir -p $(BUILD)/$(1); rm -f $(BUILD)/$(1)/$(2).def; \
 	start=$$(date +%s.%N); \
-	if ! $(LAYPNR) -exit flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1; then \
+	if ! $(if $(3),FLOW_LEVEL=$(1) )$(LAYPNR) -exit flow/$(or $(3),$(1))/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1; then \
 	    tail -20 $(BUILD)/$(1)/$(2).log; rm -f $(BUILD)/$(1)/$(2).sig; exit 1; \
 	fi; \
 	test -s $(BUILD)/$(1)/$(2).def || { echo "$(2) of $(1) wrote no database"; rm -f $(BUILD)/$(1)/$(2).sig; exit 1; }; \
@@ -197,3 +198,83 @@ $(eval $(call eco_stage_rules,route,$(BUILD)/fraser_roi_eco/patch.def))
 $(eval $(call eco_stage_rules,eco,$(BUILD)/fraser_roi_eco/route.def))
 $(eval $(call eco_stage_rules,shift,$(BUILD)/fraser_roi_eco/eco.def constraints/fraser_roi/scan_shift.sdc $(BUILD)/roi_partition/roi_partition_typ.lib))
 $(eval $(call eco_stage_rules,finish,$(BUILD)/fraser_roi_eco/shift.def))
+
+# Release 2.0: the respin levels, synthesized from $(LP_SRC) and laid out by the released levels'
+# stage scripts with the respin's settings (flow/LEVEL_lp/setup.tcl)
+LP_SRC = $(BUILD)/lp/src
+LP_COMMON_RTL = $(addprefix $(LP_SRC)/,$(COMMON_RTL))
+LP_PARTITION_RTL = $(LP_COMMON_RTL) $(addprefix $(LP_SRC)/,$(PARTITION_RTL))
+LP_TOP_RTL = $(LP_COMMON_RTL) $(addprefix $(LP_SRC)/,$(TOP_RTL) rtl/partition/roi_partition.sv)
+LP_PARTITION_VIEW = $(BUILD)/roi_partition_lp/roi_partition_lp_slow.lib
+LP_PARTITION_LIBS = $(LP_PARTITION_VIEW) $(BUILD)/roi_partition_lp/roi_partition_lp_fast.lib
+LP_PARTITION_LEF = $(BUILD)/roi_partition_lp/roi_partition_lp.lef
+
+$(BUILD)/roi_partition_lp/synth.sig: $(LP_SRC)/applied.sig FORCE
+	$(call content_sig,$@,$(LP_PARTITION_RTL) tools/synth.tcl constraints/roi_partition/func_a.sdc)
+
+$(BUILD)/roi_partition_lp/synth.v: $(BUILD)/roi_partition_lp/synth.sig
+	$(call synthesize,roi_partition,clk,0.25,$(LP_PARTITION_RTL),,,,roi_partition_lp)
+
+$(BUILD)/fraser_roi_lp/synth.sig: $(LP_SRC)/applied.sig $(LP_PARTITION_VIEW) FORCE
+	$(call content_sig,$@,$(LP_TOP_RTL) $(LP_PARTITION_VIEW) tools/synth.tcl constraints/fraser_roi/func_a.sdc)
+
+$(BUILD)/fraser_roi_lp/synth.v: $(BUILD)/fraser_roi_lp/synth.sig
+	$(call synthesize,fraser_roi,clk_a,0.25,$(LP_TOP_RTL),roi_partition,MAP_DEPTH=$(MAP_DEPTH),$(LP_PARTITION_VIEW),fraser_roi_lp)
+
+# $(call lp_stage_rules,LEVEL,STAGE,INPUTS): LEVEL is the released level
+define lp_stage_rules
+$(BUILD)/$(1)_lp/$(2).sig: $(3) FORCE
+	$$(call content_sig,$$@,$(3) $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)_lp/setup.tcl flow/$(1)/$(2).tcl $(wildcard flow/stages/$(2).tcl) constraints/$(1)/func_a.sdc)
+
+$(BUILD)/$(1)_lp/$(2).def: $(BUILD)/$(1)_lp/$(2).sig
+	$$(call layout_stage,$(1)_lp,$(2),$(1))
+endef
+
+$(eval $(call lp_stage_rules,roi_partition,floorplan,$(BUILD)/roi_partition_lp/synth.v flow/roi_partition/pins.tcl))
+$(eval $(call lp_stage_rules,roi_partition,pdn,$(BUILD)/roi_partition_lp/floorplan.def))
+$(eval $(call lp_stage_rules,roi_partition,place,$(BUILD)/roi_partition_lp/pdn.def))
+$(eval $(call lp_stage_rules,roi_partition,scan,$(BUILD)/roi_partition_lp/place.def))
+$(eval $(call lp_stage_rules,roi_partition,cts,$(BUILD)/roi_partition_lp/scan.def))
+$(eval $(call lp_stage_rules,roi_partition,grt,$(BUILD)/roi_partition_lp/cts.def))
+$(eval $(call lp_stage_rules,roi_partition,route,$(BUILD)/roi_partition_lp/grt.def))
+$(eval $(call lp_stage_rules,roi_partition,eco,$(BUILD)/roi_partition_lp/route.def))
+$(eval $(call lp_stage_rules,roi_partition,finish,$(BUILD)/roi_partition_lp/eco.def))
+
+# Views of the respin partition, from its routed block
+$(BUILD)/roi_partition_lp/view.sig: $(BUILD)/roi_partition_lp/finish.def FORCE
+	$(call content_sig,$@,$(BUILD)/roi_partition_lp/finish.def $(FLOW_COMMON) flow/roi_partition/setup.tcl flow/roi_partition_lp/setup.tcl flow/roi_partition/view.tcl flow/roi_partition/abstract.tcl constraints/roi_partition/func_a.sdc)
+
+$(LP_PARTITION_LEF): $(BUILD)/roi_partition_lp/view.sig
+	VIEW_STAGE=finish FLOW_LEVEL=roi_partition_lp $(LAYPNR) -exit flow/roi_partition/abstract.tcl > $(BUILD)/roi_partition_lp/abstract.log 2>&1 || (tail -20 $(BUILD)/roi_partition_lp/abstract.log; exit 1)
+
+$(BUILD)/roi_partition_lp/roi_partition_lp_%.lib: $(BUILD)/roi_partition_lp/view.sig
+	VIEW_STAGE=finish VIEW_CORNER=$* FLOW_LEVEL=roi_partition_lp $(LAYPNR) -exit flow/roi_partition/view.tcl > $(BUILD)/roi_partition_lp/view_$*.log 2>&1 || (tail -20 $(BUILD)/roi_partition_lp/view_$*.log; exit 1)
+
+.PHONY: views-roi_partition_lp views-fraser_roi_lp
+views-roi_partition_lp: $(LP_PARTITION_LEF) $(foreach corner,slow typ fast,$(BUILD)/roi_partition_lp/roi_partition_lp_$(corner).lib)
+
+$(eval $(call lp_stage_rules,fraser_roi,floorplan,$(BUILD)/fraser_roi_lp/synth.v $(LP_PARTITION_LEF) $(LP_PARTITION_VIEW)))
+$(eval $(call lp_stage_rules,fraser_roi,pdn,$(BUILD)/fraser_roi_lp/floorplan.def))
+$(eval $(call lp_stage_rules,fraser_roi,place,$(BUILD)/fraser_roi_lp/pdn.def))
+$(eval $(call lp_stage_rules,fraser_roi,scan,$(BUILD)/fraser_roi_lp/place.def))
+$(eval $(call lp_stage_rules,fraser_roi,cts,$(BUILD)/fraser_roi_lp/scan.def $(LP_PARTITION_LIBS)))
+$(eval $(call lp_stage_rules,fraser_roi,grt,$(BUILD)/fraser_roi_lp/cts.def))
+$(eval $(call lp_stage_rules,fraser_roi,balance,$(BUILD)/fraser_roi_lp/grt.def constraints/fraser_roi/scan_shift.sdc))
+$(eval $(call lp_stage_rules,fraser_roi,route,$(BUILD)/fraser_roi_lp/balance.def))
+$(eval $(call lp_stage_rules,fraser_roi,eco,$(BUILD)/fraser_roi_lp/route.def))
+$(eval $(call lp_stage_rules,fraser_roi,finish,$(BUILD)/fraser_roi_lp/eco.def))
+
+# Views of the respin top, from its routed block with the respin partition's views
+LP_TOP_VIEW_INPUTS = $(BUILD)/fraser_roi_lp/finish.def $(LP_PARTITION_LEF) \
+	$(foreach corner,slow typ fast,$(BUILD)/roi_partition_lp/roi_partition_lp_$(corner).lib)
+
+$(BUILD)/fraser_roi_lp/view.sig: $(LP_TOP_VIEW_INPUTS) FORCE
+	$(call content_sig,$@,$(LP_TOP_VIEW_INPUTS) $(FLOW_COMMON) flow/fraser_roi/setup.tcl flow/fraser_roi_lp/setup.tcl flow/fraser_roi/view.tcl flow/fraser_roi/abstract.tcl constraints/fraser_roi/func_a.sdc)
+
+$(BUILD)/fraser_roi_lp/fraser_roi_lp.lef: $(BUILD)/fraser_roi_lp/view.sig
+	FLOW_LEVEL=fraser_roi_lp $(LAYPNR) -exit flow/fraser_roi/abstract.tcl > $(BUILD)/fraser_roi_lp/abstract.log 2>&1 || (tail -20 $(BUILD)/fraser_roi_lp/abstract.log; exit 1)
+
+$(BUILD)/fraser_roi_lp/fraser_roi_lp_%.lib: $(BUILD)/fraser_roi_lp/view.sig
+	VIEW_CORNER=$* FLOW_LEVEL=fraser_roi_lp $(LAYPNR) -exit flow/fraser_roi/view.tcl > $(BUILD)/fraser_roi_lp/view_$*.log 2>&1 || (tail -20 $(BUILD)/fraser_roi_lp/view_$*.log; exit 1)
+
+views-fraser_roi_lp: $(BUILD)/fraser_roi_lp/fraser_roi_lp.lef $(foreach corner,slow typ fast,$(BUILD)/fraser_roi_lp/fraser_roi_lp_$(corner).lib)
