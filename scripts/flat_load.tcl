@@ -1,16 +1,29 @@
-# Flat view of fraser_roi with its four partitions, shared by flat_timing.tcl and clock_tree.tcl
+# Flat view of fraser_roi with its four partitions, or of one partition alone, shared by
+# flat_timing.tcl and clock_tree.tcl
 
 set flat_build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
-set flat_constraints [expr {[info exists ::env(FLAT_SDC_DIR)] ? $::env(FLAT_SDC_DIR) : "constraints/fraser_roi"}]
 set flat_kit [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]/ihp-sg13g2/libs.ref
 set flat_partitions {u_part0 u_part1 u_part2 u_part3}
-# The top's build folder: fraser_roi, or fraser_roi_eco for the channel-mask ECO of release 1.1
+
+# Build folders of the two levels: the top's is fraser_roi, fraser_roi_eco (release 1.1) or
+# fraser_roi_lp (release 2.0), the partition's roi_partition or roi_partition_lp. FLAT_LEVEL=partition
+# reads the partition alone.
 set flat_top [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "fraser_roi"}]
+set flat_partition [expr {[info exists ::env(FLAT_PARTITION)] ? $::env(FLAT_PARTITION) : "roi_partition"}]
+set flat_level [expr {[info exists ::env(FLAT_LEVEL)] ? $::env(FLAT_LEVEL) : "top"}]
+if {$flat_level ni {top partition}} {
+    puts "FLAT_LEVEL is $flat_level, not top or partition"
+    exit 1
+}
+set flat_module [dict get {top fraser_roi partition roi_partition} $flat_level]
+set flat_constraints [expr {[info exists ::env(FLAT_SDC_DIR)] ? $::env(FLAT_SDC_DIR) : "constraints/$flat_module"}]
 
 proc flat_inputs {} {
-    global flat_build flat_constraints flat_top
-    set files [list $flat_build/roi_partition/final.v $flat_build/$flat_top/final.v \
-        $flat_build/roi_partition/final.spef $flat_build/$flat_top/final.spef]
+    global flat_build flat_constraints flat_top flat_partition flat_level
+    set files [list $flat_build/$flat_partition/final.v $flat_build/$flat_partition/final.spef]
+    if {$flat_level eq "top"} {
+        lappend files $flat_build/$flat_top/final.v $flat_build/$flat_top/final.spef
+    }
     foreach mode {func_a func_b scan_shift} {
         lappend files $flat_constraints/$mode.sdc
     }
@@ -19,7 +32,7 @@ proc flat_inputs {} {
 
 # One corner a session, as sign-off times it. The extraction has one corner, so both corners read the same SPEF.
 proc flat_read {corner mode} {
-    global flat_build flat_constraints flat_kit flat_partitions flat_top
+    global flat_build flat_constraints flat_kit flat_partitions flat_top flat_partition flat_level flat_module
     set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
     set macros [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
     read_liberty $flat_kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
@@ -28,13 +41,19 @@ proc flat_read {corner mode} {
     }
 
     # The partition comes in as its netlist, not its Liberty view, so its paths are timed inside it
-    read_verilog $flat_build/roi_partition/final.v
-    read_verilog $flat_build/$flat_top/final.v
-    link_design fraser_roi
+    read_verilog $flat_build/$flat_partition/final.v
+    if {$flat_level eq "top"} {
+        read_verilog $flat_build/$flat_top/final.v
+    }
+    link_design $flat_module
 
-    read_spef $flat_build/$flat_top/final.spef
-    foreach instance $flat_partitions {
-        read_spef -path $instance $flat_build/roi_partition/final.spef
+    if {$flat_level eq "top"} {
+        read_spef $flat_build/$flat_top/final.spef
+        foreach instance $flat_partitions {
+            read_spef -path $instance $flat_build/$flat_partition/final.spef
+        }
+    } else {
+        read_spef $flat_build/$flat_partition/final.spef
     }
     report_parasitic_annotation
 
