@@ -238,6 +238,33 @@ tm2-spacing-eco: eco-layout
 xcheck-eco: eco-sources
 	XCHECK_ROOT=$(ECO_SRC) BUILD=$(BUILD)/eco tools/xcheck.sh
 
+# The same checks of release 2.0: the low-power partition alone and the low-power top with four of
+# them. Their clock networks are held to a slew limit, which the released levels only report.
+LP_PARTITION = roi_partition_lp
+LP_TOP = fraser_roi_lp
+LP_CLOCK_SLEW_LIMIT = 0.4
+LP_FLAT = FLAT_TOP=$(LP_TOP) FLAT_PARTITION=$(LP_PARTITION)
+.PHONY: own-checks-lp scan-shift-$(LP_PARTITION) scan-shift-$(LP_TOP) flat-timing-lp clock-tree-lp clock-tree-$(LP_PARTITION)
+.PHONY: tm2-spacing-lp xcheck-lp
+own-checks-lp: scan-shift-$(LP_PARTITION) scan-shift-$(LP_TOP) flat-timing-lp clock-tree-lp clock-tree-$(LP_PARTITION) \
+	tm2-spacing-lp xcheck-lp
+scan-shift-$(LP_PARTITION): $(BUILD)/$(LP_PARTITION)/final.gds
+	SHIFT_OUT=$(BUILD)/scan_shift_lp scripts/scan_shift.sh roi_partition $(BUILD)/$(LP_PARTITION)/final.v
+scan-shift-$(LP_TOP): $(BUILD)/$(LP_TOP)/final.gds $(BUILD)/$(LP_PARTITION)/final.gds
+	SHIFT_OUT=$(BUILD)/scan_shift_lp SHIFT_PARTITION=$(BUILD)/$(LP_PARTITION)/final.v \
+	scripts/scan_shift.sh fraser_roi $(BUILD)/$(LP_TOP)/final.v
+flat-timing-lp: $(BUILD)/$(LP_TOP)/final.gds $(BUILD)/$(LP_PARTITION)/final.gds
+	$(LP_FLAT) FLAT_OUT=$(BUILD)/flat_timing_lp $(STA) -no_splash -exit scripts/flat_timing.tcl
+clock-tree-lp: $(BUILD)/$(LP_TOP)/final.gds $(BUILD)/$(LP_PARTITION)/final.gds
+	$(LP_FLAT) FLAT_OUT=$(BUILD)/clock_tree_lp CLOCK_SLEW_LIMIT=$(LP_CLOCK_SLEW_LIMIT) $(STA) -no_splash -exit scripts/clock_tree.tcl
+clock-tree-$(LP_PARTITION): $(BUILD)/$(LP_PARTITION)/final.gds
+	$(LP_FLAT) FLAT_LEVEL=partition FLAT_OUT=$(BUILD)/clock_tree_$(LP_PARTITION) CLOCK_SLEW_LIMIT=$(LP_CLOCK_SLEW_LIMIT) \
+	$(STA) -no_splash -exit scripts/clock_tree.tcl
+tm2-spacing-lp: $(BUILD)/$(LP_TOP)/final.gds
+	python3 scripts/tm2_spacing.py $(BUILD)/$(LP_TOP)/final.def
+xcheck-lp: lp-sources
+	XCHECK_ROOT=$(LP_SRC) XCHECK_DESIGN=lp/fraser_roi.json BUILD=$(BUILD)/lp tools/xcheck.sh
+
 # Landing checks, the test command of the README
 .PHONY: ci
 ci:
