@@ -101,7 +101,7 @@ $(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/finish.def
 
 # Extraction by OpenROAD, as at sign-off
 $(BUILD)/$(1)/handoff/extract.sig: $(BUILD)/$(1)/finish.def $(HANDOFF_BLOCK_LEFS_$(1)) FORCE
-	$$(call content_sig,$$@,$(BUILD)/$(1)/final.def $(HANDOFF_BLOCK_LEFS_$(1)) $(HANDOFF_FLOW) flow/$(1)/setup.tcl flow/handoff/parasitics.tcl)
+	$$(call content_sig,$$@,$(BUILD)/$(1)/final.def $(HANDOFF_BLOCK_LEFS_$(1)) $(HANDOFF_FLOW) $(HANDOFF_SETTINGS_$(1)) flow/handoff/parasitics.tcl)
 
 $(BUILD)/$(1)/handoff/nominal.spef: $(BUILD)/$(1)/handoff/extract.sig
 	$$(call handoff_session,$(1),parasitics,parasitics,$$@,,$$(OPENROAD) -no_splash)
@@ -135,6 +135,15 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rules,$(level),$(mode),$(corner))))))
+
+# Each level's set in plain timing sessions, held to its sign-off run's figures. A top needs its
+# partition's set and run too.
+HANDOFF_TIMING_LEVELS ?= $(HANDOFF_LEVELS)
+HANDOFF_TIMING_SETS = $(sort $(foreach level,$(HANDOFF_TIMING_LEVELS),$(level) $(HANDOFF_PARTITION_$(level))))
+.PHONY: handoff-timing
+handoff-timing: $(foreach level,$(HANDOFF_TIMING_SETS),$(HANDOFF)/$(level)/MANIFEST.tsv)
+	python3 scripts/handoff_timing.py --set $(HANDOFF) --signoff $(SIGNOFF_RUN) --out $(BUILD)/handoff_timing \
+	  $(addprefix --level ,$(HANDOFF_TIMING_LEVELS))
 
 # Hand-off SPEF against the SPEF of a sign-off run of the same layout, net by net
 SIGNOFF_RUN ?= $(BUILD)/signoff

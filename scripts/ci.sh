@@ -59,6 +59,9 @@ step gds_merge "${PYTHON_EXE:-python3}" -m unittest discover -s tests -p 'test_g
 # hand-off scripts: SPEF corners, SDC budgets and manifest, each also on a bad input
 step handoff_scripts python3 -m unittest discover -s tests -p 'test_handoff.py' -v
 
+# hand-off timing check of every level's set, on a small set with a stand-in timer
+step handoff_timing python3 -m unittest discover -s tests -p 'test_handoff_timing.py' -v
+
 # channel-mask ECO scripts: the cone patch on a small netlist, and their failures on bad input
 step eco_scripts "${PYTHON_EXE:-python3}" -m unittest discover -s tests -p 'test_eco_cones.py' -v
 

@@ -17,9 +17,15 @@ SESSION = os.path.join(HERE, "handoff_timing.tcl")
 SESSION_END = "handoff timing: session ended"
 SESSION_TIMEOUT_S = 3600
 
-PARTITION = "roi_partition"
-TOP = "fraser_roi"
-LEVELS = (PARTITION, TOP)
+# Each level's set folder, with the module it holds and the partition set that a top reads: the
+# released levels, the channel-mask ECO top of release 1.1 and the low-power levels of release 2.0
+LEVELS = {
+    "roi_partition": ("roi_partition", None),
+    "fraser_roi": ("fraser_roi", "roi_partition"),
+    "fraser_roi_eco": ("fraser_roi", "roi_partition"),
+    "roi_partition_lp": ("roi_partition", None),
+    "fraser_roi_lp": ("fraser_roi", "roi_partition_lp"),
+}
 MODES = {"func_a": ("clk_a", 8.333), "func_b": ("clk_b", 10.416), "scan_shift": ("scan_clk", 40.0)}
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 SRAM_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m55C"}
@@ -49,10 +55,11 @@ def set_files(set_dir, level, view, mode, corner):
     """Files of the set that one session reads."""
     files = [f"{set_dir}/{level}/{level}.v", f"{set_dir}/{level}/{level}_{corner}.spef",
              f"{set_dir}/{level}/{level}_{mode}_{corner}.sdc"]
-    if level == TOP and view == "netlist":
-        files += [f"{set_dir}/{PARTITION}/{PARTITION}.v", f"{set_dir}/{PARTITION}/{PARTITION}_{corner}.spef"]
-    if level == TOP and view == "liberty":
-        files.append(f"{set_dir}/{PARTITION}/{PARTITION}_{mode}_{corner}.lib")
+    partition = LEVELS[level][1]
+    if partition and view == "netlist":
+        files += [f"{set_dir}/{partition}/{partition}.v", f"{set_dir}/{partition}/{partition}_{corner}.spef"]
+    if partition and view == "liberty":
+        files.append(f"{set_dir}/{partition}/{partition}_{mode}_{corner}.lib")
     return files
 
 
@@ -260,9 +267,10 @@ def run_session(job, arguments):
     if missing:
         return {"error": f"missing {', '.join(missing)}"}
 
-    environment = dict(os.environ, HANDOFF_SET=arguments.set, HANDOFF_LEVEL=level, HANDOFF_VIEW=view,
-                       HANDOFF_MODE=mode, HANDOFF_CORNER=corner, HANDOFF_OUT=out,
-                       HANDOFF_CELL_DIR=arguments.cell_dir)
+    module, partition = LEVELS[level]
+    environment = dict(os.environ, HANDOFF_SET=arguments.set, HANDOFF_LEVEL=level, HANDOFF_MODULE=module,
+                       HANDOFF_PARTITION=partition or "", HANDOFF_VIEW=view, HANDOFF_MODE=mode,
+                       HANDOFF_CORNER=corner, HANDOFF_OUT=out, HANDOFF_CELL_DIR=arguments.cell_dir)
     start = time.monotonic()
     try:
         with open(os.path.join(out, "sta.log"), "w") as log:
@@ -348,10 +356,11 @@ def judge_session(out, status, job, arguments):
     _, period = MODES[mode]
     limit = TOLERANCE * period
     result = {"notes": notes, "limit": limit, "above": []}
-    flat = view == "netlist" and level == TOP
+    partition = LEVELS[level][1]
+    flat = view == "netlist" and partition is not None
     for side, check in (("max", "setup"), ("min", "hold")):
         own = signoff_slack(arguments.signoff, level, check, mode, corner)
-        reference = min(own, signoff_slack(arguments.signoff, PARTITION, check, mode, corner)) if flat else own
+        reference = min(own, signoff_slack(arguments.signoff, partition, check, mode, corner)) if flat else own
         difference = worst[side] - reference
         result[check] = (worst[side], reference, difference)
         if flat and reference + limit < worst[side] <= own + limit:
@@ -376,7 +385,7 @@ def main():
                         help="cell Liberty: sign-off's (the flow platform's), or the kit's for information")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--jobs", type=int, default=4, help="sessions side by side")
-    parser.add_argument("--level", choices=LEVELS, action="append")
+    parser.add_argument("--level", choices=tuple(LEVELS), action="append")
     parser.add_argument("--view", choices=("netlist", "liberty"), action="append")
     parser.add_argument("--mode", choices=tuple(MODES), action="append")
     parser.add_argument("--corner", choices=tuple(CORNERS), action="append")
@@ -388,7 +397,7 @@ def main():
 
     jobs = []
     for level in arguments.level or LEVELS:
-        views = ("netlist",) if level == PARTITION else ("netlist", "liberty")
+        views = ("netlist", "liberty") if LEVELS[level][1] else ("netlist",)
         for view in views:
             if arguments.view and view not in arguments.view:
                 continue

@@ -2,13 +2,15 @@
 
 set set_dir $::env(HANDOFF_SET)
 set level $::env(HANDOFF_LEVEL)
+set module $::env(HANDOFF_MODULE)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set view $::env(HANDOFF_VIEW)
 set out $::env(HANDOFF_OUT)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_dir $::env(HANDOFF_CELL_DIR)
-set partition roi_partition
+# The partition's set folder, empty for a partition
+set partition $::env(HANDOFF_PARTITION)
 set partition_instances {u_part0 u_part1 u_part2 u_part3}
 
 if {[catch {
@@ -22,7 +24,7 @@ foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
 }
 
 # Netlists
-if {$level eq $partition} {
+if {$partition eq ""} {
     read_verilog $set_dir/$level/$level.v
 } elseif {$view eq "liberty"} {
     read_liberty $set_dir/$partition/${partition}_${mode}_$corner.lib
@@ -31,11 +33,11 @@ if {$level eq $partition} {
     read_verilog $set_dir/$partition/$partition.v
     read_verilog $set_dir/$level/$level.v
 }
-link_design $level
+link_design $module
 
 # Parasitics
 read_spef $set_dir/$level/${level}_$corner.spef
-if {$level ne $partition && $view eq "netlist"} {
+if {$partition ne "" && $view eq "netlist"} {
     foreach instance $partition_instances {
         read_spef -path $instance $set_dir/$partition/${partition}_$corner.spef
     }

@@ -1,22 +1,35 @@
 # Hand-off sessions of one level: its own settings, with the partition read from its hand-off set
 
 set level $::env(HANDOFF_LEVEL)
-source [file join [file dirname [info script]] .. $level setup.tcl]
+# A release 2.0 level's settings come after its release's, in the order that HANDOFF_SETTINGS gives
+set settings [list [file join [file dirname [info script]] .. $level setup.tcl]]
+if {[info exists ::env(HANDOFF_SETTINGS)] && $::env(HANDOFF_SETTINGS) ne ""} {
+    set settings $::env(HANDOFF_SETTINGS)
+}
+foreach file $settings {
+    source $file
+}
+set level $::env(HANDOFF_LEVEL)
 set handoff $build/handoff
 # The constraints of the level's modes; the ECO top (release 1.1) keeps the released top's
 set constraint_dir [expr {[info exists ::env(HANDOFF_CONSTRAINTS)] ? $::env(HANDOFF_CONSTRAINTS) : "constraints/$level"}]
 set work $build/$level/handoff
 
+# The partition's hand-off set, roi_partition_lp for release 2.0's top
 set block_lefs {}
 if {[info exists partition]} {
-    set block_lefs [list $handoff/$partition/$partition.lef]
+    set partition_set $partition
+    if {[info exists ::env(HANDOFF_PARTITION)] && $::env(HANDOFF_PARTITION) ne ""} {
+        set partition_set $::env(HANDOFF_PARTITION)
+    }
+    set block_lefs [list $handoff/$partition_set/$partition_set.lef]
 }
 
 # The partition's view of one mode and corner, which the top's sessions read
 proc mode_block_libs {mode corner} {
     global handoff
-    if {![info exists ::partition]} { return {} }
-    list $handoff/$::partition/${::partition}_${mode}_$corner.lib
+    if {![info exists ::partition_set]} { return {} }
+    list $handoff/$::partition_set/${::partition_set}_${mode}_$corner.lib
 }
 
 # Cell views
