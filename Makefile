@@ -101,7 +101,7 @@ $(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/finish.def
 
 # Extraction by OpenROAD, as at sign-off
 $(BUILD)/$(1)/handoff/extract.sig: $(BUILD)/$(1)/finish.def $(HANDOFF_BLOCK_LEFS_$(1)) FORCE
-	$$(call content_sig,$$@,$(BUILD)/$(1)/final.def $(HANDOFF_BLOCK_LEFS_$(1)) $(HANDOFF_FLOW) flow/$(1)/setup.tcl flow/handoff/parasitics.tcl)
+	$$(call content_sig,$$@,$(BUILD)/$(1)/final.def $(HANDOFF_BLOCK_LEFS_$(1)) $(HANDOFF_FLOW) $(HANDOFF_SETTINGS_$(1)) flow/handoff/parasitics.tcl)
 
 $(BUILD)/$(1)/handoff/nominal.spef: $(BUILD)/$(1)/handoff/extract.sig
 	$$(call handoff_session,$(1),parasitics,parasitics,$$@,,$$(OPENROAD) -no_splash)
@@ -135,6 +135,15 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rules,$(level),$(mode),$(corner))))))
+
+# Each level's set in plain timing sessions, held to its sign-off run's figures. A top needs its
+# partition's set and run too.
+HANDOFF_TIMING_LEVELS ?= $(HANDOFF_LEVELS)
+HANDOFF_TIMING_SETS = $(sort $(foreach level,$(HANDOFF_TIMING_LEVELS),$(level) $(HANDOFF_PARTITION_$(level))))
+.PHONY: handoff-timing
+handoff-timing: $(foreach level,$(HANDOFF_TIMING_SETS),$(HANDOFF)/$(level)/MANIFEST.tsv)
+	python3 scripts/handoff_timing.py --set $(HANDOFF) --signoff $(SIGNOFF_RUN) --out $(BUILD)/handoff_timing \
+	  $(addprefix --level ,$(HANDOFF_TIMING_LEVELS))
 
 # Hand-off SPEF against the SPEF of a sign-off run of the same layout, net by net
 SIGNOFF_RUN ?= $(BUILD)/signoff
@@ -237,6 +246,33 @@ tm2-spacing-eco: eco-layout
 	python3 scripts/tm2_spacing.py $(BUILD)/fraser_roi_eco/final.def
 xcheck-eco: eco-sources
 	XCHECK_ROOT=$(ECO_SRC) BUILD=$(BUILD)/eco tools/xcheck.sh
+
+# The same checks of release 2.0: the low-power partition alone and the low-power top with four of
+# them. Their clock networks are held to a slew limit, which the released levels only report.
+LP_PARTITION = roi_partition_lp
+LP_TOP = fraser_roi_lp
+LP_CLOCK_SLEW_LIMIT = 0.4
+LP_FLAT = FLAT_TOP=$(LP_TOP) FLAT_PARTITION=$(LP_PARTITION)
+.PHONY: own-checks-lp scan-shift-$(LP_PARTITION) scan-shift-$(LP_TOP) flat-timing-lp clock-tree-lp clock-tree-$(LP_PARTITION)
+.PHONY: tm2-spacing-lp xcheck-lp
+own-checks-lp: scan-shift-$(LP_PARTITION) scan-shift-$(LP_TOP) flat-timing-lp clock-tree-lp clock-tree-$(LP_PARTITION) \
+	tm2-spacing-lp xcheck-lp
+scan-shift-$(LP_PARTITION): $(BUILD)/$(LP_PARTITION)/final.gds
+	SHIFT_OUT=$(BUILD)/scan_shift_lp scripts/scan_shift.sh roi_partition $(BUILD)/$(LP_PARTITION)/final.v
+scan-shift-$(LP_TOP): $(BUILD)/$(LP_TOP)/final.gds $(BUILD)/$(LP_PARTITION)/final.gds
+	SHIFT_OUT=$(BUILD)/scan_shift_lp SHIFT_PARTITION=$(BUILD)/$(LP_PARTITION)/final.v \
+	scripts/scan_shift.sh fraser_roi $(BUILD)/$(LP_TOP)/final.v
+flat-timing-lp: $(BUILD)/$(LP_TOP)/final.gds $(BUILD)/$(LP_PARTITION)/final.gds
+	$(LP_FLAT) FLAT_OUT=$(BUILD)/flat_timing_lp $(STA) -no_splash -exit scripts/flat_timing.tcl
+clock-tree-lp: $(BUILD)/$(LP_TOP)/final.gds $(BUILD)/$(LP_PARTITION)/final.gds
+	$(LP_FLAT) FLAT_OUT=$(BUILD)/clock_tree_lp CLOCK_SLEW_LIMIT=$(LP_CLOCK_SLEW_LIMIT) $(STA) -no_splash -exit scripts/clock_tree.tcl
+clock-tree-$(LP_PARTITION): $(BUILD)/$(LP_PARTITION)/final.gds
+	$(LP_FLAT) FLAT_LEVEL=partition FLAT_OUT=$(BUILD)/clock_tree_$(LP_PARTITION) CLOCK_SLEW_LIMIT=$(LP_CLOCK_SLEW_LIMIT) \
+	$(STA) -no_splash -exit scripts/clock_tree.tcl
+tm2-spacing-lp: $(BUILD)/$(LP_TOP)/final.gds
+	python3 scripts/tm2_spacing.py $(BUILD)/$(LP_TOP)/final.def
+xcheck-lp: lp-sources
+	XCHECK_ROOT=$(LP_SRC) XCHECK_DESIGN=lp/fraser_roi.json BUILD=$(BUILD)/lp tools/xcheck.sh
 
 # Landing checks, the test command of the README
 .PHONY: ci
