@@ -1,7 +1,7 @@
 # fraser-roi build: synthesis and layout of roi_partition and the top fraser_roi
 
 # make alone builds both levels to GDS with their views, the channel-mask ECO of the top (release
-# 1.1) and the hand-off sets. The include below defines a target first, which would otherwise be
+# 1.1), the low-power respin of both levels (release 2.0) and the hand-off sets. The include below defines a target first, which would otherwise be
 # the default.
 .DEFAULT_GOAL := all
 
@@ -12,7 +12,7 @@ LEVELS = roi_partition fraser_roi
 .PHONY: all synth floorplan pdn place early check views-roi_partition views-fraser_roi
 .PHONY: scan cts grt route eco finish views gds pictures signoff
 
-all: gds views eco-layout handoff
+all: gds views eco-layout lp handoff
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
@@ -286,8 +286,11 @@ signoff:
 	$(MAKE) signoff-roi_partition || status=1; \
 	$(MAKE) signoff-fraser_roi || status=1; \
 	$(MAKE) signoff-fraser_roi_eco || status=1; \
+	$(MAKE) signoff-roi_partition_lp || status=1; \
+	$(MAKE) signoff-fraser_roi_lp || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k own-checks-eco || status=1; \
+	$(MAKE) -k own-checks-lp || status=1; \
 	exit $$status
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: gds-% views-%
