@@ -122,8 +122,9 @@ set clock_slew_aim 0.2
 set keep_clock_tree 0
 set cts_options {}
 
-# Setup slack that the ECO on the routed block repairs to
+# Setup slack that the ECO on the routed block repairs to, and the repair's options
 set eco_setup_margin 0
+set eco_setup_options {}
 
 proc shape_clock_tree {} {
     global clock_gate_buffer clock_buffer_sizes clock_slew_aim

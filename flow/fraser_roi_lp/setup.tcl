@@ -29,6 +29,12 @@ set clock_slew_aim 0.16
 set keep_clock_tree 1
 set tree_ports {clk_a clk_b scan_clk}
 
+# Timing repair
+# Sign-off's goal keeps 0.2 ns of setup, so the placed and globally routed block is repaired to
+# 0.3 ns. Repair on the routed block only sizes cells: its buffer removal merged nets whose old
+# wires then left 36 opens.
+set setup_margin 0.3
+
 # ECO on the routed block
-# Release 1.1's margins are to be kept: routed repair aims at 0.25 ns, as at the partition.
 set eco_setup_margin 0.25
+set eco_setup_options {-sequence size}

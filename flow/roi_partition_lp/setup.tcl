@@ -17,7 +17,12 @@ set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13
 set clock_slew_aim 0.16
 set keep_clock_tree 1
 
+# Timing repair
+# Sign-off's goal keeps 0.2 ns of setup, so the placed and globally routed block is repaired to
+# 0.3 ns. Repair on the routed block only sizes cells: its buffer removal merged nets whose old
+# wires then left 36 opens.
+set setup_margin 0.3
+
 # ECO on the routed block
-# The flow's final slack on sign-off's views read 0.135 ns against sign-off's 0.224 ns. Routed
-# repair aims at 0.25 ns, for sign-off's goal of 0.2 ns with room.
 set eco_setup_margin 0.25
+set eco_setup_options {-sequence size}

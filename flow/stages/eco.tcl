@@ -28,7 +28,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
     }
     if {$setup < $eco_setup_margin} {
-        repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves {*}$eco_setup_options
     }
     detailed_placement
     filler_placement $fill_cells
