@@ -7,7 +7,7 @@
 # APB side get hold cells here, where the shift constraints are loaded.
 
 source [file join [file dirname [info script]] setup.tcl]
-set shift_sdc [layout_sdc $level constraints/$level/scan_shift.sdc shift]
+set shift_sdc [layout_sdc $level constraints/$module/scan_shift.sdc shift]
 set ::clock_tree_built 1
 open_stage $level grt $shift_sdc [list $partition_lef] $partition_libs {slow fast}
 keep_port_buffers
