@@ -94,11 +94,14 @@ module readout_merger (
         end
     end
 
+    // Primitives leave in fewer than one cycle in ten of the workload, so this stage is clock gated.
     output_stage #(
-        .WIDTH (64)
+        .WIDTH (64),
+        .GATED (1'b1)
     ) u_prim_out (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .in_valid  (|prim_head_valid),
         .in_data   (prim_up_data),
         .in_ready  (prim_up_ready),
@@ -227,6 +230,7 @@ module readout_merger (
     ) u_wave_out (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .in_valid  (wave_up_valid),
         .in_data   (wave_up_data),
         .in_ready  (wave_up_ready),
