@@ -61,8 +61,8 @@ $(BUILD)/fraser_roi/synth.v: $(BUILD)/fraser_roi/synth.sig $(BUILD)/fraser_roi/s
 $(BUILD)/fraser_roi/synth.sig.depth: $(BUILD)/fraser_roi/synth.sig
 
 # Layout stages
-# The placed-design check and the picture script are no inputs of any stage.
-FLOW_COMMON = $(sort $(filter-out flow/common/placed_checks.tcl flow/common/picture.tcl,$(wildcard flow/common/*.tcl)))
+# The placed-design check, the picture script and the mode slack script are no inputs of any stage.
+FLOW_COMMON = $(sort $(filter-out flow/common/placed_checks.tcl flow/common/picture.tcl flow/common/mode_slack.tcl,$(wildcard flow/common/*.tcl)))
 
 # $(call layout_stage,LEVEL,STAGE[,FLOW]); the stage's wall time goes to STAGE.time. FLOW names the
 # released level whose stage scripts a respin level runs, with the respin's settings (FLOW_LEVEL).
@@ -278,3 +278,24 @@ $(BUILD)/fraser_roi_lp/fraser_roi_lp_%.lib: $(BUILD)/fraser_roi_lp/view.sig
 	VIEW_CORNER=$* FLOW_LEVEL=fraser_roi_lp $(LAYPNR) -exit flow/fraser_roi/view.tcl > $(BUILD)/fraser_roi_lp/view_$*.log 2>&1 || (tail -20 $(BUILD)/fraser_roi_lp/view_$*.log; exit 1)
 
 views-fraser_roi_lp: $(BUILD)/fraser_roi_lp/fraser_roi_lp.lef $(foreach corner,slow typ fast,$(BUILD)/fraser_roi_lp/fraser_roi_lp_$(corner).lib)
+
+# The flow's own slack of every mode and corner on a respin level's final layout, for the run
+# record's table against sign-off
+SLACK_MODES = func_a func_b scan_shift
+SLACK_CORNERS = slow typ fast
+.PHONY: flow-slack
+flow-slack: $(BUILD)/roi_partition_lp/flow_slack.tsv $(BUILD)/fraser_roi_lp/flow_slack.tsv
+
+# $(call slack_rules,LEVEL,RELEASED_LEVEL,INPUTS)
+define slack_rules
+$(BUILD)/$(1)/flow_slack.tsv: $(BUILD)/$(1)/finish.def $(3) flow/common/mode_slack.tcl
+	@rm -f $$@
+	@for mode in $(SLACK_MODES); do for corner in $(SLACK_CORNERS); do \
+	    FLOW_LEVEL=$(1) SLACK_FLOW=$(2) SLACK_MODE=$$$$mode SLACK_CORNER=$$$$corner \
+	    $(LAYPNR) -exit flow/common/mode_slack.tcl > $(BUILD)/$(1)/slack_$$$${mode}_$$$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/slack_$$$${mode}_$$$$corner.log; exit 1; }; \
+	done; done
+	cat $(foreach mode,$(SLACK_MODES),$(foreach corner,$(SLACK_CORNERS),$(BUILD)/$(1)/slack_$(mode)_$(corner).tsv)) > $$@
+endef
+$(eval $(call slack_rules,roi_partition_lp,roi_partition,))
+$(eval $(call slack_rules,fraser_roi_lp,fraser_roi,$(foreach corner,slow typ fast,$(BUILD)/roi_partition_lp/roi_partition_lp_$(corner).lib)))
