@@ -15,11 +15,13 @@ gds = "$build/fraser_roi_lp/final.gds"
 [decks]
 extra_rules = false
 
+# The respin partition's own sign-off run, whose power each copy counts
 [[macro]]
 name = "roi_partition"
 lef = "$build/roi_partition_lp/roi_partition_lp.lef"
 gds = "$build/roi_partition_lp/final.gds"
 lib = { slow = "$build/roi_partition_lp/roi_partition_lp_slow.lib", typical = "$build/roi_partition_lp/roi_partition_lp_typ.lib", fast = "$build/roi_partition_lp/roi_partition_lp_fast.lib" }
+report = "$build/signoff/roi_partition_lp/report.json"
 
 # In the functional modes the scan ports carry no traffic. The constraints give the core tree's
 # chains the stream budgets on the core clock and the APB chain the APB budget, so that every port
