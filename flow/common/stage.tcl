@@ -156,7 +156,8 @@ proc hold_clock_tree {} {
 }
 
 # A gate has the drive of the kit's smallest cells, so each gate drives one buffer, placed beside
-# it, and that buffer drives the gate's subtree.
+# it, and that buffer drives the gate's subtree. Its name is the gate's with every other character
+# made an underscore, since escaped brackets broke sign-off's SPEF.
 proc buffer_clock_gates {buffer} {
     set block [ord::get_db_block]
     set added 0
@@ -167,7 +168,7 @@ proc buffer_clock_gates {buffer} {
         set loads [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? [continue] : $term }}]
         if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
         lassign [[$inst findITerm GCLK] getAvgXY] found x y
-        set name [string map {. _} [$inst getName]]
+        regsub -all {[^A-Za-z0-9_]+} [$inst getName] _ name
         insert_buffer -buffer_cell $buffer -net [$net getName] -location [list [microns $x] [microns $y]] \
             -buffer_name ${name}_clock -net_name ${name}_clock
         incr added
