@@ -240,15 +240,17 @@ $(eval $(call lp_stage_rules,roi_partition,route,$(BUILD)/roi_partition_lp/grt.d
 $(eval $(call lp_stage_rules,roi_partition,eco,$(BUILD)/roi_partition_lp/route.def))
 $(eval $(call lp_stage_rules,roi_partition,finish,$(BUILD)/roi_partition_lp/eco.def))
 
-# Views of the respin partition, from its routed block
-$(BUILD)/roi_partition_lp/view.sig: $(BUILD)/roi_partition_lp/finish.def FORCE
-	$(call content_sig,$@,$(BUILD)/roi_partition_lp/finish.def $(FLOW_COMMON) flow/roi_partition/setup.tcl flow/roi_partition_lp/setup.tcl flow/roi_partition/view.tcl flow/roi_partition/abstract.tcl constraints/roi_partition/func_a.sdc)
+# Views of the respin partition, from its routed block, or from the stage that VIEW_STAGE names
+LP_PARTITION_SOURCE = $(BUILD)/roi_partition_lp/$(VIEW_STAGE).def
+
+$(BUILD)/roi_partition_lp/view.sig: $(LP_PARTITION_SOURCE) FORCE
+	$(call content_sig,$@,$(LP_PARTITION_SOURCE) $(FLOW_COMMON) flow/roi_partition/setup.tcl flow/roi_partition_lp/setup.tcl flow/roi_partition/view.tcl flow/roi_partition/abstract.tcl constraints/roi_partition/func_a.sdc)
 
 $(LP_PARTITION_LEF): $(BUILD)/roi_partition_lp/view.sig
-	VIEW_STAGE=finish FLOW_LEVEL=roi_partition_lp $(LAYPNR) -exit flow/roi_partition/abstract.tcl > $(BUILD)/roi_partition_lp/abstract.log 2>&1 || (tail -20 $(BUILD)/roi_partition_lp/abstract.log; exit 1)
+	FLOW_LEVEL=roi_partition_lp $(LAYPNR) -exit flow/roi_partition/abstract.tcl > $(BUILD)/roi_partition_lp/abstract.log 2>&1 || (tail -20 $(BUILD)/roi_partition_lp/abstract.log; exit 1)
 
 $(BUILD)/roi_partition_lp/roi_partition_lp_%.lib: $(BUILD)/roi_partition_lp/view.sig
-	VIEW_STAGE=finish VIEW_CORNER=$* FLOW_LEVEL=roi_partition_lp $(LAYPNR) -exit flow/roi_partition/view.tcl > $(BUILD)/roi_partition_lp/view_$*.log 2>&1 || (tail -20 $(BUILD)/roi_partition_lp/view_$*.log; exit 1)
+	VIEW_CORNER=$* FLOW_LEVEL=roi_partition_lp $(LAYPNR) -exit flow/roi_partition/view.tcl > $(BUILD)/roi_partition_lp/view_$*.log 2>&1 || (tail -20 $(BUILD)/roi_partition_lp/view_$*.log; exit 1)
 
 .PHONY: views-roi_partition_lp views-fraser_roi_lp
 views-roi_partition_lp: $(LP_PARTITION_LEF) $(foreach corner,slow typ fast,$(BUILD)/roi_partition_lp/roi_partition_lp_$(corner).lib)
@@ -278,3 +280,21 @@ $(BUILD)/fraser_roi_lp/fraser_roi_lp_%.lib: $(BUILD)/fraser_roi_lp/view.sig
 	VIEW_CORNER=$* FLOW_LEVEL=fraser_roi_lp $(LAYPNR) -exit flow/fraser_roi/view.tcl > $(BUILD)/fraser_roi_lp/view_$*.log 2>&1 || (tail -20 $(BUILD)/fraser_roi_lp/view_$*.log; exit 1)
 
 views-fraser_roi_lp: $(BUILD)/fraser_roi_lp/fraser_roi_lp.lef $(foreach corner,slow typ fast,$(BUILD)/fraser_roi_lp/fraser_roi_lp_$(corner).lib)
+
+# Constraint, macro and supply checks of each placed respin level, with the released level's
+# settings, then its own, and the released level's constraints
+.PHONY: placed-checks-lp placed-checks-roi_partition_lp placed-checks-fraser_roi_lp
+placed-checks-lp: placed-checks-roi_partition_lp placed-checks-fraser_roi_lp
+placed-checks-roi_partition_lp placed-checks-fraser_roi_lp: placed-checks-%_lp: $(BUILD)/%_lp/place.def
+	@mkdir -p $(BUILD)/$*_lp/checks
+	CHECK_LEVEL=$* FLOW_LEVEL=$*_lp CHECK_CONSTRAINTS=constraints/$* CHECK_OUT=$(BUILD)/$*_lp/checks \
+	$(LAYPNR) -exit flow/common/placed_checks.tcl > $(BUILD)/$*_lp/checks/placed.log 2>&1 \
+	|| (grep -A 12 '^FAIL' $(BUILD)/$*_lp/checks/placed.log; exit 1)
+	@tail -1 $(BUILD)/$*_lp/checks/placed.log
+
+# Equivalence of the placed respin partition with release 2.0's partition RTL. Its module keeps the
+# released name, so the synthesis stages that serve as hints are named apart.
+.PHONY: equiv-roi_partition_lp
+equiv-roi_partition_lp: $(BUILD)/roi_partition_lp/place.def
+	GATESYN=$(GATESYN) LAYPNR=$(LAYPNR) EQCHECK=$(EQCHECK) BUILD=$(BUILD) EQUIV_DIR=$(BUILD)/equiv/roi_partition_lp \
+	EQUIV_STAGES=$(BUILD)/roi_partition_lp/stages tools/equiv.sh roi_partition $< $(LP_PARTITION_RTL)
