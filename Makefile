@@ -196,11 +196,12 @@ eco-frozen-list: $(BUILD)/fraser_roi_eco/finish.def
 eco-frozen-check: $(BUILD)/fraser_roi_eco/finish.def
 	python3 scripts/eco_frozen.py $(BUILD)/fraser_roi_eco/patch_cells.tsv signoff/fraser_roi_eco.frozen.toml --check
 
-# Floorplan and scan targets of each placed level
-.PHONY: check-roi_partition check-fraser_roi
+# Floorplan and scan targets of each placed level, the respin levels held to the released ones'
+.PHONY: check-roi_partition check-fraser_roi check-lp check-roi_partition_lp check-fraser_roi_lp
 check: check-roi_partition check-fraser_roi
+check-lp: check-roi_partition_lp check-fraser_roi_lp
 # Static pattern rules, since make gives a phony target no recipe from a plain pattern rule
-$(foreach level,$(LEVELS),check-$(level)): check-%: $(BUILD)/%/place.def
+$(foreach level,$(LEVELS) roi_partition_lp fraser_roi_lp,check-$(level)): check-%: $(BUILD)/%/place.def
 	python3 scripts/check_floorplan.py $* --build $(BUILD)
 
 early: $(foreach level,$(LEVELS),early-$(level))
@@ -324,9 +325,10 @@ fraser_roi_lp_GDS_CELLS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(BUILD)/
 $(eval $(call gds_rules,roi_partition_lp))
 $(eval $(call gds_rules,fraser_roi_lp))
 
-.PHONY: lp lp-partition signoff-roi_partition_lp signoff-fraser_roi_lp
+.PHONY: lp lp-partition place-lp signoff-roi_partition_lp signoff-fraser_roi_lp
 lp: $(BUILD)/fraser_roi_lp/final.gds views-fraser_roi_lp
 lp-partition: $(BUILD)/roi_partition_lp/final.gds views-roi_partition_lp
+place-lp: $(BUILD)/roi_partition_lp/place.def $(BUILD)/fraser_roi_lp/place.def
 
 signoff-roi_partition_lp: lp-partition lp-sources
 	$(SIGNOFF) run signoff/roi_partition_lp.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/roi_partition_lp

@@ -38,12 +38,13 @@ def lef_sizes(paths):
     return sizes
 
 
-def flow_settings(level):
+def flow_settings(levels):
     settings = {}
-    for line in open(f"flow/{level}/setup.tcl"):
-        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip("{}")
+    for level in levels:
+        for line in open(f"flow/{level}/setup.tcl"):
+            match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}")
     return settings
 
 
@@ -291,7 +292,7 @@ def check_top(check, settings, limits, floorplan, placed, sizes):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("level", choices=["roi_partition", "fraser_roi"])
+    parser.add_argument("level", choices=["roi_partition", "fraser_roi", "roi_partition_lp", "fraser_roi_lp"])
     parser.add_argument("--build", default="build")
     parser.add_argument("--floorplan", help="floorplan DEF, default BUILD/LEVEL/floorplan.def")
     parser.add_argument("--placed", help="placed DEF, default BUILD/LEVEL/place.def")
@@ -303,18 +304,23 @@ def main():
         if not os.path.exists(path):
             print(f"FAIL  {path} is missing")
             return 1
+    # A respin level has the released level's targets and limits, with its own settings read after
+    # the released level's, as its layout reads them
+    released = args.level.removesuffix("_lp")
+    respin = args.level != released
     lefs = list(KIT_LEFS)
-    if args.level == "fraser_roi":
-        lefs.append(f"{args.build}/roi_partition/roi_partition.lef")
+    if released == "fraser_roi":
+        partition = "roi_partition_lp" if respin else "roi_partition"
+        lefs.append(f"{args.build}/{partition}/{partition}.lef")
     sizes = lef_sizes(lefs)
-    settings = flow_settings(args.level)
-    with open(f"signoff/{args.level}.limits.toml", "rb") as file:
+    settings = flow_settings([released, args.level] if respin else [released])
+    with open(f"signoff/{released}.limits.toml", "rb") as file:
         limits = tomllib.load(file)
 
     check = Checker()
     floorplan = Def(floorplan_path)
     placed = Def(placed_path)
-    if args.level == "roi_partition":
+    if released == "roi_partition":
         check_partition(check, settings, limits, floorplan, placed, sizes)
     else:
         check_top(check, settings, limits, floorplan, placed, sizes)
