@@ -65,31 +65,53 @@ step handoff_timing python3 -m unittest discover -s tests -p 'test_handoff_timin
 # channel-mask ECO scripts: the cone patch on a small netlist, and their failures on bad input
 step eco_scripts "${PYTHON_EXE:-python3}" -m unittest discover -s tests -p 'test_eco_cones.py' -v
 
-# sign-off: lock, design and the testbench on the RTL, with coverage and mutants
-step bench_top signoff_partial "$out/bench_top" run signoff/fraser_roi.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_top"
+# lock of the released configurations, whose sources no longer change
+released_lock() {
+    local config status=0
+    for config in roi_partition fraser_roi fraser_roi_eco; do
+        signoff_partial "$out/lock_$config" run signoff/$config.toml --only lock --out "$out/so_lock_$config" || status=1
+    done
+    return $status
+}
+step lock released_lock
+
+# patched model of release 1.1
 step eco_sources make eco-sources
 step eco_model python3 -m unittest discover -s build/eco/src/model -p 'test_*.py'
-step bench_eco signoff_partial "$out/bench_eco" run signoff/fraser_roi_eco.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_eco"
-step bench_partition signoff_partial "$out/bench_partition" run signoff/roi_partition.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_partition"
 
-# clock-switch testbench and the four-state check after reset
+# release 2.0: lock, design and the testbench on its sources, with coverage and mutants
+step lp_sources make lp-sources
+step bench_top_lp signoff_partial "$out/bench_top_lp" run signoff/fraser_roi_lp.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_top_lp"
+step bench_partition_lp signoff_partial "$out/bench_partition_lp" run signoff/roi_partition_lp.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_partition_lp"
+
+# clock-switch testbench and the four-state check after reset, on the released and release 2.0's sources
 step clock_switch env BUILD_DIR="$out/clock_switch" bash scripts/run_clk_switch.sh
 step xcheck make xcheck
+step xcheck_lp make xcheck-lp
 
 # a real wrap of the 16-bit period count, too long for sign-off's bench list
 step period_wrap env BUILD_DIR="$out/period_wrap" bash scripts/run_period_wrap.sh
 
-# both levels through global placement, with the partition's views at every corner, which the top reads
+# released levels through global placement, with the partition's views at every corner, which the
+# top reads; the views come from the routed partition, so both levels run their whole flow
 step place make place views
 step floorplan_check make check
 step placed_checks make placed-checks
 
-# equivalence of the placed partition's netlist with the RTL
-step equivalence make equiv-roi_partition
+# release 2.0's levels through global placement. The top reads the partition's views from its scan
+# stage, since a placed partition has no chains yet and its views no arcs to the scan outputs.
+step place_lp make VIEW_STAGE=scan place-lp views-roi_partition_lp
+step floorplan_check_lp make VIEW_STAGE=scan check-lp
+step placed_checks_lp make VIEW_STAGE=scan placed-checks-lp
 
-# early sign-off of both levels on their placed layouts
+# equivalence of the placed respin partition's netlist with its RTL
+step equivalence make VIEW_STAGE=scan equiv-roi_partition_lp
+
+# early sign-off of every level on its placed layout
 step early_partition signoff_partial "$out/early_partition" run signoff/roi_partition.toml --early build/roi_partition/place.def --out "$out/so_early_partition"
 step early_top signoff_partial "$out/early_top" run signoff/fraser_roi.toml --early build/fraser_roi/place.def --out "$out/so_early_top"
+step early_partition_lp signoff_partial "$out/early_partition_lp" run signoff/roi_partition_lp.toml --early build/roi_partition_lp/place.def --out "$out/so_early_partition_lp"
+step early_top_lp signoff_partial "$out/early_top_lp" run signoff/fraser_roi_lp.toml --early build/fraser_roi_lp/place.def --out "$out/so_early_top_lp"
 
 echo
 if [ $failed -ne 0 ]; then
