@@ -227,7 +227,7 @@ module hit_finder (
             flags_even <= '0;
         end else if (send && period_odd) begin
             flags_even <= '0;
-        end else if (stage_valid && !stage_period[0] && stage_over) begin
+        end else begin
             flags_even[stage_channel] <= 1'b1;
         end
     end
@@ -244,7 +244,7 @@ module hit_finder (
             flags_odd <= '0;
         end else if (send && !period_odd) begin
             flags_odd <= '0;
-        end else if (stage_valid && stage_period[0] && stage_over) begin
+        end else begin
             flags_odd[stage_channel] <= 1'b1;
         end
     end
