@@ -27,6 +27,8 @@ export FLOW_BUILD=${FLOW_BUILD:-$BUILD}
 clocks=${EQUIV_CLOCKS:-clk}
 constants=${EQUIV_CONSTANTS:-scan_en=0}
 removed_ports=${EQUIV_REMOVE_PORTS:-scan_out}
+reset=${EQUIV_RESET:-}
+reset_cycles=${EQUIV_RESET_CYCLES:-2}
 wall=${EQUIV_WALL:-1800}
 threads=${EQUIV_THREADS:-4}
 stages=${EQUIV_STAGES:-$BUILD/$level/stages}
@@ -146,6 +148,11 @@ clock_list=($clocks)
     fi
     if [ -n "$constants" ]; then
         echo "constants: {$constant_map}"
+    fi
+    # Both designs start from the reset, held for reset_cycles ticks, instead of any power-up state.
+    if [ -n "$reset" ]; then
+        echo "reset: {${reset%%=*}: ${reset#*=}}"
+        echo "reset_cycles: $reset_cycles"
     fi
     if [ -n "$hints" ]; then
         echo "$hints"

@@ -160,6 +160,19 @@ equiv-roi_partition: $(BUILD)/roi_partition/place.def
 	GATESYN=$(GATESYN) LAYPNR=$(LAYPNR) EQCHECK=$(EQCHECK) BUILD=$(BUILD) EQUIV_DIR=$(BUILD)/equiv/roi_partition \
 	tools/equiv.sh roi_partition $< $(COMMON_RTL) $(PARTITION_RTL)
 
+# Release 2.0: the respin's partition RTL against release 1.1's. The respin's sources (LP_EQUIV_SRC) are
+# synthesized and the netlist is proved equal to release 1.1's RTL from a reset of two cycles.
+# LP_EQUIV_FOLDER, under $(BUILD), holds the netlist and the proof.
+LP_EQUIV_SRC ?= $(BUILD)/lp/src
+LP_EQUIV_FOLDER ?= equiv/lp_rtl
+.PHONY: equiv-lp-rtl
+equiv-lp-rtl: lp-sources
+	@mkdir -p $(BUILD)/$(LP_EQUIV_FOLDER)
+	$(call synthesize,roi_partition,clk,0.25,$(addprefix $(LP_EQUIV_SRC)/,$(COMMON_RTL) $(PARTITION_RTL)),,,,$(LP_EQUIV_FOLDER))
+	GATESYN=$(GATESYN) LAYPNR=$(LAYPNR) EQCHECK=$(EQCHECK) BUILD=$(BUILD) EQUIV_DIR=$(BUILD)/$(LP_EQUIV_FOLDER)/check \
+	EQUIV_STAGES=$(BUILD)/$(LP_EQUIV_FOLDER)/stages EQUIV_RESET=rst_n=0 \
+	tools/equiv.sh roi_partition $(BUILD)/$(LP_EQUIV_FOLDER)/synth.v $(addprefix $(ECO_SRC)/,$(COMMON_RTL) $(PARTITION_RTL))
+
 # Four-state simulation: no control output unknown after reset
 .PHONY: xcheck
 xcheck:
