@@ -27,7 +27,7 @@ module slot_valid (
             valid <= '0;
         end else if (phase == 6'd0) begin
             valid[period] <= 1'b0;
-        end else if (period_end) begin
+        end else begin
             valid[period] <= period_complete;
         end
     end
