@@ -119,6 +119,9 @@ proc read_extraction {name} {
 set clock_gate_buffer {}
 set clock_buffer_sizes {}
 set clock_slew_aim 0.2
+set clock_sizing_leaves 0
+set clock_port_chains {}
+set clock_port_buffer sg13g2_buf_8
 set keep_clock_tree 0
 set cts_options {}
 
@@ -128,15 +131,40 @@ set eco_setup_options {}
 
 proc shape_clock_tree {} {
     global clock_gate_buffer clock_buffer_sizes clock_slew_aim
-    if {$clock_gate_buffer eq {} && [llength $clock_buffer_sizes] == 0} return
+    if {$clock_gate_buffer eq {} && [llength $clock_buffer_sizes] == 0 && [llength $::clock_port_chains] == 0} return
     if {$clock_gate_buffer ne {}} {
         buffer_clock_gates $clock_gate_buffer
     }
+    foreach port $::clock_port_chains {
+        size_port_chain $port $::clock_port_buffer
+    }
     if {[llength $clock_buffer_sizes]} {
-        size_clock_buffers $clock_buffer_sizes $clock_slew_aim
+        size_clock_buffers $clock_buffer_sizes $clock_slew_aim $::clock_sizing_leaves
     }
     detailed_placement
     if {$::keep_clock_tree} { hold_clock_tree }
+}
+
+# A clock port that is data in other modes reaches its muxes through the port buffer and repeaters
+# sized for data. Each buffer of those chains takes the given cell, and its net is made a clock net.
+proc size_port_chain {port cell} {
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set sized 0
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set inst [$term getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            replace_cell [$inst getName] $cell
+            set output [[$inst findITerm X] getNet]
+            $output setSigType CLOCK
+            lappend nets $output
+            incr sized
+        }
+    }
+    puts "clock port $port: $sized buffers of its chain sized"
 }
 
 # Timing repair sizes clock buffers for skew, which undid the sizing above. A level that keeps its
@@ -183,16 +211,20 @@ proc buffer_clock_gates {buffer} {
 # Each buffer of the clock network starts at the smallest of the given cells and steps up while the
 # slew at its output or at one of its loads is over the aim at the slow corner. Each round sizes every
 # buffer from one timing update. Placed cells only: the trunk and other fixed cells stay as they are.
-proc size_clock_buffers {cells aim} {
+proc size_clock_buffers {cells aim {leaves 0}} {
     set buffers {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ni $cells || [$inst getPlacementStatus] ne "PLACED"} continue
         set net [[$inst findITerm X] getNet]
         if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
         set pins [list [get_pins [$inst getName]/X]]
+        set leaf 1
         foreach term [$net getITerms] {
-            if {![$term isOutputSignal]} { lappend pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] }
+            if {[$term isOutputSignal]} continue
+            lappend pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+            if {[string match {sg13g2_[bi][un][fv]_*} [[[$term getInst] getMaster] getName]]} { set leaf 0 }
         }
+        if {$leaves && !$leaf} continue
         lappend buffers [list [$inst getName] [lsearch $cells [[$inst getMaster] getName]] $pins]
     }
     set before {}

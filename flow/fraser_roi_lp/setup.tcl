@@ -16,18 +16,21 @@ set signoff_views 1
 
 # Clock tree
 # The builder drove 926 of the released top's leaves with its largest buffer, at a median slew of
-# 36 ps at slow. Each clock gate drives one buffer, and every buffer below the trunk is then sized
-# to its load, with the slow corner's slew held well under the 150 ps limit at typical. With
-# sign-off's cell views the builder built the leaves from pairs of its largest inverters, so it
-# builds with buffers alone. Timing repair would size the tree again for skew, so the tree stays as
-# built. The scan clock's way from its port to the mux was buffered as data, with a 1.1 ns slew at
-# the mux in scan shift, so it gets a tree too.
+# 36 ps at slow, and drove them so with sign-off's cell views too, or with pairs of its largest
+# inverters unless told to use buffers alone. Each clock gate drives one buffer, and each leaf buffer
+# is then sized to its load, from buf_4 up, with the slow corner's slew under 0.16 ns, well under the
+# 150 ps limit at typical. Sizing the leaves from buf_1 spread the registers' clock arrival to
+# 0.48 ns and sizing every level to 0.69 ns, against 0.34 ns as built and 0.40 ns from buf_4 up.
+# Timing repair would size the tree again for skew, so the tree stays as built through the later
+# stages. The scan clock's way from its port to the mux was buffered as data, with a 1.1 ns slew at
+# the mux in scan shift, so its chain is sized as a clock.
 set cts_options {-no_inverters}
 set clock_gate_buffer sg13g2_buf_4
-set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_buffer_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_sizing_leaves 1
 set clock_slew_aim 0.16
 set keep_clock_tree 1
-set tree_ports {clk_a clk_b scan_clk}
+set clock_port_chains {scan_clk}
 
 # Timing repair
 # Sign-off's goal keeps 0.2 ns of setup, so the placed and globally routed block is repaired to

@@ -7,14 +7,11 @@ set netlist $build/$level/synth.v
 set signoff_views 1
 
 # Clock tree
-# Each clock gate drives one buffer, and every buffer of the tree is then sized to its load, with
-# the slow corner's slew held well under the 150 ps limit at typical. With sign-off's cell views
-# the builder drove the top's leaves with pairs of its largest inverters, so it builds with buffers
-# alone. Timing repair would size the tree again for skew, so the tree stays as built.
-set cts_options {-no_inverters}
+# The builder already sizes the partition's leaves to their load (buf_2 and inverters of size 2 to 4
+# on eight registers each), and sizing them after it doubled the spread of the registers' clock
+# arrival to 0.70 ns, so the tree stays as built. Each clock gate drives one buffer. Timing repair
+# would size the tree again for skew, so the tree stays as built through the later stages.
 set clock_gate_buffer sg13g2_buf_4
-set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_slew_aim 0.16
 set keep_clock_tree 1
 
 # Timing repair
