@@ -20,6 +20,14 @@ primitives are discarded as they enter the readout merger. The partitions are un
 the ports of both levels and the top's pins, outline and placement of release 1.0. Release 1.0 has
 no mask. With no channel masked, release 1.1 handles flags and primitives as release 1.0 does.
 
+The specification also covers release 2.0, a low-power respin of both levels of release 1.1
+(``roi_partition_lp`` and ``fraser_roi_lp``). Every output of release 2.0 is cycle for cycle that
+of release 1.1 for every input sequence, resets included. The respin clocks most registers only in
+the cycles in which they load, keeps the map's window state in addressed entries instead of
+shifting rings, and sizes the clock trees to their load. Ports, pin order, outlines, floorplans,
+SRAM placement and power grids are those of the released levels. Where release 2.0 differs, the
+sections below say so, and `Clock gating in release 2.0`_ gives the gates.
+
 .. list-table:: Clocks
    :header-rows: 1
    :widths: 12 20 20 48
@@ -178,6 +186,14 @@ as good data.
 If port A writes the same SRAM and address in the cycle a read would be issued, the read waits
 one cycle. The SRAM has no collision handling, and a same-word access returns undefined data.
 
+**Release 2.0.** The partition units keep their function and their registers, and only the way the
+registers are clocked changes. In release 1.1 most of them sit on the free-running clock and hold
+their value through a load enable. Release 2.0 puts them behind clock gates whose enable is that
+load enable, so they see a clock edge only when they take a new value. The filter's three pipeline
+stages (194 flops) take a sample at most every second cycle, for example, and ``slot_valid`` is
+clocked twice a period (at phases 0 and 63) instead of 64 times. The SRAMs are accessed exactly as
+in release 1.1. `Clock gating in release 2.0`_ lists the gates.
+
 
 Top units
 ---------
@@ -247,6 +263,29 @@ As an example, take T = 0, PRE = 2, POST = 4 and coincident flags on two neighbo
 period 20 alone. The window starts at 18 and has E = 25. It is issued after period 25 is judged, in
 the round that follows the strobe of period 26, and covers 18 to 25 in four data words.
 
+**Window state.** A round loads the coincidence bits of all 128 channels of the judged column into
+a register in the cycle after the strobe, and then judges one pair of channels a cycle for 64
+cycles. Lane 0 takes channels 0 to 63 and lane 1 channels 64 to 127, so cycle k of the round judges
+channels k and k+64. Each lane keeps the window states of its 64 channels, each an open bit and the
+start and the last coincident period as 5-bit offsets from the next period to be judged.
+
+In release 1.1 each lane's coincidence bits and window states are 64-entry rings that shift once in
+every cycle of a round. The judge reads the head, and the new state enters at the tail, so after 64
+shifts every state is back in its place. In release 2.0 the window states are addressed entries and
+the coincidence bits stay where they were loaded. A 6-bit index register counts the cycles of the
+round. In cycle k a 64-to-1 select on the index reads coincidence bit k and window entry k of each
+lane, the judge forms the new state, and the edge at the end of the cycle writes it back into
+entry k. For example, channel 70 is entry 6 of lane 1. It is read and written in cycle 6 of every
+round, together with entry 6 of lane 0 (channel 6), and the other 63 entries of both lanes keep
+their values with their clocks stopped. Entry k of both lanes sits behind one clock gate that opens
+only in cycle k, so each entry is clocked once a round instead of 64 times. The judge sees in each
+cycle the state that the ring would have brought to its head, so the windows do not change.
+
+The coincidence bits are still loaded at the round start, not taken from the map as each channel
+is judged. Strobes come 64 cycles apart and a round starts the cycle after its strobe, so the next
+strobe shifts the map at the end of the cycle that judges entry 62, and entry 63 would otherwise be
+judged against the next column.
+
 **Mask in the map.** In release 1.1 the mask acts on the flags as they are stored, not as they are
 judged. The flag of channel c in period p is stored as 0 when c is masked in the core at the
 ``hit_strobe`` of period p+1, the strobe that shifts period p's flags into the map. The mask in the
@@ -297,6 +336,20 @@ that the partition drops at its full FIFO is counted in PRIM_DROP as in release 
 The decision adds no register stage, so unmasked channels keep their throughput and their primitive
 latency of 8 cycles. The waveform side is unchanged: a masked channel's samples are still buffered,
 and they go out only inside a window of its own.
+
+**Receivers in release 2.0.** Each partition stream ends at the top in a boundary receiver of four
+entries (primitives) or eight (waveform words), with a write pointer, a read pointer and a count
+(*fraser-roi interface*, Boundary streams). In release 1.1 the entries sit on the free-running
+clock and are written through a load enable. In release 2.0 each entry has a clock gate of its own,
+opened by the receiver's write term, ``in_valid`` with the write pointer on that entry, so an entry
+is clocked only when a word is written into it. A masked primitive still opens the gate and is
+written into the free entry, where the next word overwrites it. Ready is not part of the enable,
+for the reason given in `Clock gating in release 2.0`_.
+
+The primitive side's output stage, the ``prim_data`` register with its one-word skid, is gated too.
+The word register is clocked when it loads from the skid or from the merger, and the skid whenever
+the stage takes a word from the merger. The waveform side's output stage stays on the free-running
+clock, because in the workload it loads a word in nearly every cycle.
 
 **APB registers.** The registers live on pclk. Configuration crosses into the core by a
 four-phase request and acknowledge into shadow registers, and status and counters cross back the
@@ -551,6 +604,9 @@ sits under its partition's pins.
 Release 1.1 is a functional ECO on the routed top of release 1.0. It keeps the top's pins, outline
 and placement of release 1.0, and the partitions are unchanged.
 
+Release 2.0 places and routes both levels again on the released outlines, floorplans, pin orders,
+SRAM positions and power grids.
+
 
 Clocking
 --------
@@ -588,6 +644,19 @@ internal tree, which its Liberty view carries in its arcs. The top's sign-off co
 the partitions as registers clocked apart, so the port-register check does not compare those pins
 with the top's flops.
 
+Release 2.0 keeps the trunk and changes what hangs below the gates. The kit's clock gates
+(``sg13g2_slgcp_1`` and ``sg13g2_lgcp_1``) have drive strength 1 only, so each gate drives one
+``sg13g2_buf_4`` placed beside it, and that buffer drives the gate's registers. At the top each
+leaf buffer is then sized to its load, starting at ``sg13g2_buf_4`` and stepping up to ``buf_8``
+or ``buf_16`` while the slew at its output or at one of its loads is over 0.16 ns at the slow
+corner, where the builder had driven most of the released top's leaves with its largest buffer. In
+the partition the builder already sizes the leaves to their load, and the tree stays as built.
+Timing repair does not touch either tree afterwards, since it would size the buffers again for
+skew. The buffers between the ``scan_clk`` port and the clock muxes, which the flow sizes as data,
+are sized as a clock (``sg13g2_buf_8``).
+The insertion and skew limits above hold for release 2.0, gates and their buffers included, and
+the clock network's slew must stay within 0.4 ns at every pin at the slow corner.
+
 
 Power
 -----
@@ -605,6 +674,10 @@ switching current and are estimates for the memory rows.
 Where either of two TopMetal2 lines is wider than 5 um and they run side by side for more than
 50 um, they must be at least 5 um apart (the PDK's TM2.bR). This holds for straps and rings alike.
 Our own script measures it on the final layout.
+
+Release 2.0 keeps both grids. In the workload run it must draw at most 15.0 mW in a partition and
+80 mW in the whole block, against 16.7 mW and 102.4 mW for release 1.1 (run 019). The top's own logic therefore has at most 20 mW, against 35.6 mW. The SRAM figures stay
+estimates, and no saving may come from a change of workload, period, corner or SRAM model.
 
 
 Timing budgets
@@ -639,7 +712,8 @@ Timing budgets
 
 That is 8 cycles against the limit of 11, so 3 cycles are spare. Release 1.1 discards a masked
 channel's primitive as the top's receive buffer takes it at edge 7 and adds no stage, so the 8
-cycles stand for every unmasked channel.
+cycles stand for every unmasked channel. Release 2.0 adds no stage either and must keep the 8
+cycles.
 
 **SRAM read.** The 512x32 read is the slowest macro path. At the slow corner the kit's Liberty
 gives 6.56 to 6.70 ns from clock to ``B_DOUT`` for short loads and clock slews up to 0.2 ns. The
@@ -698,9 +772,126 @@ Scan and clock gating
 Every flop except the mux control flops is a mux-D scan flop. A partition has 4 chains and the top
 has 4, and no top chain mixes the core tree with the pclk tree. The chain of about 900 flops in a
 partition shifts in 36 us at 25 MHz (estimate from the flop count). Clock gates are
-``sg13g2_slgcp_1`` behind a wrapper, with the test enable on ``scan_en``. They gate each hit-finder
-channel's state, the primitive FIFO entries, each map row group, each descriptor queue entry and
-the configuration shadows.
+``sg13g2_slgcp_1`` behind a wrapper, with the test enable on ``scan_en``. In releases 1.0 and 1.1
+they gate each hit-finder channel's state, the primitive FIFO entries, each map row group, the
+map's coincidence bits and window rings, each descriptor queue entry, the merger's order FIFO
+entries, and the registers of the configuration and status transfers.
+
+
+Clock gating in release 2.0
+---------------------------
+
+Release 2.0 keeps the gates of release 1.1, except the map's eight ring gates, and adds those
+below. The map's coincidence bits keep their eight gates with a new enable. Each gate is the same
+wrapper around ``sg13g2_slgcp_1`` with its test enable on ``scan_en``, and every flop behind it is
+a mux-D scan flop on one of the level's chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 12 34
+
+   * - Unit
+     - Registers
+     - Gates
+     - Enable
+   * - coinc_map
+     - coincidence bits, 16 channels a gate (128 flops)
+     - 8
+     - round start (release 1.1: round start or round active)
+   * - coinc_map
+     - window entry k of both lanes, 22 flops each (1,408 flops)
+     - 64
+     - round active and index = k
+   * - readout_merger
+     - primitive receiver entries, 4 a partition, 62 bits
+     - 16
+     - ``in_valid`` and the write pointer on the entry
+   * - readout_merger
+     - waveform receiver entries, 8 a partition, 33 bits
+     - 32
+     - likewise
+   * - readout_merger
+     - primitive output word and skid, 64 bits each
+     - 2
+     - word: output free and a word from the skid or the merger; skid: a word taken
+   * - ped_filter
+     - slot state, word 0 (seeded bit, x1, pedestal) and word 1 (x2) of each of the two slots
+     - 4
+     - that word loaded into that slot
+   * - ped_filter
+     - subtract, product and sum stages (60, 97 and 37 flops)
+     - 3
+     - ``consume``, ``diff_valid``, ``prod_valid``
+   * - hit_finder
+     - stage register
+     - 1
+     - ``filtered_valid``
+   * - hit_finder
+     - ``prim_data``
+     - 1
+     - a hit ends
+   * - hit_finder
+     - ``hit_flags``, and the even and odd flag banks
+     - 3
+     - ``hit_flags``: the send at phase 15; a bank: its clear at the send, or a flag set in a
+       period of its parity
+   * - prim_fifo
+     - output data register
+     - 1
+     - pop or bypass
+   * - retrieval
+     - descriptor slots, 25 bits each
+     - 4
+     - ``desc_valid`` and the write slot on the slot
+   * - retrieval
+     - window, read and output registers
+     - 3
+     - window: a window taken or a read issued; read: a read issued; output: a pop
+   * - retrieval
+     - output queue entries, 33 bits each
+     - 4
+     - read data valid and the queue's write pointer on the entry
+   * - sample_buffer
+     - sample stage and write registers
+     - 2
+     - a sample taken; a write for the next cycle
+   * - slot_valid
+     - the 64 valid bits
+     - 1
+     - phase 0 or the period end
+
+That is 114 new gates at the top and 27 in each partition.
+
+**Enables.** Each enable is exactly the condition under which release 1.1 loads the registers
+behind the gate. A closed gate keeps the registers' values, which is what release 1.1 does while
+its load enable is low, so the next state is the same in every cycle. The registers behind a gate
+no longer test the load condition themselves, so an enable must be neither narrower nor wider than
+the load: a narrower one would miss a load, and a wider one would load a value that release 1.1
+holds. Where a register has several loads, the gate opens on any of them and the register picks
+among them in the priority of release 1.1 (the prim_fifo output takes a pop before a bypass, for
+example). Every reset behind a new gate is asynchronous, so ``rst_n`` clears those registers with
+their gates closed.
+
+**Receivers.** A receiver's entry gate opens on ``in_valid`` alone, never on ready. Ready is
+registered at the receiver and the sender loads by its own registered copy, so up to two words are
+still on their way when ready falls, and they must be written like any other. In the stall of
+*fraser-roi interface*, Boundary streams, a four-entry receiver drops ready after taking w0 and w1,
+and w2 and w3 arrive with ready low and go into entries 2 and 3. A gate that also needed ready
+would leave those entries with older words while the write pointer moved on, and the merger would
+send them after the stall. The waveform receivers, which drop ready at six words, would lose entries
+6 and 7 the same way. The partition's descriptor slots follow the same rule and open on
+``desc_valid`` alone, since the top's copy of ``desc_ready`` is registered too.
+
+**SRAMs.** The three SRAMs keep their enables as in release 1.1. Each wrapper already enables a
+port only for its access, and every sample needs both reads and both writes of its filter state
+and one write to the sample buffer, so there is no access to remove. The 64 clear writes of the
+256x32 after ``rst_n`` stay as well. After ``rst_n`` alone in mid-traffic the SRAM still holds the
+old pedestals and seeded bits, and without the clear each channel's first sample would be
+subtracted from a stale pedestal instead of seeding a new one.
+
+**Scan.** In shift ``scan_en`` is high, which opens every gate, the new ones included, so every
+gated flop takes each scan_clk edge and the chains shift through it. In capture ``scan_en`` is low
+and each gate follows its functional enable.
 
 
 Size
@@ -723,6 +914,12 @@ Release 1.1 changes the released RTL by the channel mask alone: the APB register
 the configuration transfer, the coincidence map's store of the newest column, the readout merger and
 the top's stream receivers. The partition RTL is that of release 1.0.
 
+Release 2.0 replaces eleven files of release 1.1's RTL: at the top the coincidence map, the readout
+merger and its output stage, the boundary receiver, and in the partition ``ped_filter``,
+``hit_finder``, ``prim_fifo``, ``retrieval``, ``sample_buffer``, ``slot_valid`` and
+``roi_partition``, which passes ``scan_en`` on. The changes are the clock gates and the map's
+addressed window state. The other files are release 1.1's.
+
 
 Verification
 ------------
@@ -732,6 +929,11 @@ partition is tested where it stands, by the top's testbench. Each run ends with 
 and two runs print figures that sign-off collects. The last four runs of the list belong to release
 1.1 and cover the channel mask. They run in the ECO's own sign-off as an extra bench, and two of
 them print figures as well.
+
+Release 2.0 is tested by the same testbench, model and cases, which are release 1.1's, on its own
+sources. Sign-off's twelve runs belong to the sign-off of both its levels, and the four mask runs
+and the clock-switch testbench to the top's. A copy of the respin whose receivers gate on valid and
+ready must fail the testbench (``scripts/lp1_variant.sh``).
 
 .. list-table::
    :header-rows: 1
