@@ -11,6 +11,13 @@ of the coincidence map and its primitives are discarded at the top. Release 1.0 
 registers and the 128 mask bits of the configuration word. The ports of both levels, their order and
 their timing are those of release 1.0, and the partition is unchanged.
 
+The page also describes release 2.0, the low-power respin of both levels (``roi_partition_lp`` and
+``fraser_roi_lp``). Release 2.0 has no port changes and no functional change: its ports, their order,
+widths, edges and timing budgets, the registers, formats and latencies are those of release 1.1, and
+every output is cycle for cycle the same for every input sequence. What changes for a user is the
+set of timing views, which are new files from the new layouts, and the power, which is lower
+(*Chip integration*, Release 2.0).
+
 
 Top ports
 ---------
@@ -198,7 +205,8 @@ flops. The path from a ready port reaches only the output register stage behind 
 In scan_shift every port that scan_clk times has 16 ns each way.
 
 Release 1.1 has no port changes. The ports above, their order, widths, edges and timing are those of
-release 1.0, and so are the pins.
+release 1.0, and so are the pins. Release 2.0 keeps them all, and its top cell is still called
+``fraser_roi``.
 
 
 Partition ports
@@ -356,6 +364,10 @@ The partition is the same in release 1.1. It does not see the channel mask, so i
 channel, finds its hits, buffers its samples and sends its primitives and hit flags as usual. The
 mask is applied at the top.
 
+Release 2.0's partition keeps these ports, their order and the cell name ``roi_partition``. Its
+timing views are new, since they come from its new layout, and the top of release 2.0 must be read
+with them, not with release 1.0's.
+
 
 Boundary streams
 ----------------
@@ -414,6 +426,9 @@ word a cycle. The example below has the receiver's output stalled from the start
 In release 1.1 the top's primitive receivers do not keep a masked channel's primitive, as given in
 `Where requests meet`_. Such a word is not counted among the words held, so it does not pull ready
 low, and ready follows the words that are kept. The waveform receivers keep every word.
+
+Release 2.0 keeps these rules on both sides of every stream. Its receivers write each word that
+arrives with valid, whether ready is high or low at that moment, as release 1.1's do.
 
 
 Formats
