@@ -396,6 +396,51 @@ the nine Liberty views come from the ECO layout, timed with the constraints of r
 top. A chip that takes release 1.1 replaces release 1.0's top files
 by these and keeps the partition's.
 
+
+Release 2.0
+-----------
+
+Release 2.0 is the low-power respin of both levels of release 1.1, with the same ports, registers
+and function (*fraser-roi interface*). Both levels are laid out again, as ``roi_partition_lp`` and
+``fraser_roi_lp``, from RTL that clocks most registers only when they load and keeps the map's
+window state in addressed entries, with clock trees sized to their load (*fraser-roi
+specification*, Clock gating in release 2.0). The floorplans, SRAM positions and power grids are
+the released levels'.
+
+What changes for the chip:
+
+- Nothing at the ports or in software. The register map, the resets, the scan ports and the way to
+  shift are those of release 1.1, and ``scan_en`` high opens every clock gate, the new ones
+  included.
+- Both layouts are new. Each abstract keeps its level's outline, pin shapes, pin positions, pin
+  order and obstructions, while the antenna figures of its pins come from the new layout. The
+  cells inside are still ``roi_partition`` and ``fraser_roi``.
+- The timing views are new: the netlists, the SPEF and the nine Liberty views of each level come
+  from the new layouts, timed with the released levels' constraints. The clock trees are new too,
+  so the insertion figures in Clocks above belong to release 1.0. Release 2.0 is held to the same
+  5.1 ns insertion and 0.7 ns skew, and its clock network's slew to 0.4 ns at the slow corner
+  (``make own-checks-lp``, run 021).
+
+``make handoff`` writes release 2.0's sets beside the others, in ``build/handoff/roi_partition_lp/``
+and ``build/handoff/fraser_roi_lp/``, with the content of the table in Hand-off set and file names
+starting with the level's name. The top's views and its hand-off sessions read
+``roi_partition_lp``'s views of the same mode and corner. A chip that takes release 2.0 therefore
+replaces the files of both levels, and must not mix release 2.0's top with an earlier partition's
+views, or the other way round.
+
+Both levels are judged by sign-off configurations of their own, ``roi_partition_lp`` and
+``fraser_roi_lp``, which take the released levels' locked limits and add goals: power, at least
+0.2 ns of setup and 0.05 ns of hold slack, a primitive latency of 8 cycles and at least 990
+waveform words per 1,000 cycles.
+
+**Power.** In the workload run release 2.0 draws |P_PART| mW in one partition and |P_TOTAL| mW in
+the whole block, |P_TOP| mW of it in the top's own logic (run 021). Release 1.1 draws 16.7 mW,
+102.4 mW and 35.6 mW (run 019), and the goals are at most 15.0 mW a partition and 80 mW for the
+block. The SRAMs are accessed as in release 1.1, and their share is still an estimate. The figures
+belong to the testbench's workload, with every channel busy, and a chip's own traffic will give
+others. The static drop of both levels is judged against the limits of release 1.1.
+
+
 Checks by level
 ---------------
 
