@@ -5,8 +5,10 @@ The specification was reviewed before design work began, by working concrete cas
 and recomputing its budgets. Each finding below held, and its fix is part of the specification.
 S2-1 to S2-6 come from a second review, in which the fixed plan was worked through again. ECO-1 to
 ECO-3 come from the review of the channel-mask ECO plan (release 1.1), in which the released
-specification, interface and top RTL were worked through with the plan. Each row names the run that
-covers it and that run's result.
+specification, interface and top RTL were worked through with the plan. LP-1 to LP-4 come from the
+review of the low-power respin plan (release 2.0), which was read against the requirements and the
+released specification, interface and RTL of the units it changes, with cases worked through it.
+Each row names the run that covers it and that run's result.
 
 .. list-table::
    :header-rows: 1
@@ -245,3 +247,50 @@ covers it and that run's result.
        before.
      - ``+test=mask_burst`` of the ECO's bench, PRIM_DROP and the order of the unmasked
        primitives against the model (run 019, pass)
+   * - LP-1
+     - A receiver entry gated on valid and ready loses words in flight. A primitive receiver with its
+       output stalled takes w0 and w1 and drops ready after the second edge, but the partition's registered
+       copy of ready is still high, so w2 and w3 arrive with ready low. Gated on ready, entries 2
+       and 3 keep their old words while the write pointer moves on, and after the stall the merger
+       sends words written four loads earlier. A waveform receiver (8 entries, ready low from 6
+       words held) loses entries 6 and 7 the same way, in the workload run itself.
+     - high
+     - Each entry's gate opens on the receiver's own write term, ``in_valid`` with the write pointer
+       on that entry, and ready never enters it. The partition's descriptor slots open on
+       ``desc_valid`` alone for the same reason.
+     - ``+test=burst``, ``+test=random_ready`` and ``+test=workload`` of the locked bench on the
+       respin's RTL and final netlists in sign-off (run 021); ``scripts/lp1_variant.sh``, whose copy
+       gated on valid and ready fails six of twelve runs (workload, burst, random_ready seed 1, age,
+       collision, mode_switch)
+   * - LP-2
+     - The plan's SRAM item, to keep only the 256x32 accesses that a sample needs, saved nothing. Its
+       wrapper already enables each port only for its access, and each sample needs both reads and
+       both writes. Read literally, the item also dropped the 64 clear writes after
+       ``rst_n``, and after ``rst_n`` alone in mid-traffic each channel's first sample would then be
+       subtracted from a stale pedestal.
+     - high
+     - The SRAMs keep their enables, the clear writes included. Only the filter's 194 stage flops
+       are gated to the sample rate, and the goals are set from the groups that can be gated: at
+       most 15.0 mW a partition and 80 mW for the block.
+     - ``+test=reset_core`` of the locked bench, and the partition's power goal in its sign-off
+       (run 021)
+   * - LP-3
+     - The plan's table of the top's power named the clock buffers, the map's window rings and the
+       merger's receivers, but left out the merger's output stages, the map's other state, the
+       queue, the counters and the combinational logic. Its rows fell short of the top's own power,
+       so the cut needed at the top looked smaller than it is.
+     - medium
+     - The table gives those groups a row, and the top's own logic has a budget of at most 20 mW,
+       against 35.6 mW in release 1.1 (run 019).
+     - power per unit and cell group, before and after, from sign-off's per-instance power (run
+       record 020)
+   * - LP-4
+     - The plan allowed a stronger clock gate where a gate stops a large subtree, but the kit has
+       only ``sg13g2_slgcp_1`` and ``sg13g2_lgcp_1``, both of drive 1. A gate moved toward the root
+       would drive a long net alone, as the transfer word's gate of release 1.1 does, with a
+       0.910 ns slew at its mid buffers' inputs (run 019).
+     - medium
+     - Each gate drives one ``sg13g2_buf_4`` placed beside it, which drives the gate's subtree, and
+       that stage is counted in the insertion and skew budgets.
+     - own clock-tree check (``make own-checks-lp``) on both new levels: insertion, skew and the
+       worst clock-network slew at slow, limit 0.4 ns (run 021)
