@@ -248,12 +248,12 @@ Each row names the run that covers it and that run's result.
      - ``+test=mask_burst`` of the ECO's bench, PRIM_DROP and the order of the unmasked
        primitives against the model (run 019, pass)
    * - LP-1
-     - A receiver entry gated on valid and ready loses words in flight. A primitive receiver with its
-       output stalled takes w0 and w1 and drops ready after the second edge, but the partition's registered
-       copy of ready is still high, so w2 and w3 arrive with ready low. Gated on ready, entries 2
-       and 3 keep their old words while the write pointer moves on, and after the stall the merger
-       sends words written four loads earlier. A waveform receiver (8 entries, ready low from 6
-       words held) loses entries 6 and 7 the same way, in the workload run itself.
+     - A receiver entry gated on valid and ready loses words in flight. A primitive receiver with
+       its output stalled takes w0 and w1 and drops ready after the second edge, but the partition's
+       registered copy of ready is still high, so w2 and w3 arrive with ready low. Gated on ready,
+       entries 2 and 3 keep their old words while the write pointer moves on, and after the stall
+       the merger sends words written four loads earlier. A waveform receiver (8 entries, ready low
+       from 6 words held) loses entries 6 and 7 the same way, in the workload run itself.
      - high
      - Each entry's gate opens on the receiver's own write term, ``in_valid`` with the write pointer
        on that entry, and ready never enters it. The partition's descriptor slots open on
@@ -263,15 +263,15 @@ Each row names the run that covers it and that run's result.
        gated on valid and ready fails six of twelve runs (workload, burst, random_ready seed 1, age,
        collision, mode_switch)
    * - LP-2
-     - The plan's SRAM item, to keep only the 256x32 accesses that a sample needs, saved nothing. Its
-       wrapper already enables each port only for its access, and each sample needs both reads and
-       both writes. Read literally, the item also dropped the 64 clear writes after
-       ``rst_n``, and after ``rst_n`` alone in mid-traffic each channel's first sample would then be
+     - The plan's SRAM item, to keep only the 256x32 accesses that a sample needs, saved nothing.
+       Its wrapper already enables each port only for its access, and each sample needs both reads
+       and both writes. Read literally, the item also dropped the 64 clear writes after ``rst_n``,
+       and after ``rst_n`` alone in mid-traffic each channel's first sample would then be
        subtracted from a stale pedestal.
      - high
-     - The SRAMs keep their enables, the clear writes included. Only the filter's 194 stage flops
-       are gated to the sample rate, and the goals are set from the groups that can be gated: at
-       most 15.0 mW a partition and 80 mW for the block.
+     - The SRAMs keep their enables, the clear writes included. The filter's registers are gated
+       instead, its 194 stage flops to the sample rate, and the goals are set from the groups that
+       can be gated: at most 15.0 mW a partition and 80 mW for the block.
      - ``+test=reset_core`` of the locked bench, and the partition's power goal in its sign-off
        (run 021)
    * - LP-3

@@ -12,10 +12,10 @@ registers and the 128 mask bits of the configuration word. The ports of both lev
 their timing are those of release 1.0, and the partition is unchanged.
 
 The page also describes release 2.0, the low-power respin of both levels (``roi_partition_lp`` and
-``fraser_roi_lp``). Release 2.0 has no port changes and no functional change: its ports, their order,
-widths, edges and timing budgets, the registers, formats and latencies are those of release 1.1, and
-every output is cycle for cycle the same for every input sequence. What changes for a user is the
-set of timing views, which are new files from the new layouts, and the power, which is lower
+``fraser_roi_lp``). Release 2.0 has no port changes and no functional change. Its ports, their
+order, widths, edges and timing budgets, the registers, formats and latencies are those of release
+1.1, and every output is cycle for cycle the same for every input sequence. What changes for a user
+is the set of timing views, which are new files from the new layouts, and the power, which is lower
 (*Chip integration*, Release 2.0).
 
 
