@@ -863,14 +863,16 @@ a mux-D scan flop on one of the level's chains.
 
 That is 114 new gates at the top and 27 in each partition.
 
-**Enables.** Each enable is exactly the condition under which release 1.1 loads the registers
-behind the gate. A closed gate keeps the registers' values, which is what release 1.1 does while
-its load enable is low, so the next state is the same in every cycle. The registers behind a gate
+**Enables.** Each enable is exactly the condition under which the registers behind the gate load.
+Outside the map that is release 1.1's load enable of those registers, and in the map it is the
+round start for the coincidence bits and cycle k of a round for entry k. A closed gate keeps the
+registers' values, which is what release 1.1 does while its load enable is low, so the next state
+is the same in every cycle. The registers behind a gate
 no longer test the load condition themselves, so an enable must be neither narrower nor wider than
 the load: a narrower one would miss a load, and a wider one would load a value that release 1.1
 holds. Where a register has several loads, the gate opens on any of them and the register picks
-among them in the priority of release 1.1 (the prim_fifo output takes a pop before a bypass, for
-example). Every reset behind a new gate is asynchronous, so ``rst_n`` clears those registers with
+among them in the priority of release 1.1 (the retrieval's window registers take a new window
+before they step on a read, for example). Every reset behind a new gate is asynchronous, so ``rst_n`` clears those registers with
 their gates closed.
 
 **Receivers.** A receiver's entry gate opens on ``in_valid`` alone, never on ready. Ready is
