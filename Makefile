@@ -317,6 +317,19 @@ $(LP_SRC)/applied.sig: $(BUILD)/lp/sources.sig
 	cp -r lp/rtl $(LP_SRC)/
 	cp $< $@
 
+# Release 1.1's partition and top with every module renamed, as the reference of the respin's
+# comparison benches
+LP_REFERENCE = $(BUILD)/lp/reference
+LP_REFERENCE_SUFFIX = _r11
+
+.PHONY: lp-reference
+lp-reference: $(LP_REFERENCE)/copied.sig
+$(LP_REFERENCE)/copied.sig: $(ECO_SRC)/applied.sig scripts/reference_copy.py
+	rm -rf $(LP_REFERENCE)
+	python3 scripts/reference_copy.py --suffix $(LP_REFERENCE_SUFFIX) --out $(LP_REFERENCE) \
+	  --keep 'RM_IHPSG13_*' --keep 'sg13g2_*' $(ECO_SRC)/rtl/common $(ECO_SRC)/rtl/partition $(ECO_SRC)/rtl/top
+	cp $< $@
+
 # The respin levels' GDS: each final layout with the cells', SRAMs' and respin partition's layouts
 roi_partition_lp_GDS_LEFS = $(roi_partition_GDS_LEFS)
 roi_partition_lp_GDS_CELLS = $(roi_partition_GDS_CELLS)
@@ -330,7 +343,7 @@ lp: $(BUILD)/fraser_roi_lp/final.gds views-fraser_roi_lp
 lp-partition: $(BUILD)/roi_partition_lp/final.gds views-roi_partition_lp
 place-lp: $(BUILD)/roi_partition_lp/place.def $(BUILD)/fraser_roi_lp/place.def
 
-signoff-roi_partition_lp: lp-partition lp-sources
+signoff-roi_partition_lp: lp-partition lp-sources lp-reference
 	$(SIGNOFF) run signoff/roi_partition_lp.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/roi_partition_lp
 # The respin top's power counts its partitions at their own sign-off run's figure
 signoff-fraser_roi_lp: lp lp-sources
