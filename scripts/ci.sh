@@ -65,6 +65,9 @@ step handoff_timing python3 -m unittest discover -s tests -p 'test_handoff_timin
 # channel-mask ECO scripts: the cone patch on a small netlist, and their failures on bad input
 step eco_scripts "${PYTHON_EXE:-python3}" -m unittest discover -s tests -p 'test_eco_cones.py' -v
 
+# reference copy of release 1.1 for the comparison benches, and its failure on an unknown module
+step reference_copy python3 -m unittest discover -s tests -p 'test_reference_copy.py' -v
+
 # lock of the released configurations, whose sources no longer change
 released_lock() {
     local config status=0
@@ -79,8 +82,9 @@ step lock released_lock
 step eco_sources make eco-sources
 step eco_model python3 -m unittest discover -s build/eco/src/model -p 'test_*.py'
 
-# release 2.0: lock, design and the testbench on its sources, with coverage and mutants
-step lp_sources make lp-sources
+# release 2.0: lock, design and the testbenches on its sources, the comparison benches reading
+# release 1.1 renamed, with coverage and mutants
+step lp_sources make lp-sources lp-reference
 step bench_top_lp signoff_partial "$out/bench_top_lp" run signoff/fraser_roi_lp.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_top_lp"
 step bench_partition_lp signoff_partial "$out/bench_partition_lp" run signoff/roi_partition_lp.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_partition_lp"
 

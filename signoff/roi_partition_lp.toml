@@ -67,6 +67,27 @@ what = "unread_input"
 names = ["desc_start[0]", "test_mode"]
 reason = "windows start on even periods, so the start's bit 0 is never read; test_mode is a port of every copy for the top's test wiring and has no function inside"
 
+# Release 2.0 against release 1.1 (make lp-reference), cycle by cycle on random inputs, with the
+# late ADC samples, long pulses, read-back and mid-run resets that the main bench leaves out
+[[extra_bench]]
+top = "partition_compare_tb"
+files = ["$build/lp/reference/clock_gate.sv",
+         "$build/lp/reference/reset_sync.sv",
+         "$build/lp/reference/stream_rx.sv",
+         "$build/lp/reference/sync_2ff.sv",
+         "$build/lp/reference/adc_capture.sv",
+         "$build/lp/reference/hit_finder.sv",
+         "$build/lp/reference/ped_filter.sv",
+         "$build/lp/reference/prim_fifo.sv",
+         "$build/lp/reference/retrieval.sv",
+         "$build/lp/reference/roi_partition.sv",
+         "$build/lp/reference/sample_buffer.sv",
+         "$build/lp/reference/slot_valid.sv",
+         "$build/lp/reference/sram_256x32.sv",
+         "$build/lp/reference/sram_512x32.sv",
+         "lp/tb/partition_compare_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+12", "+seed=3"]
+
 # The build folder, so that a trial build can be judged with -D build=FOLDER
 [vars]
 build = "build"
