@@ -21,23 +21,13 @@ set signoff_views 1
 # is then sized to its load, from buf_4 up, with the slow corner's slew under 0.16 ns, well under the
 # 150 ps limit at typical. Sizing the leaves from buf_1 spread the registers' clock arrival to
 # 0.48 ns and sizing every level to 0.69 ns, against 0.34 ns as built and 0.40 ns from buf_4 up.
-# Timing repair would size the tree again for skew, so the tree stays as built through the later
-# stages. The scan clock's way from its port to the mux was buffered as data, with a 1.1 ns slew at
-# the mux in scan shift, so its chain is sized as a clock.
-set cts_options {-no_inverters}
-set clock_gate_buffer sg13g2_buf_4
-set clock_buffer_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_sizing_leaves 1
-set clock_slew_aim 0.16
-set keep_clock_tree 1
-set clock_port_chains {scan_clk}
-
 # Timing repair
-# Sign-off's goal keeps 0.2 ns of setup, so the placed and globally routed block is repaired to
-# 0.3 ns. Repair on the routed block only sizes cells: its buffer removal merged nets whose old
-# wires then left 36 opens.
-set setup_margin 0.3
+# Release 1.1 kept 0.53 ns of setup at sign-off, so the placed and globally routed block is repaired
+# to 0.55 ns. Repair on the routed block only sizes cells: its buffer removal merged nets whose old
+# wires then left opens.
+set setup_margin 0.55
 
 # ECO on the routed block
-set eco_setup_margin 0.25
+set eco_setup_margin 0.55
 set eco_setup_options {-sequence size}
+set eco_rounds 3

@@ -15,11 +15,17 @@ set clock_gate_buffer sg13g2_buf_4
 set keep_clock_tree 1
 
 # Timing repair
-# Sign-off's goal keeps 0.2 ns of setup, so the placed and globally routed block is repaired to
-# 0.3 ns. Repair on the routed block only sizes cells: its buffer removal merged nets whose old
-# wires then left 36 opens.
-set setup_margin 0.3
+# Release 1.1 kept 0.39 ns of setup at sign-off, and the flow's slack on sign-off's views now reads
+# within 0.01 ns of sign-off's, so the placed and globally routed block is repaired to 0.4 ns.
+# Repair on the routed block only sizes cells: its buffer removal merged nets whose old wires then
+# left 36 opens.
+set setup_margin 0.4
 
 # ECO on the routed block
-set eco_setup_margin 0.25
+# The first respin layout ended at 0.037 ns of hold at fast, on the filter's SRAM write data, after
+# a round that saw 0.129 ns and so repaired no hold. Every round now repairs hold below 0.15 ns, in
+# three rounds.
+set eco_setup_margin 0.4
 set eco_setup_options {-sequence size}
+set eco_hold_floor 0.15
+set eco_rounds 3
