@@ -346,5 +346,5 @@ place-lp: $(BUILD)/roi_partition_lp/place.def $(BUILD)/fraser_roi_lp/place.def
 signoff-roi_partition_lp: lp-partition lp-sources lp-reference
 	$(SIGNOFF) run signoff/roi_partition_lp.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/roi_partition_lp
 # The respin top's power counts its partitions at their own sign-off run's figure
-signoff-fraser_roi_lp: lp lp-sources
+signoff-fraser_roi_lp: lp lp-sources lp-reference
 	$(SIGNOFF) run signoff/fraser_roi_lp.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fraser_roi_lp

@@ -111,6 +111,27 @@ files = ["build/lp/src/tb/fraser_roi_tb.sv"]
 plusargs = ["+test=mask_track", "+test=mask_burst", "+test=mask_regs +verilator+rand+reset+2 +verilator+seed+6",
             "+test=workload_masked"]
 
+# The respin partition against release 1.1's (make lp-reference), cycle by cycle on random inputs, with the
+# late ADC samples, long pulses, read-back and mid-run resets that the main bench leaves out
+[[extra_bench]]
+top = "partition_compare_tb"
+files = ["$build/lp/reference/clock_gate.sv",
+         "$build/lp/reference/reset_sync.sv",
+         "$build/lp/reference/stream_rx.sv",
+         "$build/lp/reference/sync_2ff.sv",
+         "$build/lp/reference/adc_capture.sv",
+         "$build/lp/reference/hit_finder.sv",
+         "$build/lp/reference/ped_filter.sv",
+         "$build/lp/reference/prim_fifo.sv",
+         "$build/lp/reference/retrieval.sv",
+         "$build/lp/reference/roi_partition.sv",
+         "$build/lp/reference/sample_buffer.sv",
+         "$build/lp/reference/slot_valid.sv",
+         "$build/lp/reference/sram_256x32.sv",
+         "$build/lp/reference/sram_512x32.sv",
+         "lp/tb/partition_compare_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+12", "+seed=3"]
+
 # The build folder, so that a trial build can be judged with -D build=FOLDER
 [vars]
 build = "build"
