@@ -1,0 +1,27 @@
+# The respin top's DRC with the kit's extra rules and the respin partitions read inside, as a run of
+# its own beside the whole sign-off, like the released top's. Run it with --only drc, from a
+# checkout whose build folder holds no sign-off run of the partition.
+include = "signoff/fraser_roi.limits.toml"
+design = "lp/fraser_roi.json"
+patience = 3
+
+[files]
+synth = "$build/fraser_roi_lp/synth.v"
+def = "$build/fraser_roi_lp/final.def"
+gds = "$build/fraser_roi_lp/final.gds"
+
+[decks]
+extra_rules = true
+
+[[macro]]
+name = "roi_partition"
+lef = "$build/roi_partition_lp/roi_partition_lp.lef"
+gds = "$build/roi_partition_lp/final.gds"
+lib = { slow = "$build/roi_partition_lp/roi_partition_lp_slow.lib", typical = "$build/roi_partition_lp/roi_partition_lp_typ.lib", fast = "$build/roi_partition_lp/roi_partition_lp_fast.lib" }
+
+[[mode]]
+name = "func_a"
+sdc = ["constraints/fraser_roi/func_a.sdc"]
+
+[vars]
+build = "build"
