@@ -13,6 +13,9 @@ foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} 
 if {$level eq "fraser_roi"} {
     read_lef $build/roi_partition/roi_partition.lef
 }
+if {$level eq "fraser_roi_lp"} {
+    read_lef $build/roi_partition_lp/roi_partition_lp.lef
+}
 read_def $build/$level/final.def
 
 # Cells, macros and signal wires; the supply grid would hide the logic
