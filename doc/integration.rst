@@ -419,7 +419,7 @@ What changes for the chip:
   from the new layouts, timed with the released levels' constraints. The clock trees are new too,
   so the insertion figures in Clocks above belong to release 1.0. Release 2.0 is held to the same
   5.1 ns insertion and 0.7 ns skew, and its clock network's slew to 0.4 ns at the slow corner
-  (``make own-checks-lp``, run 021).
+  (``make own-checks-lp``, run 022).
 
 ``make handoff`` writes release 2.0's sets beside the others, in ``build/handoff/roi_partition_lp/``
 and ``build/handoff/fraser_roi_lp/``, with the content of the table in Hand-off set and file names
@@ -434,7 +434,7 @@ Both levels are judged by sign-off configurations of their own, ``roi_partition_
 waveform words per 1,000 cycles.
 
 **Power.** In the workload run release 2.0 draws |P_PART| mW in one partition and |P_TOTAL| mW in
-the whole block, |P_TOP| mW of it in the top's own logic (run 021). Release 1.1 draws 16.7 mW,
+the whole block, |P_TOP| mW of it in the top's own logic (run 022). Release 1.1 draws 16.7 mW,
 102.4 mW and 35.6 mW (run 019), and the goals are at most 15.0 mW a partition and 80 mW for the
 block. The SRAMs are accessed as in release 1.1, and their share is still an estimate. The figures
 belong to the testbench's workload, with every channel busy, and a chip's own traffic will give
