@@ -330,6 +330,13 @@ $(LP_REFERENCE)/copied.sig: $(ECO_SRC)/applied.sig scripts/reference_copy.py
 	  --keep 'RM_IHPSG13_*' --keep 'sg13g2_*' $(ECO_SRC)/rtl/common $(ECO_SRC)/rtl/partition $(ECO_SRC)/rtl/top
 	cp $< $@
 
+# Release 2.0's top against release 1.1's, cycle by cycle on random inputs, four seeds. DUT_ROOT
+# points the bench at another copy of release 2.0's sources, for a trial of a fault.
+DUT_ROOT ?= $(LP_SRC)
+.PHONY: compare-top
+compare-top: lp-sources lp-reference
+	DUT_ROOT=$(DUT_ROOT) REFERENCE_ROOT=$(LP_REFERENCE) BUILD_DIR=$(BUILD)/top_compare bash scripts/run_top_compare.sh
+
 # The respin levels' GDS: each final layout with the cells', SRAMs' and respin partition's layouts
 roi_partition_lp_GDS_LEFS = $(roi_partition_GDS_LEFS)
 roi_partition_lp_GDS_CELLS = $(roi_partition_GDS_CELLS)

@@ -88,6 +88,9 @@ step lp_sources make lp-sources lp-reference
 step bench_top_lp signoff_partial "$out/bench_top_lp" run signoff/fraser_roi_lp.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_top_lp"
 step bench_partition_lp signoff_partial "$out/bench_partition_lp" run signoff/roi_partition_lp.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_partition_lp"
 
+# release 2.0's top against release 1.1's, cycle by cycle on random inputs
+step compare_top make compare-top
+
 # clock-switch testbench and the four-state check after reset, on the released and release 2.0's sources
 step clock_switch env BUILD_DIR="$out/clock_switch" bash scripts/run_clk_switch.sh
 step xcheck make xcheck
