@@ -40,6 +40,12 @@ Run  Level           Stage reached       WNS (ns)  TNS (ns)  Hold (ns)          
 019  roi_partition   sign-off, PASS      +0.393    0         +0.071                0         0      386,366
 019  fraser_roi      sign-off, PASS      +0.513    0         +0.135                0         0      772,288
 019  fraser_roi_eco  sign-off, PASS      +0.532    0         +0.136                0         0      826,982
+020  roi_partition   comparison bench    n/a       n/a       n/a                   n/a       n/a    n/a
+021  roi_partition   sign-off, trial     +0.327    0         +0.037 (fast)         0         n/a    372,720
+021  roi_partition   sign-off, trial     +0.465    0         +0.139                0         n/a    378,760
+021  fraser_roi      sign-off groups     +0.477    0         +0.129                0         n/a    see run
+@ROWS022@
+023  fraser_roi      comparison bench    n/a       n/a       n/a                   n/a       n/a    n/a
 ===  ==============  ==================  ========  ========  ====================  ========  =====  ==========
 
 Run 007's DRC column is the router's count. Its whole run was stopped during DRC and LVS and gave
@@ -71,3 +77,12 @@ it in three trial sign-off runs of ``signoff/fraser_roi_eco.toml`` (A and B whol
 whose ``levels`` check failed on a stale partition run in that build folder; run 019 is the release
 build of commit cd0d391 from a clean clone, signed off with ``make signoff SIGNOFF_FLAGS=--record``:
 the partition and the released top byte-identical to run 017, and the ECO top (release 1.1).
+
+Run 020 compares release 2.0's partition RTL with release 1.1's, cycle by cycle on random inputs;
+run 021 made the low-power respin (release 2.0) in the working checkout, and its rows are trial
+sign-off runs of the respin levels (``roi_partition_lp``, ``fraser_roi_lp``): the partition twice,
+before and after the last flow settings, the first with a stale GDS, so without DRC and LVS
+figures, and the top's timing groups on a top built with release 1.1's partition RTL. Run 022 is
+the release build of commit dcb5ea1 from a clean clone, signed off with ``make signoff
+SIGNOFF_FLAGS=--record``: the released levels byte-identical to runs 017 and 019, and both respin
+levels. Run 023 compares release 2.0's top with release 1.1's on random inputs.

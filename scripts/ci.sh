@@ -96,8 +96,8 @@ step clock_switch env BUILD_DIR="$out/clock_switch" bash scripts/run_clk_switch.
 step xcheck make xcheck
 step xcheck_lp make xcheck-lp
 
-# a real wrap of the 16-bit period count, too long for sign-off's bench list
-step period_wrap env BUILD_DIR="$out/period_wrap" bash scripts/run_period_wrap.sh
+# a real wrap of the 16-bit period count, too long for sign-off's bench list, on release 2.0's RTL
+step period_wrap env BUILD_DIR="$out/period_wrap" RTL_ROOT="$PWD/build/lp/src" bash scripts/run_period_wrap.sh
 
 # released levels through global placement, with the partition's views at every corner, which the
 # top reads; the views come from the routed partition, so both levels run their whole flow
