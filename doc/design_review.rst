@@ -281,7 +281,7 @@ Each row names the run that covers it and that run's result.
        so the cut needed at the top looked smaller than it is.
      - medium
      - The table gives those groups a row, and the top's own logic has a budget of at most 20 mW,
-       against 35.6 mW in release 1.1 (run 019).
+       against 35.8 mW in release 1.1 (run 019).
      - power per unit and cell group, before and after, from sign-off's per-instance power (run
        022, ``scripts/power_groups.py``)
    * - LP-4

@@ -433,9 +433,9 @@ Both levels are judged by sign-off configurations of their own, ``roi_partition_
 0.2 ns of setup and 0.05 ns of hold slack, a primitive latency of 8 cycles and at least 990
 waveform words per 1,000 cycles.
 
-**Power.** In the workload run release 2.0 draws |P_PART| mW in one partition and |P_TOTAL| mW in
-the whole block, |P_TOP| mW of it in the top's own logic (run 022). Release 1.1 draws 16.7 mW,
-102.4 mW and 35.6 mW (run 019), and the goals are at most 15.0 mW a partition and 80 mW for the
+**Power.** In the workload run release 2.0 draws 12.1 mW in one partition and 59.0 mW in
+the whole block, 10.7 mW of it in the top's own logic (run 022). Release 1.1 draws 16.7 mW,
+102.4 mW and 35.8 mW (run 019), and the goals are at most 15.0 mW a partition and 80 mW for the
 block. The SRAMs are accessed as in release 1.1, and their share is still an estimate. The figures
 belong to the testbench's workload, with every channel busy, and a chip's own traffic will give
 others. The static drop of both levels is judged against the limits of release 1.1.

@@ -677,7 +677,7 @@ Our own script measures it on the final layout.
 
 Release 2.0 keeps both grids. In the workload run it must draw at most 15.0 mW in a partition and
 80 mW in the whole block, against 16.7 mW and 102.4 mW for release 1.1 (run 019). The top's own
-logic therefore has at most 20 mW, against 35.6 mW. The SRAM figures stay estimates, and no saving
+logic therefore has at most 20 mW, against 35.8 mW. The SRAM figures stay estimates, and no saving
 may come from a change of workload, period, corner or SRAM model.
 
 

@@ -89,14 +89,14 @@ ignored. Sizing after the builder was tried on the top's clock-tree stage, with 
 (clock power from the timer's report at slow with default activity, spread of the top registers'
 clock arrival at slow):
 
-=======================================  ==========  ===========
+=======================================  ===========  ==========
 Top tree                                 Spread (ns)  Clock (mW)
-=======================================  ==========  ===========
+=======================================  ===========  ==========
 as built                                 0.335        1.90
-every level sized from buf_1              0.691        1.16
-leaves sized from buf_1                   0.481        1.43
-leaves sized from buf_4 (taken)           0.398        1.51
-=======================================  ==========  ===========
+every level sized from buf_1             0.691        1.16
+leaves sized from buf_1                  0.481        1.43
+leaves sized from buf_4 (taken)          0.398        1.51
+=======================================  ===========  ==========
 
 The same at the partition, whose builder already drives its leaves with ``buf_2`` and small
 inverters: sizing after it spread the arrival from 0.136 to 0.706 ns for no gain (1.88 against
