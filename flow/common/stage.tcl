@@ -121,6 +121,7 @@ set clock_buffer_sizes {}
 set clock_slew_aim 0.2
 set clock_sizing_leaves 0
 set clock_port_chains {}
+set clock_gate_reach {}
 set clock_port_buffer sg13g2_buf_8
 set keep_clock_tree 0
 set cts_options {}
@@ -148,27 +149,42 @@ proc shape_clock_tree {} {
 # A clock port that is data in other modes reaches its muxes through the port buffer and repeaters
 # sized for data. Each buffer of those chains takes the given cell, and its net is made a clock net.
 proc size_port_chain {port cell} {
-    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set nets [port_chain_nets $port]
     set sized 0
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} continue
-            set inst [$term getInst]
-            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-            replace_cell [$inst getName] $cell
-            set output [[$inst findITerm X] getNet]
-            $output setSigType CLOCK
-            lappend nets $output
-            incr sized
-        }
+    foreach name $nets {
+        set net [[ord::get_db_block] findNet $name]
+        $net setSigType CLOCK
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        replace_cell [[$driver getInst] getName] $cell
+        incr sized
     }
     puts "clock port $port: $sized buffers of its chain sized"
 }
 
+# Names of the nets from a port through the buffers behind it
+proc port_chain_nets {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set queue [list $net]
+    set names [list [$net getName]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set inst [$term getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm X] getNet]
+            lappend queue $output
+            lappend names [$output getName]
+        }
+    }
+    return $names
+}
+
 # Timing repair sizes clock buffers for skew, which undid the sizing above. A level that keeps its
-# tree marks every buffer and inverter on a clock net untouchable in each stage.
+# tree marks every buffer and inverter on a clock net untouchable in each stage, and the nets of each
+# clock port's chain too, since setup repair in a functional mode buffered that chain again as data.
 proc hold_clock_tree {} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -181,10 +197,16 @@ proc hold_clock_tree {} {
     }
     if {[llength $cells]} { set_dont_touch $cells }
     puts "clock tree: [llength $cells] cells kept"
+    foreach port $::clock_port_chains {
+        set nets [port_chain_nets $port]
+        set_dont_touch [get_nets $nets]
+        puts "clock tree: [llength $nets] nets of $port's chain kept"
+    }
 }
 
 # A gate has the drive of the kit's smallest cells, so each gate drives one buffer, placed beside
-# it, and that buffer drives the gate's subtree. Its name is the gate's with every other character
+# it, and that buffer drives the gate's subtree. Where the builder's own buffer already stands
+# alone on the gate's output, it serves, unless it lies further than clock_gate_reach (um) away. Its name is the gate's with every other character
 # made an underscore, since escaped brackets broke sign-off's SPEF.
 proc buffer_clock_gates {buffer} {
     set block [ord::get_db_block]
@@ -194,8 +216,12 @@ proc buffer_clock_gates {buffer} {
         set net [[$inst findITerm GCLK] getNet]
         if {$net eq "NULL"} continue
         set loads [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? [continue] : $term }}]
-        if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
         lassign [[$inst findITerm GCLK] getAvgXY] found x y
+        if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            lassign [[lindex $loads 0] getAvgXY] found load_x load_y
+            set distance [microns [expr {abs($load_x - $x) + abs($load_y - $y)}]]
+            if {$::clock_gate_reach eq {} || $distance <= $::clock_gate_reach} continue
+        }
         regsub -all {[^A-Za-z0-9_]+} [$inst getName] _ name
         insert_buffer -buffer_cell $buffer -net [$net getName] -location [list [microns $x] [microns $y]] \
             -buffer_name ${name}_clock -net_name ${name}_clock
