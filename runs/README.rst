@@ -44,8 +44,13 @@ Run  Level           Stage reached       WNS (ns)  TNS (ns)  Hold (ns)          
 021  roi_partition   sign-off, trial     +0.327    0         +0.037 (fast)         0         n/a    372,720
 021  roi_partition   sign-off, trial     +0.465    0         +0.139                0         n/a    378,760
 021  fraser_roi      sign-off groups     +0.477    0         +0.129                0         n/a    see run
-@ROWS022@
+022  roi_partition   sign-off, PASS      +0.393    0         +0.071                0         0      386,366
+022  fraser_roi      sign-off, PASS      +0.513    0         +0.135                0         0      772,288
+022  fraser_roi_eco  sign-off, PASS      +0.532    0         +0.136                0         0      826,982
+022  roi_part._lp    sign-off, PASS      +0.465    0         +0.139                0         0      378,761
+022  fraser_roi_lp   sign-off, PASS      +1.024    0         +0.111 (shift, fast)  0         0      811,607
 023  fraser_roi      comparison bench    n/a       n/a       n/a                   n/a       n/a    n/a
+024  fraser_roi_lp   sign-off groups     +0.725    0         +0.143                0         n/a    see run
 ===  ==============  ==================  ========  ========  ====================  ========  =====  ==========
 
 Run 007's DRC column is the router's count. Its whole run was stopped during DRC and LVS and gave
@@ -85,4 +90,6 @@ before and after the last flow settings, the first with a stale GDS, so without 
 figures, and the top's timing groups on a top built with release 1.1's partition RTL. Run 022 is
 the release build of commit dcb5ea1 from a clean clone, signed off with ``make signoff
 SIGNOFF_FLAGS=--record``: the released levels byte-identical to runs 017 and 019, and both respin
-levels. Run 023 compares release 2.0's top with release 1.1's on random inputs.
+levels. Run 023 compares release 2.0's top with release 1.1's on random inputs. Run 024 rebuilt
+the respin top on the working checkout with its clock-tree settings restored (commit 4b78446),
+judged in sign-off's timing groups and our own checks.
