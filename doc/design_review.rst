@@ -293,4 +293,7 @@ Each row names the run that covers it and that run's result.
      - Each gate drives one ``sg13g2_buf_4`` placed beside it, which drives the gate's subtree, and
        that stage is counted in the insertion and skew budgets.
      - own clock-tree check (``make own-checks-lp``) on both new levels: insertion, skew and the
-       worst clock-network slew at slow, limit 0.4 ns (run 022)
+       worst clock-network slew at slow, limit 0.4 ns. Run 022 passes at the partition and fails
+       at the top, which was built without its clock-tree settings (0.462 ns behind a gate whose
+       builder's buffer lay far away); in run 024 each gate got its own buffer and the slew
+       behind the gates passes, while skew (0.733 ns) and one leaf's slew (0.453 ns) fail. Open.
