@@ -162,7 +162,40 @@ final layout as the flow does, one session a mode and corner, and ``scripts/slac
 that against sign-off's worst setup (with output and recovery checks) and hold (with output and
 removal checks):
 
-@FLOW_SLACK@
+The respin partition:
+
+==========  ======  ==========  ==============  ==========  =========  =============  ==========
+Mode        Corner  Flow setup  Sign-off setup  Difference  Flow hold  Sign-off hold  Difference
+==========  ======  ==========  ==============  ==========  =========  =============  ==========
+func_a      slow    +0.415      +0.465          -0.050      +0.293     +0.293         +0.000    
+func_a      typ     +1.829      +1.837          -0.008      +0.218     +0.220         -0.002    
+func_a      fast    +2.584      +2.587          -0.003      +0.139     +0.139         -0.000    
+func_b      slow    +1.426      +1.506          -0.080      +0.293     +0.293         +0.000    
+func_b      typ     +2.839      +2.848          -0.009      +0.218     +0.220         -0.002    
+func_b      fast    +3.594      +3.598          -0.004      +0.139     +0.139         -0.000    
+scan_shift  slow    +15.772     +15.853         -0.081      +0.293     +0.293         +0.000    
+scan_shift  typ     +17.186     +17.194         -0.008      +0.218     +0.220         -0.002    
+scan_shift  fast    +17.941     +17.944         -0.003      +0.139     +0.139         -0.000    
+==========  ======  ==========  ==============  ==========  =========  =============  ==========
+
+The respin top, with the partitions' views:
+
+==========  ======  ==========  ==============  ==========  =========  =============  ==========
+Mode        Corner  Flow setup  Sign-off setup  Difference  Flow hold  Sign-off hold  Difference
+==========  ======  ==========  ==============  ==========  =========  =============  ==========
+func_a      slow    +0.974      +1.024          -0.050      +0.300     +0.306         -0.006    
+func_a      typ     +2.173      +2.256          -0.083      +0.218     +0.222         -0.004    
+func_a      fast    +2.674      +2.733          -0.059      +0.142     +0.143         -0.001    
+func_b      slow    +1.983      +2.043          -0.060      +0.300     +0.306         -0.006    
+func_b      typ     +3.205      +3.278          -0.073      +0.218     +0.222         -0.004    
+func_b      fast    +3.684      +3.755          -0.071      +0.142     +0.143         -0.001    
+scan_shift  slow    +4.528      +4.486          +0.042      +0.300     +0.306         -0.006    
+scan_shift  typ     +6.058      +6.024          +0.034      +0.212     +0.202         +0.010    
+scan_shift  fast    +6.934      +6.907          +0.027      +0.108     +0.111         -0.003    
+==========  ======  ==========  ==============  ==========  =========  =============  ==========
+
+The flow reads setup up to 0.08 ns under sign-off's at the partition and in the top's functional
+modes, and hold within 0.01 ns; the top's shift setup reads up to 0.04 ns over sign-off's.
 
 Own checks
 ----------
