@@ -206,8 +206,9 @@ proc hold_clock_tree {} {
 
 # A gate has the drive of the kit's smallest cells, so each gate drives one buffer, placed beside
 # it, and that buffer drives the gate's subtree. Where the builder's own buffer already stands
-# alone on the gate's output, it serves, unless it lies further than clock_gate_reach (um) away. Its name is the gate's with every other character
-# made an underscore, since escaped brackets broke sign-off's SPEF.
+# alone on the gate's output, it serves, unless it lies further than clock_gate_reach (um) away.
+# The new buffer's name is the gate's with every other character made an underscore, since escaped
+# brackets broke sign-off's SPEF.
 proc buffer_clock_gates {buffer} {
     set block [ord::get_db_block]
     set added 0
@@ -223,13 +224,10 @@ proc buffer_clock_gates {buffer} {
             if {$::clock_gate_reach eq {} || $distance <= $::clock_gate_reach} continue
         }
         regsub -all {[^A-Za-z0-9_]+} [$inst getName] _ name
-        insert_buffer -buffer_cell $buffer -net [$net getName] -location [list [microns $x] [microns $y]] \
-            -buffer_name ${name}_clock -net_name ${name}_clock
+        set added_buffer [insert_buffer -buffer_cell $buffer -net [$net getName] \
+            -location [list [microns $x] [microns $y]] -buffer_name ${name}_clock -net_name ${name}_clock]
+        [[[$block findInst [get_full_name $added_buffer]] findITerm X] getNet] setSigType CLOCK
         incr added
-    }
-    foreach inst [$block getInsts] {
-        if {![string match *_clock* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-        [[$inst findITerm X] getNet] setSigType CLOCK
     }
     puts "clock gates: $added buffered"
 }

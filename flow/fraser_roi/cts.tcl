@@ -113,7 +113,7 @@ foreach inst [$block getInsts] {
     set source [[$inst findITerm CLK] getNet]
     if {[$source getName] in $tree_nets} { lappend gated_nets [[[$inst findITerm GCLK] getNet] getName] }
 }
-foreach port $tree_ports {
+foreach port {clk_a clk_b} {
     lappend tree_nets [[[$block findBTerm $port] getNet] getName]
 }
 # The kit's fanout limit binds the trees' upper levels too. The builder keeps to it there only when

@@ -77,8 +77,6 @@ set trunk_offset 16.0
 set trunk_layers Metal5-TopMetal1
 
 # Clock tree
-# Trees are built on the nets of these clock ports as well, so that their long wires are buffered
-set tree_ports {clk_a clk_b}
 set cts_cluster 8
 set cts_max_skew 0.15
 set cts_max_slew 0.20

@@ -15,8 +15,9 @@ set clock_gate_buffer sg13g2_buf_4
 set keep_clock_tree 1
 
 # Timing repair
-# Release 1.1 kept 0.39 ns of setup at sign-off, and the flow's slack on sign-off's views now reads
-# within 0.01 ns of sign-off's, so the placed and globally routed block is repaired to 0.4 ns.
+# Release 1.1 kept 0.39 ns of setup at sign-off, and the flow's setup slack on sign-off's views reads
+# up to 0.08 ns under sign-off's (run 022), so the placed and globally routed block is repaired to
+# 0.4 ns.
 # Repair on the routed block only sizes cells: its buffer removal merged nets whose old wires then
 # left 36 opens.
 set setup_margin 0.4
