@@ -206,12 +206,14 @@ proc hold_clock_tree {} {
 
 # A gate has the drive of the kit's smallest cells, so each gate drives one buffer, placed beside
 # it, and that buffer drives the gate's subtree. Where the builder's own buffer already stands
-# alone on the gate's output, it serves, unless it lies further than clock_gate_reach (um) away.
+# alone on the gate's output, it serves; where it lies further than clock_gate_reach (um) away, it
+# is moved beside the gate, so that the long wire hangs on the buffer and the tree gains no stage.
 # The new buffer's name is the gate's with every other character made an underscore, since escaped
 # brackets broke sign-off's SPEF.
 proc buffer_clock_gates {buffer} {
     set block [ord::get_db_block]
     set added 0
+    set moved 0
     foreach inst [$block getInsts] {
         if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
         set net [[$inst findITerm GCLK] getNet]
@@ -219,9 +221,15 @@ proc buffer_clock_gates {buffer} {
         set loads [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? [continue] : $term }}]
         lassign [[$inst findITerm GCLK] getAvgXY] found x y
         if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            set load [[lindex $loads 0] getInst]
             lassign [[lindex $loads 0] getAvgXY] found load_x load_y
             set distance [microns [expr {abs($load_x - $x) + abs($load_y - $y)}]]
             if {$::clock_gate_reach eq {} || $distance <= $::clock_gate_reach} continue
+            if {[$load getPlacementStatus] eq "PLACED"} {
+                $load setLocation $x $y
+                incr moved
+                continue
+            }
         }
         regsub -all {[^A-Za-z0-9_]+} [$inst getName] _ name
         set added_buffer [insert_buffer -buffer_cell $buffer -net [$net getName] \
@@ -229,16 +237,19 @@ proc buffer_clock_gates {buffer} {
         [[[$block findInst [get_full_name $added_buffer]] findITerm X] getNet] setSigType CLOCK
         incr added
     }
-    puts "clock gates: $added buffered"
+    puts "clock gates: $added buffered, $moved buffers moved beside their gate"
 }
 
 # Each buffer of the clock network starts at the smallest of the given cells and steps up while the
 # slew at its output or at one of its loads is over the aim at the slow corner. Each round sizes every
 # buffer from one timing update. Placed cells only: the trunk and other fixed cells stay as they are.
+# With leaves set, only the buffers that drive no buffer start from the smallest; the others keep
+# the builder's cell and step up only where their slew is over the aim.
 proc size_clock_buffers {cells aim {leaves 0}} {
     set buffers {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ni $cells || [$inst getPlacementStatus] ne "PLACED"} continue
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_buf_* $master] || [$inst getPlacementStatus] ne "PLACED"} continue
         set net [[$inst findITerm X] getNet]
         if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
         set pins [list [get_pins [$inst getName]/X]]
@@ -248,23 +259,33 @@ proc size_clock_buffers {cells aim {leaves 0}} {
             lappend pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
             if {[string match {sg13g2_[bi][un][fv]_*} [[[$term getInst] getMaster] getName]]} { set leaf 0 }
         }
-        if {$leaves && !$leaf} continue
-        lappend buffers [list [$inst getName] [lsearch $cells [[$inst getMaster] getName]] $pins]
+        if {$leaves && !$leaf} {
+            lappend buffers [list [$inst getName] $master $pins 0]
+        } elseif {$master in $cells} {
+            lappend buffers [list [$inst getName] $master $pins 1]
+        }
     }
     set before {}
-    foreach buffer $buffers { dict incr before [lindex $cells [lindex $buffer 1]] }
-    foreach buffer $buffers { replace_cell [lindex $buffer 0] [lindex $cells 0] }
-    estimate_parasitics -placement
+    foreach buffer $buffers { dict incr before [lindex $buffer 1] }
     set size [dict create]
-    foreach buffer $buffers { dict set size [lindex $buffer 0] 0 }
+    foreach buffer $buffers {
+        lassign $buffer name master pins reset
+        if {$reset} {
+            replace_cell $name [lindex $cells 0]
+            dict set size $name 0
+        } else {
+            dict set size $name [lsearch $cells $master]
+        }
+    }
+    estimate_parasitics -placement
     set steps {}
-    for {set round 1} {$round <= [llength $cells]} {incr round} {
+    for {set round 1} {$round <= [llength $cells] + 1} {incr round} {
         set stepped 0
         foreach buffer $buffers {
-            lassign $buffer name original pins
+            lassign $buffer name master pins reset
+            set index [dict get $size $name]
             set worst 0.0
             foreach pin $pins { set worst [expr {max($worst, [get_property $pin slew_max])}] }
-            set index [dict get $size $name]
             if {$worst > $aim && $index < [llength $cells] - 1} {
                 dict set size $name [incr index]
                 lappend steps $name [lindex $cells $index]
@@ -277,6 +298,10 @@ proc size_clock_buffers {cells aim {leaves 0}} {
         if {$stepped == 0} break
     }
     set after {}
-    dict for {name index} $size { dict incr after [lindex $cells $index] }
+    foreach buffer $buffers {
+        lassign $buffer name master
+        set index [dict get $size $name]
+        dict incr after [expr {$index < 0 ? $master : [lindex $cells $index]}]
+    }
     puts "clock buffers sized: before $before, after $after"
 }

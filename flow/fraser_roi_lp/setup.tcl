@@ -24,8 +24,14 @@ set signoff_views 1
 # Timing repair would size the tree again for skew, so the tree stays as built through the later
 # stages. The scan clock's way from its port to the mux was buffered as data, with a 1.1 ns slew at
 # the mux in scan shift, so its chain is sized as a clock and kept from repair. The primitive output
-# stage's skid gate drove the builder's buffer far away, with 0.46 ns of slew at slow at its input,
-# so a gate gets a buffer of its own beside it where the builder's lies further than 20 um.
+# stage's skid gate drove the builder's buffer far away, with 0.46 ns of slew at slow at its input.
+# A buffer of its own beside each such gate, added once the tree was balanced, put a stage into 142
+# gated branches and took the flat clock skew to 0.733 ns (limit 0.7). So the builder's buffer is
+# moved beside its gate where it lies further than 20 um (129 gates; the 13 that drive registers
+# directly get a buffer), which shortens those branches instead. The builder had also put a buf_2 at
+# the root of one tap's tree, with 0.45 ns of slew at slow at its loads: a buffer above the leaves
+# keeps the builder's cell and steps up only where its slew is over the aim (3 of them). Flat, the
+# skew is then 0.470 ns and the worst clock-network slew 0.352 ns, inside the partitions.
 set cts_options {-no_inverters}
 set clock_gate_buffer sg13g2_buf_4
 set clock_gate_reach 20.0
