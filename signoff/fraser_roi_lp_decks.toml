@@ -3,7 +3,9 @@
 # checkout whose build folder holds no sign-off run of the partition.
 include = "signoff/fraser_roi.limits.toml"
 design = "lp/fraser_roi.json"
-patience = 3
+# Its KLayout processes are held back while the release run's tops need the memory, so its tools
+# get more time than the top's whole run.
+patience = 8
 
 [files]
 synth = "$build/fraser_roi_lp/synth.v"
