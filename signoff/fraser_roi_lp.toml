@@ -132,6 +132,14 @@ files = ["$build/lp/reference/clock_gate.sv",
          "lp/tb/partition_compare_tb.sv"]
 plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+12", "+seed=3"]
 
+# The respin top against release 1.1's (make compare-top), cycle by cycle on random inputs, with
+# mid-round resets, clock switches, APB traffic and frames that end over threshold before an idle
+# one: the seed of make compare-top that first showed a hit flag set again from a held stage
+[[extra_bench]]
+top = "top_compare_tb"
+files = ["$build/lp/reference/*.sv", "lp/tb/top_compare_tb.sv"]
+plusargs = ["+seed=4 +verilator+rand+reset+2 +verilator+seed+14"]
+
 # The build folder, so that a trial build can be judged with -D build=FOLDER
 [vars]
 build = "build"

@@ -1,6 +1,24 @@
 // Release 2.0's partition against release 1.1's (modules renamed _r11) on the same random inputs.
 `timescale 1ns/1ps
 
+// Clock-gate phase check. Each clock-gate cell's clock pin must follow the bench's clock: a gate
+// clocked on the wrong edge loads its registers half a cycle early, which no output of this bench
+// shows at zero delay. The bench copies its clock here a quarter period after each edge, and the
+// check bound into every gate cell compares the cell's clock pin with it then.
+package gate_probe_pkg;
+    logic clock;
+endpackage
+
+module gate_phase_check (input wire CLK);
+    always @(gate_probe_pkg::clock) begin
+        if (CLK !== gate_probe_pkg::clock) begin
+            $error("clock gate %m: clock pin %b a quarter period after the bench's clock went to %b", CLK, gate_probe_pkg::clock);
+        end
+    end
+endmodule
+
+bind sg13g2_slgcp_1 gate_phase_check u_phase_check (.CLK(CLK));
+
 module partition_compare_tb;
 
     // clock and run length
@@ -14,6 +32,11 @@ module partition_compare_tb;
         void'($value$plusargs("cycles=%d", cycles));
         void'($value$plusargs("seed=%d", seed));
         forever #(period_ns / 2.0) clk = !clk;
+    end
+
+    always @(clk) begin
+        #(period_ns / 4.0);
+        gate_probe_pkg::clock = clk;
     end
 
     // shared inputs
@@ -145,6 +168,9 @@ module partition_compare_tb;
     // comparison
     int unsigned cycle;
     bit          armed;
+    bit          flags_loaded;
+    bit          prim_loaded;
+    bit          wave_loaded;
     int unsigned mismatches;
 
     task automatic differ(string name, logic [63:0] dut_value, logic [63:0] ref_value);
@@ -164,11 +190,17 @@ module partition_compare_tb;
         if (dut_stat_prim_drop !== ref_stat_prim_drop) differ("stat_prim_drop", 64'(dut_stat_prim_drop), 64'(ref_stat_prim_drop));
         if (dut_stat_order_err !== ref_stat_order_err) differ("stat_order_err", 64'(dut_stat_order_err), 64'(ref_stat_order_err));
 
-        // data only where the interface defines it
-        if (ref_hit_strobe && dut_hit_flags !== ref_hit_flags) differ("hit_flags", 64'(dut_hit_flags), 64'(ref_hit_flags));
-        if (ref_prim_valid && dut_prim_data !== ref_prim_data) differ("prim_data", 64'(dut_prim_data), 64'(ref_prim_data));
-        if (ref_wave_valid && dut_wave_data !== ref_wave_data) differ("wave_data", 64'(dut_wave_data), 64'(ref_wave_data));
-        if (ref_wave_valid && dut_wave_last !== ref_wave_last) differ("wave_last", 64'(dut_wave_last), 64'(ref_wave_last));
+        // Data in every cycle, valid or not, once it has been valid since power-up: release 2.0 keeps
+        // each output as release 1.1 does, and a respin gate opened too often loads a data register
+        // while its valid is low. Before its first load a register without reset holds whatever it
+        // started with, which differs between the two copies on random starts.
+        if (ref_hit_strobe) flags_loaded = 1;
+        if (ref_prim_valid) prim_loaded = 1;
+        if (ref_wave_valid) wave_loaded = 1;
+        if (flags_loaded && dut_hit_flags !== ref_hit_flags) differ("hit_flags", 64'(dut_hit_flags), 64'(ref_hit_flags));
+        if (prim_loaded && dut_prim_data !== ref_prim_data) differ("prim_data", 64'(dut_prim_data), 64'(ref_prim_data));
+        if (wave_loaded && dut_wave_data !== ref_wave_data) differ("wave_data", 64'(dut_wave_data), 64'(ref_wave_data));
+        if (wave_loaded && dut_wave_last !== ref_wave_last) differ("wave_last", 64'(dut_wave_last), 64'(ref_wave_last));
     endtask
 
     // what the stimulus reached

@@ -231,6 +231,7 @@ module top_compare_tb;
     int unsigned switches_to_a;
     int unsigned late_samples;
     int unsigned pauses;
+    int unsigned stale_frames;
     int unsigned primitives;
     int unsigned descriptors;
     int unsigned windows;
@@ -304,6 +305,7 @@ module top_compare_tb;
     int unsigned frame_wait [4];
     int unsigned pause_left [4];
     int unsigned late_one_in;
+    bit          stale_next [4];
 
     task automatic start_frame(int g);
         if (pause_left[g] > 0) begin
@@ -325,6 +327,22 @@ module top_compare_tb;
 
     task automatic drive_adc();
         if (phase == 6'd0) begin
+            // Now and then a group's last channel ends a frame well over threshold and the next frame
+            // is idle, so that the partition's hit stage holds that sample across the next flag send:
+            // a held stage must not set its flag again once the bank has been sent and cleared.
+            for (int g = 0; g < 4; g++) begin
+                if (stale_next[g]) begin
+                    if (pause_left[g] == 0) pause_left[g] = 1;
+                    stale_next[g] = 0;
+                end
+            end
+            if (chance(CORE, 16)) begin
+                automatic int g = below(CORE, 4);
+                pulse_left[32 * g + 31] = 1;
+                pulse_height[32 * g + 31] = 12'd4000;
+                stale_next[g] = 1;
+                stale_frames++;
+            end
             if (chance(CORE, 400)) begin
                 pause_left[below(CORE, 4)] = 2 + below(CORE, 5);
                 pauses++;
@@ -516,6 +534,7 @@ module top_compare_tb;
             frame_kind[g] = IDLE;
             frame_active[g] = 0;
             pause_left[g] = 0;
+            stale_next[g] = 0;
         end
         phase = 6'(random(CORE));
         new_segment();
@@ -540,7 +559,8 @@ module top_compare_tb;
                  mid_round_resets, $countones(reset_indices), open_window_resets);
         $display("compare: %0d APB resets, %0d clock requests, %0d switches to clk_b, %0d to clk_a",
                  apb_resets, switch_requests, switches_to_b, switches_to_a);
-        $display("compare: %0d late samples, %0d pauses", late_samples, pauses);
+        $display("compare: %0d late samples, %0d pauses, %0d frames ending over threshold before an idle one",
+                 late_samples, pauses, stale_frames);
         $display("compare: %0d primitives, %0d descriptors, %0d windows, %0d waveform words",
                  primitives, descriptors, windows, wave_words);
         $display("compare: %0d configuration writes, %0d of them mask writes, %0d reads compared, %0d errors",
