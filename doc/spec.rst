@@ -646,11 +646,16 @@ with the top's flops.
 
 Release 2.0 keeps the trunk and changes what hangs below the gates. The kit's clock gates
 (``sg13g2_slgcp_1`` and ``sg13g2_lgcp_1``) have drive strength 1 only, so each gate drives one
-``sg13g2_buf_4`` placed beside it, and that buffer drives the gate's registers. At the top each
-leaf buffer is then sized to its load, starting at ``sg13g2_buf_4`` and stepping up to ``buf_8``
-or ``buf_16`` while the slew at its output or at one of its loads is over 0.16 ns at the slow
-corner, where the builder had driven most of the released top's leaves with its largest buffer. In
-the partition the builder already sizes the leaves to their load, and the tree stays as built.
+buffer, which drives the gate's subtree. Where the tree builder has put one buffer alone on the
+gate's output, that buffer serves; a gate that drives registers directly gets an
+``sg13g2_buf_4`` placed beside it. At the top, a builder's buffer that lies more than 20 um from
+its gate is moved beside the gate, so that the long wire hangs on the buffer and the branch gains
+no stage. At the top each leaf buffer is then sized to its load, starting at ``sg13g2_buf_4``
+and stepping up to ``buf_8`` or ``buf_16`` while the slew at its output or at one of its loads is
+over 0.16 ns at the slow corner, where the builder had driven most of the released top's leaves
+with its largest buffer; the buffers above the leaves keep the builder's cells and step up only
+where their slew is over the same aim. In the partition the builder already sizes the leaves to
+their load, and the tree stays as built.
 Timing repair does not touch either tree afterwards, since it would size the buffers again for
 skew. The buffers between the ``scan_clk`` port and the clock muxes, which the flow sizes as data,
 are sized as a clock (``sg13g2_buf_8``).
