@@ -48,3 +48,7 @@ neither was tried.
 This is a trial on the working checkout, not a release: the respin top's whole sign-off, its
 release bars and the flow's slack table were not run on this layout, and a clean build and
 sign-off of all five configurations from commit 4b78446 or later is open.
+
+Run 025 took neither of those steps: it moves the builder's distant buffer beside its gate instead
+of adding one, and steps up the buffers above the leaves where their slew is over the aim, which
+passes both limits.

@@ -51,6 +51,11 @@ Run  Level           Stage reached       WNS (ns)  TNS (ns)  Hold (ns)          
 022  fraser_roi_lp   sign-off, PASS      +1.024    0         +0.111 (shift, fast)  0         0      811,607
 023  fraser_roi      comparison bench    n/a       n/a       n/a                   n/a       n/a    n/a
 024  fraser_roi_lp   sign-off groups     +0.725    0         +0.143                0         n/a    see run
+025  roi_partition   sign-off, PASS      +0.393    0         +0.071                0         0      386,366
+025  fraser_roi      sign-off, PASS      +0.513    0         +0.135                0         0      772,288
+025  fraser_roi_eco  sign-off, PASS      +0.532    0         +0.136                0         0      826,982
+025  roi_part._lp    sign-off, PASS      +0.465    0         +0.139                0         0      378,761
+025  fraser_roi_lp   sign-off, PASS      +0.589    0         +0.139                0         0      860,951
 ===  ==============  ==================  ========  ========  ====================  ========  =====  ==========
 
 Run 007's DRC column is the router's count. Its whole run was stopped during DRC and LVS and gave
@@ -92,4 +97,8 @@ the release build of commit dcb5ea1 from a clean clone, signed off with ``make s
 SIGNOFF_FLAGS=--record``: the released levels byte-identical to runs 017 and 019, and both respin
 levels. Run 023 compares release 2.0's top with release 1.1's on random inputs. Run 024 rebuilt
 the respin top on the working checkout with its clock-tree settings restored (commit 4b78446),
-judged in sign-off's timing groups and our own checks.
+judged in sign-off's timing groups and our own checks. Run 025 is the release build of commit 8b8c19d from a clean
+clone, signed off at commit 1c84498 (later commits change benches and configurations only) with
+``make signoff SIGNOFF_FLAGS=--record``: the released levels and the respin partition
+byte-identical to run 022, and the respin top with its mended clock tree, on which our own
+checks pass; it renewed ``runs/signoff.csv``.

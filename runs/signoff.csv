@@ -31,19 +31,19 @@ fraser_roi_eco,timed_endpoints,54999
 fraser_roi_eco,wire_length_um,3.66049e+06
 fraser_roi_lp,bench_prim_latency_cycles,8
 fraser_roi_lp,bench_wave_words_per_kcycle,1000
-fraser_roi_lp,cell_area_um2,811607
+fraser_roi_lp,cell_area_um2,860951
 fraser_roi_lp,core_area_um2,7.54076e+06
 fraser_roi_lp,die_area_um2,7.58897e+06
 fraser_roi_lp,excepted_endpoints,1220
 fraser_roi_lp,exceptions,43
-fraser_roi_lp,hold_slack_ns,0.110578
+fraser_roi_lp,hold_slack_ns,0.139338
 fraser_roi_lp,max_delays_ns,58.749
 fraser_roi_lp,period_ns,8.333
-fraser_roi_lp,power_mw,58.9943
-fraser_roi_lp,setup_slack_ns,1.024
+fraser_roi_lp,power_mw,58.9268
+fraser_roi_lp,setup_slack_ns,0.588966
 fraser_roi_lp,synth_cells,23286
 fraser_roi_lp,timed_endpoints,55317
-fraser_roi_lp,wire_length_um,3.4957e+06
+fraser_roi_lp,wire_length_um,3.52374e+06
 roi_partition,bench_prim_latency_cycles,8
 roi_partition,bench_wave_words_per_kcycle,1000
 roi_partition,cell_area_um2,386366
