@@ -259,7 +259,7 @@ Each row names the run that covers it and that run's result.
        on that entry, and ready never enters it. The partition's descriptor slots open on
        ``desc_valid`` alone for the same reason.
      - ``+test=burst``, ``+test=random_ready`` and ``+test=workload`` of the locked bench on the
-       respin's RTL and final netlists in sign-off (run 022); ``scripts/lp1_variant.sh``, whose copy
+       respin's RTL and final netlists in sign-off (runs 022 and 025); ``scripts/lp1_variant.sh``, whose copy
        gated on valid and ready fails six of twelve runs (workload, burst, random_ready seed 1, age,
        collision, mode_switch)
    * - LP-2
@@ -273,7 +273,7 @@ Each row names the run that covers it and that run's result.
        instead, its 194 stage flops to the sample rate, and the goals are set from the groups that
        can be gated: at most 15.0 mW a partition and 80 mW for the block.
      - ``+test=reset_core`` of the locked bench, and the partition's power goal in its sign-off
-       (run 022)
+       (runs 022 and 025)
    * - LP-3
      - The plan's table of the top's power named the clock buffers, the map's window rings and the
        merger's receivers, but left out the merger's output stages, the map's other state, the
@@ -282,18 +282,23 @@ Each row names the run that covers it and that run's result.
      - medium
      - The table gives those groups a row, and the top's own logic has a budget of at most 20 mW,
        against 35.8 mW in release 1.1 (run 019).
-     - power per unit and cell group, before and after, from sign-off's per-instance power (run
-       022, ``scripts/power_groups.py``)
+     - power per unit and cell group, before and after, from sign-off's per-instance power (runs
+       022 and 025, ``scripts/power_groups.py``)
    * - LP-4
      - The plan allowed a stronger clock gate where a gate stops a large subtree, but the kit has
        only ``sg13g2_slgcp_1`` and ``sg13g2_lgcp_1``, both of drive 1. A gate moved toward the root
        would drive a long net alone, as the transfer word's gate of release 1.1 does, with a
        0.910 ns slew at its mid buffers' inputs (run 019).
      - medium
-     - Each gate drives one ``sg13g2_buf_4`` placed beside it, which drives the gate's subtree, and
-       that stage is counted in the insertion and skew budgets.
+     - Each gate drives one buffer beside it, which drives the gate's subtree: the builder's own
+       buffer where it stands alone on the gate's output (at the top moved beside the gate when
+       it lies more than 20 um away), else an ``sg13g2_buf_4``; that stage is counted in the
+       insertion and skew budgets.
      - own clock-tree check (``make own-checks-lp``) on both new levels: insertion, skew and the
-       worst clock-network slew at slow, limit 0.4 ns. Run 022 passes at the partition and fails
+       worst clock-network slew at slow, limit 0.4 ns. Run 022 passed at the partition and failed
        at the top, which was built without its clock-tree settings (0.462 ns behind a gate whose
-       builder's buffer lay far away); in run 024 each gate got its own buffer and the slew
-       behind the gates passes, while skew (0.733 ns) and one leaf's slew (0.453 ns) fail. Open.
+       builder's buffer lay far away); in run 024 a new buffer beside each such gate added a stage
+       after the tree was balanced, and skew (0.733 ns) and one leaf's slew (0.453 ns) failed.
+       Run 025, with the builder's buffer moved beside its gate and the buffers above the leaves
+       stepped up where their slew is over the aim, passes at both levels: top skew 0.470 ns,
+       worst slew 0.352 ns (inside the partitions), partition skew 0.393 ns. Closed.

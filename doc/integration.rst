@@ -419,7 +419,7 @@ What changes for the chip:
   from the new layouts, timed with the released levels' constraints. The clock trees are new too,
   so the insertion figures in Clocks above belong to release 1.0. Release 2.0 is held to the same
   5.1 ns insertion and 0.7 ns skew, and its clock network's slew to 0.4 ns at the slow corner
-  (``make own-checks-lp``, run 022).
+  (``make own-checks-lp``, run 025).
 
 ``make handoff`` writes release 2.0's sets beside the others, in ``build/handoff/roi_partition_lp/``
 and ``build/handoff/fraser_roi_lp/``, with the content of the table in Hand-off set and file names
@@ -433,8 +433,8 @@ Both levels are judged by sign-off configurations of their own, ``roi_partition_
 0.2 ns of setup and 0.05 ns of hold slack, a primitive latency of 8 cycles and at least 990
 waveform words per 1,000 cycles.
 
-**Power.** In the workload run release 2.0 draws 12.1 mW in one partition and 59.0 mW in
-the whole block, 10.7 mW of it in the top's own logic (run 022). Release 1.1 draws 16.7 mW,
+**Power.** In the workload run release 2.0 draws 12.1 mW in one partition and 58.9 mW in
+the whole block, 10.6 mW of it in the top's own logic (run 025). Release 1.1 draws 16.7 mW,
 102.4 mW and 35.8 mW (run 019), and the goals are at most 15.0 mW a partition and 80 mW for the
 block. The SRAMs are accessed as in release 1.1, and their share is still an estimate. The figures
 belong to the testbench's workload, with every channel busy, and a chip's own traffic will give
