@@ -1,5 +1,5 @@
 025 Release 2.0 closed: the respin top's clock tree, the mutant survivors, and a clean build and sign-off
-========================================================================================================
+=========================================================================================================
 
 Run 022 gave SIGNOFF PASS at all five configurations, but our own checks failed on the respin top,
 and run 024's trial of the restored clock-tree settings still failed two of our clock-tree
@@ -39,16 +39,16 @@ the respin top's settings; the commit moved them into the shared file unchanged,
 clean build gives the same respin top DEF (``757a3a6c...``) and GDS (``ecd65320...``) as that
 working build. Our clock-tree check on it (``make clock-tree-lp``):
 
-==============================================  ==================  ==================
-Figure (flat, both netlists, slow unless named)  Run 024 trial       This run
-==============================================  ==================  ==================
-Core insertion, clk_a                           4.063 ns            3.816 ns
-Registers' clock arrival, top                   3.573 to 4.063 ns   3.357 to 3.781 ns
-Registers' clock arrival, partitions            3.329 to 3.790 ns   3.347 to 3.816 ns
-Core skew (limit 0.7 ns)                        0.733 ns            0.470 ns
-Worst clock-network slew (limit 0.4 ns)         0.453 ns            0.352 ns, inside
-                                                                    the partitions
-==============================================  ==================  ==================
+===============================================  ==================  ==================
+Figure (flat, both netlists, slow)               Run 024 trial       This run
+===============================================  ==================  ==================
+Core insertion, clk_a                            4.063 ns            3.816 ns
+Registers' clock arrival, top                    3.573 to 4.063 ns   3.357 to 3.781 ns
+Registers' clock arrival, partitions             3.329 to 3.790 ns   3.347 to 3.816 ns
+Core skew (limit 0.7 ns)                         0.733 ns            0.470 ns
+Worst clock-network slew (limit 0.4 ns)          0.453 ns            0.352 ns, inside
+                                                                     the partitions
+===============================================  ==================  ==================
 
 The mutant survivors
 --------------------
