@@ -650,7 +650,7 @@ buffer, which drives the gate's subtree. Where the tree builder has put one buff
 gate's output, that buffer serves; a gate that drives registers directly gets an
 ``sg13g2_buf_4`` placed beside it. At the top, a builder's buffer that lies more than 20 um from
 its gate is moved beside the gate, so that the long wire hangs on the buffer and the branch gains
-no stage. At the top each leaf buffer is then sized to its load, starting at ``sg13g2_buf_4``
+no stage. Each of the top's leaf buffers is then sized to its load, starting at ``sg13g2_buf_4``
 and stepping up to ``buf_8`` or ``buf_16`` while the slew at its output or at one of its loads is
 over 0.16 ns at the slow corner, where the builder had driven most of the released top's leaves
 with its largest buffer; the buffers above the leaves keep the builder's cells and step up only

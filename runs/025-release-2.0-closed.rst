@@ -207,26 +207,9 @@ From sign-off's ``power/instances.tsv`` of this run, release 1.1 (``fraser_roi_e
 under 0.05 mW at both releases are summed in "other groups". The SRAM rows come from the macros'
 Liberty pin power alone and are estimates. "(level)" is the level's own logic outside any unit.
 
-The partition's table is run 022's, byte for byte, since both partitions' layouts are:
-
-============  ===============  ============  =========  ===========  ========
-Unit          Group            Cells before  mW before  Cells after  mW after
-============  ===============  ============  =========  ===========  ========
-u_filter      SRAM (estimate)  1             5.17       1            5.17    
-u_filter      flops            390           2.24       390          1.71    
-(level)       clock buffers    806           2.16       807          1.35    
-u_hits        flops            2112          1.67       2112         0.83    
-u_retrieval   flops            358           1.63       358          0.36    
-(level)       logic            11999         1.60       11215        0.98    
-u_buffer      SRAM (estimate)  2             0.63       2            0.63    
-u_buffer      flops            97            0.47       97           0.40    
-u_prim        flops            1070          0.38       1070         0.10    
-u_capture     flops            53            0.36       53           0.35    
-u_slots       flops            64            0.27       64           0.01    
-u_hits        clock gates      32            0.06       37           0.08    
-other groups                                 0.03                    0.11    
-total                                        16.67                   12.08   
-============  ===============  ============  =========  ===========  ========
+The partition's table is not repeated here: ``scripts/power_groups.py`` on this run's two
+partition runs gives run 022's table (Power by unit and cell group there) line for line, since both
+partitions' layouts are run 022's.
 
 The top's own logic (the partitions count 48.31 mW more, four times 12.08 mW):
 

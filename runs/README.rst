@@ -97,8 +97,8 @@ the release build of commit dcb5ea1 from a clean clone, signed off with ``make s
 SIGNOFF_FLAGS=--record``: the released levels byte-identical to runs 017 and 019, and both respin
 levels. Run 023 compares release 2.0's top with release 1.1's on random inputs. Run 024 rebuilt
 the respin top on the working checkout with its clock-tree settings restored (commit 4b78446),
-judged in sign-off's timing groups and our own checks. Run 025 is the release build of commit 8b8c19d from a clean
-clone, signed off at commit 1c84498 (later commits change benches and configurations only) with
-``make signoff SIGNOFF_FLAGS=--record``: the released levels and the respin partition
+judged in sign-off's timing groups and our own checks. Run 025 is the release build of commit
+8b8c19d from a clean clone, signed off at commit 1c84498 (which changes benches and a sign-off
+configuration only) with ``make signoff SIGNOFF_FLAGS=--record``: the released levels and the respin partition
 byte-identical to run 022, and the respin top with its mended clock tree, on which our own
 checks pass; it renewed ``runs/signoff.csv``.
