@@ -355,3 +355,20 @@ signoff-roi_partition_lp: lp-partition lp-sources lp-reference
 # The respin top's power counts its partitions at their own sign-off run's figure
 signoff-fraser_roi_lp: lp lp-sources lp-reference
 	$(SIGNOFF) run signoff/fraser_roi_lp.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fraser_roi_lp
+
+# Release 2.1: repairs of release 2.0's function. Its sources are release 2.0's with whole
+# replacement files from r21/rtl copied over them in $(R21_SRC).
+R21_SRC = $(BUILD)/r21/src
+R21_FILES = $(sort $(shell find r21/rtl -type f -name '*.sv'))
+
+.PHONY: r21-sources
+r21-sources: $(R21_SRC)/applied.sig
+$(BUILD)/r21/sources.sig: $(LP_SRC)/applied.sig FORCE
+	$(call content_sig,$@,$(LP_SRC)/applied.sig $(R21_FILES))
+
+$(R21_SRC)/applied.sig: $(BUILD)/r21/sources.sig
+	rm -rf $(R21_SRC)
+	mkdir -p $(R21_SRC)
+	cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_SRC)/model $(LP_SRC)/sim $(R21_SRC)/
+	cp -r r21/rtl $(R21_SRC)/
+	cp $< $@
