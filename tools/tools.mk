@@ -332,3 +332,106 @@ placed-checks-roi_partition_lp placed-checks-fraser_roi_lp: placed-checks-%_lp: 
 equiv-roi_partition_lp: $(BUILD)/roi_partition_lp/place.def
 	GATESYN=$(GATESYN) LAYPNR=$(LAYPNR) EQCHECK=$(EQCHECK) BUILD=$(BUILD) EQUIV_DIR=$(BUILD)/equiv/roi_partition_lp \
 	EQUIV_STAGES=$(BUILD)/roi_partition_lp/stages tools/equiv.sh roi_partition $< $(LP_PARTITION_RTL)
+
+# Release 2.1: the repaired levels, synthesized from $(R21_SRC) and laid out by the released levels'
+# stage scripts with release 2.0's settings and then the repair's (flow/LEVEL_r21/setup.tcl)
+R21_SRC = $(BUILD)/r21/src
+R21_COMMON_RTL = $(addprefix $(R21_SRC)/,$(COMMON_RTL))
+R21_PARTITION_RTL = $(R21_COMMON_RTL) $(addprefix $(R21_SRC)/,$(PARTITION_RTL))
+R21_TOP_RTL = $(R21_COMMON_RTL) $(addprefix $(R21_SRC)/,$(TOP_RTL) rtl/partition/roi_partition.sv)
+R21_PARTITION_VIEW = $(BUILD)/roi_partition_r21/roi_partition_r21_slow.lib
+R21_PARTITION_LIBS = $(R21_PARTITION_VIEW) $(BUILD)/roi_partition_r21/roi_partition_r21_fast.lib
+R21_PARTITION_LEF = $(BUILD)/roi_partition_r21/roi_partition_r21.lef
+
+$(BUILD)/roi_partition_r21/synth.sig: $(R21_SRC)/applied.sig FORCE
+	$(call content_sig,$@,$(R21_PARTITION_RTL) tools/synth.tcl constraints/roi_partition/func_a.sdc)
+
+$(BUILD)/roi_partition_r21/synth.v: $(BUILD)/roi_partition_r21/synth.sig
+	$(call synthesize,roi_partition,clk,0.25,$(R21_PARTITION_RTL),,,,roi_partition_r21)
+
+$(BUILD)/fraser_roi_r21/synth.sig: $(R21_SRC)/applied.sig $(R21_PARTITION_VIEW) FORCE
+	$(call content_sig,$@,$(R21_TOP_RTL) $(R21_PARTITION_VIEW) tools/synth.tcl constraints/fraser_roi/func_a.sdc)
+
+$(BUILD)/fraser_roi_r21/synth.v: $(BUILD)/fraser_roi_r21/synth.sig
+	$(call synthesize,fraser_roi,clk_a,0.25,$(R21_TOP_RTL),roi_partition,MAP_DEPTH=$(MAP_DEPTH),$(R21_PARTITION_VIEW),fraser_roi_r21)
+
+# $(call r21_stage_rules,LEVEL,STAGE,INPUTS): LEVEL is the released level
+define r21_stage_rules
+$(BUILD)/$(1)_r21/$(2).sig: $(3) FORCE
+	$$(call content_sig,$$@,$(3) $(FLOW_COMMON) flow/$(1)/setup.tcl flow/$(1)_lp/setup.tcl flow/$(1)_r21/setup.tcl flow/$(1)/$(2).tcl $(wildcard flow/stages/$(2).tcl) constraints/$(1)_r21/func_a.sdc)
+
+$(BUILD)/$(1)_r21/$(2).def: $(BUILD)/$(1)_r21/$(2).sig
+	$$(call layout_stage,$(1)_r21,$(2),$(1))
+endef
+
+$(eval $(call r21_stage_rules,roi_partition,floorplan,$(BUILD)/roi_partition_r21/synth.v flow/roi_partition/pins.tcl))
+$(eval $(call r21_stage_rules,roi_partition,pdn,$(BUILD)/roi_partition_r21/floorplan.def))
+$(eval $(call r21_stage_rules,roi_partition,place,$(BUILD)/roi_partition_r21/pdn.def))
+$(eval $(call r21_stage_rules,roi_partition,scan,$(BUILD)/roi_partition_r21/place.def))
+$(eval $(call r21_stage_rules,roi_partition,cts,$(BUILD)/roi_partition_r21/scan.def))
+$(eval $(call r21_stage_rules,roi_partition,grt,$(BUILD)/roi_partition_r21/cts.def))
+$(eval $(call r21_stage_rules,roi_partition,route,$(BUILD)/roi_partition_r21/grt.def))
+$(eval $(call r21_stage_rules,roi_partition,eco,$(BUILD)/roi_partition_r21/route.def))
+$(eval $(call r21_stage_rules,roi_partition,finish,$(BUILD)/roi_partition_r21/eco.def))
+
+# Views of the repaired partition, from its routed block, or from the stage that VIEW_STAGE names
+R21_PARTITION_SOURCE = $(BUILD)/roi_partition_r21/$(VIEW_STAGE).def
+
+$(BUILD)/roi_partition_r21/view.sig: $(R21_PARTITION_SOURCE) FORCE
+	$(call content_sig,$@,$(R21_PARTITION_SOURCE) $(FLOW_COMMON) flow/roi_partition/setup.tcl flow/roi_partition_lp/setup.tcl flow/roi_partition_r21/setup.tcl flow/roi_partition/view.tcl flow/roi_partition/abstract.tcl constraints/roi_partition_r21/func_a.sdc)
+
+$(R21_PARTITION_LEF): $(BUILD)/roi_partition_r21/view.sig
+	FLOW_LEVEL=roi_partition_r21 $(LAYPNR) -exit flow/roi_partition/abstract.tcl > $(BUILD)/roi_partition_r21/abstract.log 2>&1 || (tail -20 $(BUILD)/roi_partition_r21/abstract.log; exit 1)
+
+$(BUILD)/roi_partition_r21/roi_partition_r21_%.lib: $(BUILD)/roi_partition_r21/view.sig
+	VIEW_CORNER=$* FLOW_LEVEL=roi_partition_r21 $(LAYPNR) -exit flow/roi_partition/view.tcl > $(BUILD)/roi_partition_r21/view_$*.log 2>&1 || (tail -20 $(BUILD)/roi_partition_r21/view_$*.log; exit 1)
+
+.PHONY: views-roi_partition_r21 views-fraser_roi_r21
+views-roi_partition_r21: $(R21_PARTITION_LEF) $(foreach corner,slow typ fast,$(BUILD)/roi_partition_r21/roi_partition_r21_$(corner).lib)
+
+$(eval $(call r21_stage_rules,fraser_roi,floorplan,$(BUILD)/fraser_roi_r21/synth.v $(R21_PARTITION_LEF) $(R21_PARTITION_VIEW)))
+$(eval $(call r21_stage_rules,fraser_roi,pdn,$(BUILD)/fraser_roi_r21/floorplan.def))
+$(eval $(call r21_stage_rules,fraser_roi,place,$(BUILD)/fraser_roi_r21/pdn.def))
+$(eval $(call r21_stage_rules,fraser_roi,scan,$(BUILD)/fraser_roi_r21/place.def))
+$(eval $(call r21_stage_rules,fraser_roi,cts,$(BUILD)/fraser_roi_r21/scan.def $(R21_PARTITION_LIBS)))
+$(eval $(call r21_stage_rules,fraser_roi,grt,$(BUILD)/fraser_roi_r21/cts.def))
+$(eval $(call r21_stage_rules,fraser_roi,balance,$(BUILD)/fraser_roi_r21/grt.def constraints/fraser_roi_r21/scan_shift.sdc))
+$(eval $(call r21_stage_rules,fraser_roi,route,$(BUILD)/fraser_roi_r21/balance.def))
+$(eval $(call r21_stage_rules,fraser_roi,eco,$(BUILD)/fraser_roi_r21/route.def))
+$(eval $(call r21_stage_rules,fraser_roi,finish,$(BUILD)/fraser_roi_r21/eco.def))
+
+# Views of the repaired top, from its routed block with the repaired partition's views
+R21_TOP_VIEW_INPUTS = $(BUILD)/fraser_roi_r21/finish.def $(R21_PARTITION_LEF) \
+	$(foreach corner,slow typ fast,$(BUILD)/roi_partition_r21/roi_partition_r21_$(corner).lib)
+
+$(BUILD)/fraser_roi_r21/view.sig: $(R21_TOP_VIEW_INPUTS) FORCE
+	$(call content_sig,$@,$(R21_TOP_VIEW_INPUTS) $(FLOW_COMMON) flow/fraser_roi/setup.tcl flow/fraser_roi_lp/setup.tcl flow/fraser_roi_r21/setup.tcl flow/fraser_roi/view.tcl flow/fraser_roi/abstract.tcl constraints/fraser_roi_r21/func_a.sdc)
+
+$(BUILD)/fraser_roi_r21/fraser_roi_r21.lef: $(BUILD)/fraser_roi_r21/view.sig
+	FLOW_LEVEL=fraser_roi_r21 $(LAYPNR) -exit flow/fraser_roi/abstract.tcl > $(BUILD)/fraser_roi_r21/abstract.log 2>&1 || (tail -20 $(BUILD)/fraser_roi_r21/abstract.log; exit 1)
+
+$(BUILD)/fraser_roi_r21/fraser_roi_r21_%.lib: $(BUILD)/fraser_roi_r21/view.sig
+	VIEW_CORNER=$* FLOW_LEVEL=fraser_roi_r21 $(LAYPNR) -exit flow/fraser_roi/view.tcl > $(BUILD)/fraser_roi_r21/view_$*.log 2>&1 || (tail -20 $(BUILD)/fraser_roi_r21/view_$*.log; exit 1)
+
+views-fraser_roi_r21: $(BUILD)/fraser_roi_r21/fraser_roi_r21.lef $(foreach corner,slow typ fast,$(BUILD)/fraser_roi_r21/fraser_roi_r21_$(corner).lib)
+
+.PHONY: flow-slack-r21
+flow-slack-r21: $(BUILD)/roi_partition_r21/flow_slack.tsv $(BUILD)/fraser_roi_r21/flow_slack.tsv
+$(eval $(call slack_rules,roi_partition_r21,roi_partition,))
+$(eval $(call slack_rules,fraser_roi_r21,fraser_roi,$(foreach corner,slow typ fast,$(BUILD)/roi_partition_r21/roi_partition_r21_$(corner).lib)))
+
+# Constraint, macro and supply checks of each placed repaired level, with its own constraints
+.PHONY: placed-checks-r21 placed-checks-roi_partition_r21 placed-checks-fraser_roi_r21
+placed-checks-r21: placed-checks-roi_partition_r21 placed-checks-fraser_roi_r21
+placed-checks-roi_partition_r21 placed-checks-fraser_roi_r21: placed-checks-%_r21: $(BUILD)/%_r21/place.def
+	@mkdir -p $(BUILD)/$*_r21/checks
+	CHECK_LEVEL=$* FLOW_LEVEL=$*_r21 CHECK_CONSTRAINTS=constraints/$*_r21 CHECK_OUT=$(BUILD)/$*_r21/checks \
+	$(LAYPNR) -exit flow/common/placed_checks.tcl > $(BUILD)/$*_r21/checks/placed.log 2>&1 \
+	|| (grep -A 12 '^FAIL' $(BUILD)/$*_r21/checks/placed.log; exit 1)
+	@tail -1 $(BUILD)/$*_r21/checks/placed.log
+
+# Equivalence of the placed repaired partition with its RTL
+.PHONY: equiv-roi_partition_r21
+equiv-roi_partition_r21: $(BUILD)/roi_partition_r21/place.def
+	GATESYN=$(GATESYN) LAYPNR=$(LAYPNR) EQCHECK=$(EQCHECK) BUILD=$(BUILD) EQUIV_DIR=$(BUILD)/equiv/roi_partition_r21 \
+	EQUIV_STAGES=$(BUILD)/roi_partition_r21/stages tools/equiv.sh roi_partition $< $(R21_PARTITION_RTL)
