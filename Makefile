@@ -358,7 +358,6 @@ signoff-fraser_roi_lp: lp lp-sources lp-reference
 
 # Release 2.1: repairs of release 2.0's function. Its sources are release 2.0's with whole
 # replacement files from r21/rtl copied over them in $(R21_SRC).
-R21_SRC = $(BUILD)/r21/src
 R21_FILES = $(sort $(shell find r21/rtl -type f -name '*.sv'))
 
 .PHONY: r21-sources
@@ -372,3 +371,25 @@ $(R21_SRC)/applied.sig: $(BUILD)/r21/sources.sig
 	cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_SRC)/model $(LP_SRC)/sim $(R21_SRC)/
 	cp -r r21/rtl $(R21_SRC)/
 	cp $< $@
+
+# The repaired levels' GDS: each final layout with the cells', SRAMs' and repaired partition's layouts
+roi_partition_r21_GDS_LEFS = $(roi_partition_GDS_LEFS)
+roi_partition_r21_GDS_CELLS = $(roi_partition_GDS_CELLS)
+fraser_roi_r21_GDS_LEFS = $(GDS_LEFS) $(R21_PARTITION_LEF)
+fraser_roi_r21_GDS_CELLS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(BUILD)/roi_partition_r21/final.gds
+$(eval $(call gds_rules,roi_partition_r21))
+$(eval $(call gds_rules,fraser_roi_r21))
+
+.PHONY: r21 r21-partition place-r21 check-r21 signoff-roi_partition_r21 signoff-fraser_roi_r21
+r21: $(BUILD)/fraser_roi_r21/final.gds views-fraser_roi_r21
+r21-partition: $(BUILD)/roi_partition_r21/final.gds views-roi_partition_r21
+place-r21: $(BUILD)/roi_partition_r21/place.def $(BUILD)/fraser_roi_r21/place.def
+check-r21: check-roi_partition_r21 check-fraser_roi_r21
+check-roi_partition_r21 check-fraser_roi_r21: check-%: $(BUILD)/%/place.def
+	python3 scripts/check_floorplan.py $* --build $(BUILD)
+
+signoff-roi_partition_r21: r21-partition r21-sources
+	$(SIGNOFF) run signoff/roi_partition_r21.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/roi_partition_r21
+# The repaired top's power counts its partitions at their own sign-off run's figure
+signoff-fraser_roi_r21: r21 r21-sources
+	$(SIGNOFF) run signoff/fraser_roi_r21.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fraser_roi_r21
