@@ -135,9 +135,9 @@ only once the previous switch has finished. Two rising edges of the core clock a
 than one clk_a period. The clock-switch testbench shows the shortest mux pulse at 4.1667 ns (half
 a clk_a period) and capture resumed within 29 cycles over 5,478 cases (landing checks). Both pad
 clocks must run while a reset is held or released and during a switch, because the mux control
-runs on both. The timer locks again on the first ``adc_sof`` after the gap, and windows across the
-gap send the missing samples marked lost. In ``test_mode`` scan_clk drives the core and the pclk
-trees.
+runs on both. At other times the pad clock that is not selected may stop. The timer locks again
+on the first ``adc_sof`` after the gap, and windows across the gap send the missing samples marked
+lost. In ``test_mode`` scan_clk drives the core and the pclk trees.
 
 
 Resets

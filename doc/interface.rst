@@ -509,7 +509,7 @@ window reached its partition, which keeps a window held across a wrap of the cou
 fresh.
 
 A window covers at most 32 periods (16 data words). It starts on an even period, no earlier than the
-first period after the timer locked following reset rounded up to even, and it ends on an odd period.
+lock period after reset rounded up to even, and it ends on an odd period.
 
 
 Latency
@@ -528,8 +528,8 @@ Latency
    * - ``rst_n`` rising
      - samples taken after the core reset release and a 64-cycle memory clear
    * - a write to THRESHOLD, FIR, COINC or CHANNEL_MASK0 to CHANNEL_MASK3
-     - in use in the core within 10 pclk periods of ``pready``, measured by the release 1.1 bench run
-       ``mask_regs``
+     - in use in the core within 10 pclk periods of the pclk edge at which ``pready`` rises,
+       measured by the release 1.1 bench run ``mask_regs``
 
 The limit on primitive latency is 11 cycles. Release 1.1 adds no register stage to the primitive
 path, so an unmasked channel's primitive still appears after edge 8, and a masked channel's
@@ -563,13 +563,15 @@ Where requests meet
        channel's read and write follow in this fixed order, 64 cycles apart, so they never meet.
    * - APB write to THRESHOLD, FIR, COINC or CHANNEL_MASK0 to CHANNEL_MASK3 during a configuration
        transfer
-     - The write waits with ``pready`` low until the transfer completes, then takes effect in the
-       APB register, and the next transfer carries it. The wait is at most 10 pclk periods while
-       ``rst_n`` is high, and lasts as long as ``rst_n`` is low, with one exception: a transfer
-       whose acknowledge was already high when ``rst_n`` fell ends as the core's reset clears that
-       acknowledge, so one waiting write can complete within the first few pclk periods of the
-       reset. Its value stays in the APB register and reaches the core with the first transfer
-       after ``rst_n`` rises. This holds in release 1.0 too; the release 1.1 bench saw a write
+     - The write waits with ``pready`` low until the transfer completes. ``pready`` is a flop on
+       pclk, and the write takes effect in the APB register at the pclk edge at which ``pready``
+       rises, one or more pclk periods before the edge that ends the access. The next transfer
+       starts at that edge, so the core can use the value before the access ends. The wait is at
+       most 10 pclk periods while ``rst_n`` is high, and lasts as long as ``rst_n`` is low, with
+       one exception: a transfer whose acknowledge was already high when ``rst_n`` fell ends as
+       the core's reset clears that acknowledge, so one waiting write can complete within the
+       first few pclk periods of the reset. Its value stays in the APB register and reaches the
+       core with the first transfer after ``rst_n`` rises. This holds in release 1.0 too; the release 1.1 bench saw a write
        issued 20 ns into a 240 ns ``rst_n`` pulse complete 119 ns into it.
    * - W1C write to IRQ_STATUS in the pclk cycle a snapshot sets the same bit
      - The set wins, so the event is not lost.

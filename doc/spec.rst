@@ -142,7 +142,8 @@ alone, and ``stat_order_err`` pulses.
 **Hit finder.** A sample is over threshold when y is greater than the threshold. A channel in a
 hit keeps its start period, time over threshold, peak and sum in flops. The first sample below
 threshold ends the hit and produces a primitive. The primitives go into a 16-entry FIFO that is
-bypassed when empty, and a primitive that finds the FIFO full is dropped and counted.
+bypassed when empty, and a primitive that finds the FIFO full is dropped and counted. A primitive
+that arrives in the cycle in which the head leaves a full FIFO is kept.
 
 The FIFO depth follows from the worst period. A track that ends a hit on all 128 channels in one
 period produces 32 primitives per partition at one every two cycles, while the round robin at the
@@ -225,8 +226,9 @@ registered copy equals the phase and period of the sample it captures at the sam
 reset the timer is unlocked. The first ``stat_sof`` from any partition aligns the phase so that
 the sample's capture phase was 0, starts a new period and locks the timer. Once locked, the
 phase runs freely. After two whole periods in which no partition reports a sample with
-``adc_sof`` at phase 0, the timer unlocks and waits for the next one. The period count wraps at
-65536.
+``adc_sof`` at phase 0, the timer unlocks and waits for the next one. The new period's count is
+one above the count that the timer shows in the cycle before it realigns. The period count wraps
+at 65536.
 
 **Coincidence map.** The flags of period p arrive with the partitions' ``hit_strobe`` at phase
 16 of period p+1 and become the newest of ``MAP_DEPTH`` - 1 stored columns. The column being
@@ -242,8 +244,8 @@ column is read at the largest T. At a depth of 8 the clamp is 3, and the map rea
 to p.
 
 Each channel keeps one window state. A coincident flag in period j opens a window, or extends an
-open one. The new window starts at j - PRE rounded down to even, but never before F, the first
-period after the lock that followed reset, rounded up to even. A window therefore never starts on a
+open one. The new window starts at j - PRE rounded down to even, but never before F, the lock
+period after reset rounded up to even. A window therefore never starts on a
 period that was not written after reset. When the lock period is 7, F is 8, and so is the start of
 every window that PRE would otherwise take below 8.
 
@@ -255,9 +257,7 @@ when the window is issued, also at T = 0. A window that closed full while E lay 
 followed by a new one from start + 32 with the same last coincident period, so a long run of
 coincident flags gives back-to-back windows of 32 periods.
 
-Closing pushes a descriptor, and two descriptors can be pushed in one cycle. Note that when the first
-period after the lock is odd, a flag in that period with POST = 0 gives E = F - 1, one period before
-the start. This empty window is dropped without a descriptor.
+Closing pushes a descriptor, and two descriptors can be pushed in one cycle.
 
 As an example, take T = 0, PRE = 2, POST = 4 and coincident flags on two neighbouring channels in
 period 20 alone. The window starts at 18 and has E = 25. It is issued after period 25 is judged, in
@@ -450,8 +450,8 @@ scan muxes put scan_clk on the core root and on the pclk tree when ``test_mode``
 
 **Mode switch.** A switch is made with the samples idle and without a reset. The core clock stops
 for a few cycles and restarts at the new rate. The pipelines keep their state. The period timer
-unlocks two periods after the last ``adc_sof`` at phase 0 and locks again on the first
-``adc_sof`` that follows. If the samples restart before the timer has unlocked, the groups are out
+unlocks at the end of the second whole period without an ``adc_sof`` at phase 0 and locks again on
+the first ``adc_sof`` that follows. If the samples restart before the timer has unlocked, the groups are out
 of step until it has locked again, at most three periods. Periods without a complete capture keep their ``slot_valid`` bits cleared, so windows
 across the gap mark those samples lost. Capture needs no set-up after a switch and resumes with
 the first sample that the ADC bank delivers on the new clock. Within 64 periods of the new clock,
