@@ -357,8 +357,8 @@ signoff-fraser_roi_lp: lp lp-sources lp-reference
 	$(SIGNOFF) run signoff/fraser_roi_lp.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fraser_roi_lp
 
 # Release 2.1: repairs of release 2.0's function. Its sources are release 2.0's with whole
-# replacement files from r21/rtl copied over them in $(R21_SRC).
-R21_FILES = $(sort $(shell find r21/rtl -type f -name '*.sv'))
+# replacement files from r21/rtl, r21/tb and r21/model copied over them in $(R21_SRC).
+R21_FILES = $(sort $(shell find r21/rtl r21/tb r21/model -type f))
 
 .PHONY: r21-sources
 r21-sources: $(R21_SRC)/applied.sig
@@ -369,8 +369,15 @@ $(R21_SRC)/applied.sig: $(BUILD)/r21/sources.sig
 	rm -rf $(R21_SRC)
 	mkdir -p $(R21_SRC)
 	cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_SRC)/model $(LP_SRC)/sim $(R21_SRC)/
-	cp -r r21/rtl $(R21_SRC)/
+	cp -r r21/rtl r21/tb r21/model $(R21_SRC)/
 	cp $< $@
+
+# Release 2.1's expected outputs of the main bench's cases, from its model
+.PHONY: r21-expected r21-expected-check
+r21-expected: r21-sources
+	python3 tests/cases/make_r21_expected.py $(R21_SRC)/model
+r21-expected-check: r21-sources
+	python3 tests/cases/make_r21_expected.py $(R21_SRC)/model --check
 
 # The repaired levels' GDS: each final layout with the cells', SRAMs' and repaired partition's layouts
 roi_partition_r21_GDS_LEFS = $(roi_partition_GDS_LEFS)
