@@ -67,6 +67,28 @@ what = "unread_input"
 names = ["desc_start[0]", "test_mode"]
 reason = "windows start on even periods, so the start's bit 0 is never read; test_mode is a port of every copy for the top's test wiring and has no function inside"
 
+# Release 2.1's own runs at the top's ports, with the top's sources around the partition: window periods
+# across COINC changes and relocks, the lock frame, the map's round timing, order errors, and IRQ_STATUS
+# after presetn
+[[extra_bench]]
+top = "repair_tb"
+files = ["$build/r21/src/rtl/top/apb_regs.sv",
+         "$build/r21/src/rtl/top/cfg_handshake.sv",
+         "$build/r21/src/rtl/top/clk_ctrl.sv",
+         "$build/r21/src/rtl/top/clock_mux.sv",
+         "$build/r21/src/rtl/top/clock_or.sv",
+         "$build/r21/src/rtl/top/coinc_map.sv",
+         "$build/r21/src/rtl/top/desc_queue.sv",
+         "$build/r21/src/rtl/top/event_counters.sv",
+         "$build/r21/src/rtl/top/fraser_roi.sv",
+         "$build/r21/src/rtl/top/output_stage.sv",
+         "$build/r21/src/rtl/top/period_timer.sv",
+         "$build/r21/src/rtl/top/readout_merger.sv",
+         "$build/r21/src/rtl/top/status_handshake.sv",
+         "r21/tb/repair_tb.sv"]
+plusargs = ["+test=coinc_time", "+test=relock", "+test=lock_in_step", "+test=round_start", "+test=order_error",
+            "+test=irq_presetn"]
+
 # The build folder, so that a trial build can be judged with -D build=FOLDER
 [vars]
 build = "build"
