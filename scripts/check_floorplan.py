@@ -292,7 +292,8 @@ def check_top(check, settings, limits, floorplan, placed, sizes):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("level", choices=["roi_partition", "fraser_roi", "roi_partition_lp", "fraser_roi_lp"])
+    parser.add_argument("level", choices=["roi_partition", "fraser_roi", "roi_partition_lp", "fraser_roi_lp",
+                                          "roi_partition_r21", "fraser_roi_r21"])
     parser.add_argument("--build", default="build")
     parser.add_argument("--floorplan", help="floorplan DEF, default BUILD/LEVEL/floorplan.def")
     parser.add_argument("--placed", help="placed DEF, default BUILD/LEVEL/place.def")
@@ -305,15 +306,16 @@ def main():
             print(f"FAIL  {path} is missing")
             return 1
     # A respin level has the released level's targets and limits, with its own settings read after
-    # the released level's, as its layout reads them
-    released = args.level.removesuffix("_lp")
-    respin = args.level != released
+    # the released level's, as its layout reads them. Release 2.1 reads release 2.0's in between.
+    released = re.sub(r"_(lp|r21)$", "", args.level)
+    release = args.level[len(released) + 1:]
+    levels = [released] + {"": [], "lp": [args.level], "r21": [f"{released}_lp", args.level]}[release]
     lefs = list(KIT_LEFS)
     if released == "fraser_roi":
-        partition = "roi_partition_lp" if respin else "roi_partition"
+        partition = f"roi_partition_{release}" if release else "roi_partition"
         lefs.append(f"{args.build}/{partition}/{partition}.lef")
     sizes = lef_sizes(lefs)
-    settings = flow_settings([released, args.level] if respin else [released])
+    settings = flow_settings(levels)
     with open(f"signoff/{released}.limits.toml", "rb") as file:
         limits = tomllib.load(file)
 

@@ -12,7 +12,7 @@ if {[info exists partition_view]} {
 read_kit $corner $block_lefs $libs
 read_def $build/$level/final.def
 set ::clock_tree_built 1
-read_sdc constraints/$module/$mode.sdc
+read_sdc $constraints_folder/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # The finish stage's nominal extraction, scaled as sign-off scales it

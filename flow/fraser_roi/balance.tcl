@@ -7,7 +7,7 @@
 # APB side get hold cells here, where the shift constraints are loaded.
 
 source [file join [file dirname [info script]] setup.tcl]
-set shift_sdc [layout_sdc $level constraints/$module/scan_shift.sdc shift]
+set shift_sdc [layout_sdc $level $constraints_folder/scan_shift.sdc shift]
 set ::clock_tree_built 1
 open_stage $level grt $shift_sdc [list $partition_lef] $partition_libs {slow fast}
 keep_port_buffers
@@ -48,7 +48,10 @@ proc tree_gap {} {
 # Delay cells, one at a time, until the APB tree leads by about balance_lead
 # The APB chain's scan input is timed on the core clock in func_a and func_b, which leaves its wire
 # no room for hold cells, so the APB tree is left that much ahead of the core tree in shift.
+# A level that names a balance_driver puts that buffer behind the first delay cell, and it drives
+# the tree in the cells' place.
 lassign [[$apb_mux findITerm X] getAvgXY] found x y
+set tree_root [[$apb_mux findITerm X] getNet]
 set gap [tree_gap]
 puts [format "balance: core tree %.3f ns behind the APB tree" $gap]
 set added 0
@@ -57,6 +60,12 @@ while {$gap > $balance_lead + $balance_step / 2 && $added < $balance_cells} {
     insert_buffer -buffer_cell $balance_cell -net [$net getName] -location [list [microns $x] [microns $y]] \
         -buffer_name apb_balance -net_name apb_balance
     incr added
+    if {$added == 1 && $balance_driver ne {}} {
+        set driver [insert_buffer -buffer_cell $balance_driver -net [$tree_root getName] -location [list [microns $x] [microns $y]] \
+            -buffer_name apb_balance_driver -net_name apb_balance_driver]
+        [[[$block findInst [get_full_name $driver]] findITerm X] getNet] setSigType CLOCK
+        set_dont_touch $driver
+    }
     set gap [tree_gap]
     puts [format "balance: %d cells, gap %.3f ns" $added $gap]
 }

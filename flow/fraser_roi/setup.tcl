@@ -8,7 +8,8 @@ foreach part {kit stage scan report} {
 set level fraser_roi
 set module fraser_roi
 set netlist $build/$level/synth.v
-set sdc constraints/$level/func_a.sdc
+set constraints_folder constraints/$level
+set sdc $constraints_folder/func_a.sdc
 set partition roi_partition
 set partition_view $build/$partition/$partition
 set partition_lef $partition_view.lef
@@ -114,6 +115,7 @@ set balance_cell sg13g2_dlygate4sd3_1
 set balance_step 0.6
 set balance_lead 0.6
 set balance_cells 12
+set balance_driver {}
 
 # Shift hold is repaired before routing, against port budgets at the mean of the top's registers
 # alone, where sign-off's mean takes in the partitions' registers too. Every end that repair takes

@@ -14,12 +14,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Metal1 rails join the TopMetal1 straps, which are the block's supply pins, through stacked vias.
-# Metal5 carries no straps over the logic: running parallel to the rails, it would only block
-# those vias wherever it passes.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_top_width -pitch $strap_top_pitch -offset $strap_top_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Metal5 straps over the logic
+# Each strap lies on a rail of its own net, so that the rail's stacked vias to TopMetal1 do not
+# cross a strap of the other net. A via along the whole overlap would wall off Metal2 to Metal4
+# under every strap, so the strap meets its rail through single-cut stacks at logic_strap_joins.
+if {$logic_strap_width > 0} {
+    add_pdn_stripe -grid core -layer Metal5 -width $logic_strap_width -pitch $logic_strap_pitch \
+        -offset [expr {$logic_strap_offset - $logic_strap_width / 2}]
+    set joins [list Metal2 $logic_strap_joins Metal3 $logic_strap_joins Metal4 $logic_strap_joins]
+    add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts $joins -ongrid {Metal2 Metal3 Metal4}
+    add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+}
 
 # SRAM supply pins
 # VDD!, VDDARRAY! and VSS! run north-south on Metal4. Metal5 straps east-west cross them and

@@ -8,7 +8,8 @@ foreach part {kit stage scan report} {
 set level roi_partition
 set module roi_partition
 set netlist $build/$level/synth.v
-set sdc constraints/$level/func_a.sdc
+set constraints_folder constraints/$level
+set sdc $constraints_folder/func_a.sdc
 
 # Floorplan
 # The outline is fixed at the 1,159.68 x 1,243.62 um recorded at RTL freeze, so that a later change
@@ -37,6 +38,7 @@ set sram_strap_pitch 25.2
 set strap_top_width 4.0
 set strap_top_pitch 75.6
 set strap_top_offset 13.6
+set logic_strap_width 0
 
 # Routing
 set signal_layers Metal2-Metal5
