@@ -180,13 +180,14 @@ if {[info exists ::env(FLAT_MODE)]} {
 
 # Every mode at every corner, since the ADC bank is balanced to the insertion at each. Insertion and
 # skew are judged in the functional modes, slew in all.
-foreach path [flat_inputs] {
+set corners {slow typ fast}
+foreach path [flat_inputs $corners] {
     if {![file exists $path]} {
         puts "clock tree: FAIL, $path is missing"
         exit 1
     }
 }
-set results [flat_sessions [file normalize [info script]] {func_a func_b scan_shift} {slow typ fast} $out]
+set results [flat_sessions [file normalize [info script]] {func_a func_b scan_shift} $corners $out]
 
 # The table goes to the log and to the report
 set report [open $out/report.txt w]

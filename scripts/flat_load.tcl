@@ -5,9 +5,9 @@ set flat_build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "bu
 set flat_kit [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]/ihp-sg13g2/libs.ref
 set flat_partitions {u_part0 u_part1 u_part2 u_part3}
 
-# Build folders of the two levels: the top's is fraser_roi, fraser_roi_eco (release 1.1) or
-# fraser_roi_lp (release 2.0), the partition's roi_partition or roi_partition_lp. FLAT_LEVEL=partition
-# reads the partition alone.
+# Build folders of the two levels: the top's is fraser_roi, fraser_roi_eco (release 1.1),
+# fraser_roi_lp (release 2.0) or fraser_roi_r21 (release 2.1), the partition's roi_partition,
+# roi_partition_lp or roi_partition_r21. FLAT_LEVEL=partition reads the partition alone.
 set flat_top [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "fraser_roi"}]
 set flat_partition [expr {[info exists ::env(FLAT_PARTITION)] ? $::env(FLAT_PARTITION) : "roi_partition"}]
 set flat_level [expr {[info exists ::env(FLAT_LEVEL)] ? $::env(FLAT_LEVEL) : "top"}]
@@ -18,19 +18,40 @@ if {$flat_level ni {top partition}} {
 set flat_module [dict get {top fraser_roi partition roi_partition} $flat_level]
 set flat_constraints [expr {[info exists ::env(FLAT_SDC_DIR)] ? $::env(FLAT_SDC_DIR) : "constraints/$flat_module"}]
 
-proc flat_inputs {} {
+# Extraction of a level at one corner. The respin levels write final_slow.spef and final_fast.spef,
+# with capacitance scaled as sign-off scales it, beside the nominal final.spef, which is their
+# typical corner. A level with no corner files (releases 1.0 and 1.1) has final.spef alone, and it
+# serves every corner. Where a level has corner files but not this corner's, the missing file is
+# returned, so that the check fails on it.
+proc flat_spef {folder corner} {
+    global flat_build
+    set base $flat_build/$folder/final
+    if {[file exists ${base}_$corner.spef]} {
+        return ${base}_$corner.spef
+    }
+    if {$corner eq "typ" || ![llength [glob -nocomplain ${base}_{slow,fast}.spef]]} {
+        return $base.spef
+    }
+    return ${base}_$corner.spef
+}
+
+proc flat_inputs {corners} {
     global flat_build flat_constraints flat_top flat_partition flat_level
-    set files [list $flat_build/$flat_partition/final.v $flat_build/$flat_partition/final.spef]
-    if {$flat_level eq "top"} {
-        lappend files $flat_build/$flat_top/final.v $flat_build/$flat_top/final.spef
+    set folders [expr {$flat_level eq "top" ? [list $flat_partition $flat_top] : [list $flat_partition]}]
+    set files {}
+    foreach folder $folders {
+        lappend files $flat_build/$folder/final.v
+        foreach corner $corners {
+            lappend files [flat_spef $folder $corner]
+        }
     }
     foreach mode {func_a func_b scan_shift} {
         lappend files $flat_constraints/$mode.sdc
     }
-    return $files
+    return [lsort -unique $files]
 }
 
-# One corner a session, as sign-off times it. The extraction has one corner, so both corners read the same SPEF.
+# One corner a session, as sign-off times it
 proc flat_read {corner mode} {
     global flat_build flat_constraints flat_kit flat_partitions flat_top flat_partition flat_level flat_module
     set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
@@ -47,13 +68,17 @@ proc flat_read {corner mode} {
     }
     link_design $flat_module
 
+    set partition_spef [flat_spef $flat_partition $corner]
     if {$flat_level eq "top"} {
-        read_spef $flat_build/$flat_top/final.spef
+        set top_spef [flat_spef $flat_top $corner]
+        puts "extraction at $corner: $top_spef, $partition_spef"
+        read_spef $top_spef
         foreach instance $flat_partitions {
-            read_spef -path $instance $flat_build/$flat_partition/final.spef
+            read_spef -path $instance $partition_spef
         }
     } else {
-        read_spef $flat_build/$flat_partition/final.spef
+        puts "extraction at $corner: $partition_spef"
+        read_spef $partition_spef
     }
     report_parasitic_annotation
 

@@ -25,13 +25,14 @@ if {[info exists ::env(FLAT_MODE)]} {
 }
 
 # Every mode and corner
-foreach path [flat_inputs] {
+set corners {slow fast}
+foreach path [flat_inputs $corners] {
     if {![file exists $path]} {
         puts "flat timing: FAIL, $path is missing"
         exit 1
     }
 }
-set results [flat_sessions [file normalize [info script]] {func_a func_b scan_shift} {slow fast} $out]
+set results [flat_sessions [file normalize [info script]] {func_a func_b scan_shift} $corners $out]
 
 set failures {}
 puts [format "%-11s %-6s %10s %10s %10s %10s" mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
