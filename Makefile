@@ -1,8 +1,8 @@
 # fraser-roi build: synthesis and layout of roi_partition and the top fraser_roi
 
 # make alone builds both levels to GDS with their views, the channel-mask ECO of the top (release
-# 1.1), the low-power respin of both levels (release 2.0) and the hand-off sets. The include below defines a target first, which would otherwise be
-# the default.
+# 1.1), the low-power respin of both levels (release 2.0), the repaired levels (release 2.1) and
+# the hand-off sets. The include below defines a target first, which would otherwise be the default.
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
@@ -12,7 +12,7 @@ LEVELS = roi_partition fraser_roi
 .PHONY: all synth floorplan pdn place early check views-roi_partition views-fraser_roi
 .PHONY: scan cts grt route eco finish views gds pictures signoff
 
-all: gds views eco-layout lp handoff
+all: gds views eco-layout lp r21 handoff
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
@@ -289,9 +289,12 @@ signoff:
 	$(MAKE) signoff-fraser_roi_eco || status=1; \
 	$(MAKE) signoff-roi_partition_lp || status=1; \
 	$(MAKE) signoff-fraser_roi_lp || status=1; \
+	$(MAKE) signoff-roi_partition_r21 || status=1; \
+	$(MAKE) signoff-fraser_roi_r21 || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k own-checks-eco || status=1; \
 	$(MAKE) -k own-checks-lp || status=1; \
+	$(MAKE) -k own-checks-r21 || status=1; \
 	exit $$status
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: gds-% views-%
@@ -400,3 +403,29 @@ signoff-roi_partition_r21: r21-partition r21-sources
 # The repaired top's power counts its partitions at their own sign-off run's figure
 signoff-fraser_roi_r21: r21 r21-sources
 	$(SIGNOFF) run signoff/fraser_roi_r21.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fraser_roi_r21
+
+# Our own checks of release 2.1, as of release 2.0, each level read with its own constraints
+R21_PARTITION = roi_partition_r21
+R21_TOP = fraser_roi_r21
+R21_FLAT = FLAT_TOP=$(R21_TOP) FLAT_PARTITION=$(R21_PARTITION)
+.PHONY: own-checks-r21 scan-shift-$(R21_PARTITION) scan-shift-$(R21_TOP) flat-timing-r21 clock-tree-r21
+.PHONY: clock-tree-$(R21_PARTITION) tm2-spacing-r21 xcheck-r21
+own-checks-r21: scan-shift-$(R21_PARTITION) scan-shift-$(R21_TOP) flat-timing-r21 clock-tree-r21 clock-tree-$(R21_PARTITION) \
+	tm2-spacing-r21 xcheck-r21
+scan-shift-$(R21_PARTITION): $(BUILD)/$(R21_PARTITION)/final.gds
+	SHIFT_OUT=$(BUILD)/scan_shift_r21 scripts/scan_shift.sh roi_partition $(BUILD)/$(R21_PARTITION)/final.v
+scan-shift-$(R21_TOP): $(BUILD)/$(R21_TOP)/final.gds $(BUILD)/$(R21_PARTITION)/final.gds
+	SHIFT_OUT=$(BUILD)/scan_shift_r21 SHIFT_PARTITION=$(BUILD)/$(R21_PARTITION)/final.v \
+	scripts/scan_shift.sh fraser_roi $(BUILD)/$(R21_TOP)/final.v
+flat-timing-r21: $(BUILD)/$(R21_TOP)/final.gds $(BUILD)/$(R21_PARTITION)/final.gds
+	$(R21_FLAT) FLAT_SDC_DIR=constraints/$(R21_TOP) FLAT_OUT=$(BUILD)/flat_timing_r21 $(STA) -no_splash -exit scripts/flat_timing.tcl
+clock-tree-r21: $(BUILD)/$(R21_TOP)/final.gds $(BUILD)/$(R21_PARTITION)/final.gds
+	$(R21_FLAT) FLAT_SDC_DIR=constraints/$(R21_TOP) FLAT_OUT=$(BUILD)/clock_tree_r21 CLOCK_SLEW_LIMIT=$(LP_CLOCK_SLEW_LIMIT) \
+	$(STA) -no_splash -exit scripts/clock_tree.tcl
+clock-tree-$(R21_PARTITION): $(BUILD)/$(R21_PARTITION)/final.gds
+	$(R21_FLAT) FLAT_LEVEL=partition FLAT_SDC_DIR=constraints/$(R21_PARTITION) FLAT_OUT=$(BUILD)/clock_tree_$(R21_PARTITION) \
+	CLOCK_SLEW_LIMIT=$(LP_CLOCK_SLEW_LIMIT) $(STA) -no_splash -exit scripts/clock_tree.tcl
+tm2-spacing-r21: $(BUILD)/$(R21_TOP)/final.gds
+	python3 scripts/tm2_spacing.py $(BUILD)/$(R21_TOP)/final.def
+xcheck-r21: r21-sources
+	XCHECK_ROOT=$(R21_SRC) XCHECK_DESIGN=r21/fraser_roi.json BUILD=$(BUILD)/r21 tools/xcheck.sh

@@ -82,14 +82,20 @@ step lock released_lock
 step eco_sources make eco-sources
 step eco_model python3 -m unittest discover -s build/eco/src/model -p 'test_*.py'
 
-# release 2.0: lock, design and the testbenches on its sources, the comparison benches reading
-# release 1.1 renamed, with coverage and mutants
+# release 2.0: lock and design on its sources. Its testbenches, coverage and mutants ran on
+# sources that no longer change, so they are left to make signoff, as the released levels' are.
 step lp_sources make lp-sources lp-reference
-step bench_top_lp signoff_partial "$out/bench_top_lp" run signoff/fraser_roi_lp.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_top_lp"
-step bench_partition_lp signoff_partial "$out/bench_partition_lp" run signoff/roi_partition_lp.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_partition_lp"
+step lock_top_lp signoff_partial "$out/lock_top_lp" run signoff/fraser_roi_lp.toml --only lock,design --out "$out/so_lock_top_lp"
+step lock_partition_lp signoff_partial "$out/lock_partition_lp" run signoff/roi_partition_lp.toml --only lock,design --out "$out/so_lock_partition_lp"
 
 # release 2.0's top against release 1.1's, cycle by cycle on random inputs
 step compare_top make compare-top
+
+# release 2.1: lock, design and the testbenches on its sources, with coverage and mutants. It is
+# not cycle for cycle release 2.0, so it has no comparison bench.
+step r21_sources make r21-sources
+step bench_top_r21 signoff_partial "$out/bench_top_r21" run signoff/fraser_roi_r21.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_top_r21"
+step bench_partition_r21 signoff_partial "$out/bench_partition_r21" run signoff/roi_partition_r21.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_partition_r21"
 
 # clock-switch testbench and the four-state check after reset, on the released and release 2.0's sources
 step clock_switch env BUILD_DIR="$out/clock_switch" bash scripts/run_clk_switch.sh
@@ -114,11 +120,19 @@ step placed_checks_lp make VIEW_STAGE=scan placed-checks-lp
 # equivalence of the placed respin partition's netlist with its RTL
 step equivalence make VIEW_STAGE=scan equiv-roi_partition_lp
 
+# release 2.1's levels through global placement, the same way, and its placed partition's equivalence
+step place_r21 make VIEW_STAGE=scan place-r21 views-roi_partition_r21
+step floorplan_check_r21 make VIEW_STAGE=scan check-r21
+step placed_checks_r21 make VIEW_STAGE=scan placed-checks-r21
+step equivalence_r21 make VIEW_STAGE=scan equiv-roi_partition_r21
+
 # early sign-off of every level on its placed layout
 step early_partition signoff_partial "$out/early_partition" run signoff/roi_partition.toml --early build/roi_partition/place.def --out "$out/so_early_partition"
 step early_top signoff_partial "$out/early_top" run signoff/fraser_roi.toml --early build/fraser_roi/place.def --out "$out/so_early_top"
 step early_partition_lp signoff_partial "$out/early_partition_lp" run signoff/roi_partition_lp.toml --early build/roi_partition_lp/place.def --out "$out/so_early_partition_lp"
 step early_top_lp signoff_partial "$out/early_top_lp" run signoff/fraser_roi_lp.toml --early build/fraser_roi_lp/place.def --out "$out/so_early_top_lp"
+step early_partition_r21 signoff_partial "$out/early_partition_r21" run signoff/roi_partition_r21.toml --early build/roi_partition_r21/place.def --out "$out/so_early_partition_r21"
+step early_top_r21 signoff_partial "$out/early_top_r21" run signoff/fraser_roi_r21.toml --early build/fraser_roi_r21/place.def --out "$out/so_early_top_r21"
 
 echo
 if [ $failed -ne 0 ]; then
