@@ -211,8 +211,8 @@ Power
      - Grid
    * - ``roi_partition``
      - VDD, VSS on TopMetal1
-     - Metal1 rails, Metal5 straps east-west (Metal5 straps also cross the SRAMs' Metal4 supply
-       pins), TopMetal1 straps north-south
+     - Metal1 rails, Metal5 straps east-west (over the SRAMs' Metal4 supply pins in releases 1.0
+       to 2.0, over the whole partition in release 2.1), TopMetal1 straps north-south
    * - ``fraser_roi``
      - VDD, VSS on TopMetal2
      - Metal1 rails and TopMetal1 straps in the top band, TopMetal2 straps east-west over the whole

@@ -28,6 +28,14 @@ shifting rings, and sizes the clock trees to their load. Ports, pin order, outli
 SRAM placement and power grids are those of the released levels. Where release 2.0 differs, the
 sections below say so, and `Clock gating in release 2.0`_ gives the gates.
 
+Release 2.1 (``roi_partition_r21`` and ``fraser_roi_r21``) is release 2.0 with its function
+repaired where it broke the rules below: windows keep their periods across a change of COINC and
+across a relock, the lock period is never complete, the map's rounds start in the cycle after their
+strobe, only the sample of an order error is refused, and the first snapshot after ``presetn`` sets
+the IRQ_STATUS bits of non-zero counters. Its partition also has Metal5 straps over its logic, and
+its scan shift mode times ``scan_en``. The rules in this specification are those of release 2.1.
+Releases 1.0 to 2.0 keep the behaviour that they were signed off with.
+
 .. list-table:: Clocks
    :header-rows: 1
    :widths: 12 20 20 48
@@ -121,7 +129,8 @@ otherwise counts up, wrapping from 31 to 0. A sample takes the period and phase 
 partition's registered copy of the top's counters shows at its capture edge.
 
 A period W is complete when a sample with ``adc_sof`` is captured at phase 0 of W, exactly 32
-valid samples are captured in phases 0 to 63, and no other ``adc_sof`` arrives in W. At phase 63
+valid samples are captured in phases 0 to 63, and no other ``adc_sof`` arrives in W. The count of
+W starts in the first cycle that shows W, which is phase 4 for the lock period. At phase 63
 the partition sets ``stat_in_step`` to whether W was complete, and ``stat_step_lost`` pulses when
 it falls. The flags of an incomplete period are sent as zeros, so an out-of-step group drops out
 of the map until it is back in step.
@@ -137,7 +146,9 @@ sample.
 Because the channel order is fixed, the state of channel c+1 is read while c is processed and
 written back after. The prefetched state carries its channel number. A sample whose channel does
 not match (an early ``adc_sof``) is written to the buffer but not filtered, its state is left
-alone, and ``stat_order_err`` pulses.
+alone, and ``stat_order_err`` pulses. Only that sample is refused. Its channel is 0, and channel
+1 follows two cycles later, too soon for a read of the SRAM, so the filter keeps a copy of channel
+1's state in flops, written with its SRAM words, and reads ahead from channel 2.
 
 **Hit finder.** A sample is over threshold when y is greater than the threshold. A channel in a
 hit keeps its start period, time over threshold, peak and sum in flops. The first sample below
@@ -224,7 +235,10 @@ Top units
 **Period timer.** The timer runs one cycle ahead of the partitions, so that a partition's
 registered copy equals the phase and period of the sample it captures at the same edge. After
 reset the timer is unlocked. The first ``stat_sof`` from any partition aligns the phase so that
-the sample's capture phase was 0, starts a new period and locks the timer. Once locked, the
+the sample's capture phase was 0, starts a new period and locks the timer. The new count reaches
+the partitions at the third edge after the capture edge of the locking sample, so that sample and
+the next keep the free-running count, and the lock period, which lacks channels 0 and 1, is never
+complete. Once locked, the
 phase runs freely. After two whole periods in which no partition reports a sample with
 ``adc_sof`` at phase 0, the timer unlocks and waits for the next one. The new period's count is
 one above the count that the timer shows in the cycle before it realigns. The period count wraps
@@ -237,6 +251,10 @@ for all channels, channels k and k+64 in cycle k after the strobe. Flag (c, j) i
 some flag (c', j') in the map has 1 <= \|c - c'\| <= R and \|j' - j\| <= T. Boundaries between
 partitions are not special, so channels 31 and 32 are neighbours. A flag on the same channel
 never counts, so a lone hit on one channel, however long, opens no window.
+
+A new COINC value takes effect at a round start within one period of reaching the core, POST
+possibly from the middle of a round. A round keeps one value of R, T and PRE, and open windows keep
+their periods across a change.
 
 R ranges from 0 to 3, with R = 0 turning windows off. T ranges from 0 to 7 and is clamped to
 (``MAP_DEPTH`` - 2) / 2, so that every flag the test needs is still in the map and every stored
@@ -267,7 +285,18 @@ the round that follows the strobe of period 26, and covers 18 to 25 in four data
 a register in the cycle after the strobe, and then judges one pair of channels a cycle for 64
 cycles. Lane 0 takes channels 0 to 63 and lane 1 channels 64 to 127, so cycle k of the round judges
 channels k and k+64. Each lane keeps the window states of its 64 channels, each an open bit and the
-start and the last coincident period as 5-bit offsets from the next period to be judged.
+start and the last coincident period as the low 7 bits of their period numbers. The judge compares
+them with the judged period as signed differences. Between two judgements of one entry the judged
+period can move by -4 to +7 periods (a change of T, a strobe skipped or a round cut short at a
+relock), so an open window's start lies within 37 periods below and 6 above the judged period, and
+7 bits place it. The window closes once the judged period is at or past its end, so a judged period
+that jumps over the end still closes it. In release 2.0 the states are 5-bit offsets from the next
+period to be judged, advanced by one every round.
+
+A round starts in the cycle after every strobe. A strobe that arrives while a round still runs,
+which happens only at a lock, cuts that round short, and the entries that it has not reached are
+judged in the new round against the new period. The judged period, R, T and PRE are taken together
+at the round start.
 
 In release 1.1 each lane's coincidence bits and window states are 64-entry rings that shift once in
 every cycle of a round. The judge reads the head, and the new state enters at the tail, so after 64
@@ -666,10 +695,14 @@ the clock network's slew must stay within 0.4 ns at every pin at the slow corner
 Power
 -----
 
-A partition has Metal1 rails, Metal5 straps east-west, which also cross the SRAMs' Metal4 supply
-pins, and TopMetal1 straps north-south, which are its supply pins. The top adds TopMetal1 straps
-in the band and TopMetal2 straps east-west over the whole die, joined to the partitions'
-TopMetal1 pins.
+A partition has Metal1 rails, Metal5 straps east-west, and TopMetal1 straps north-south, which
+are its supply pins. In release 2.1 the Metal5 straps run over the whole partition. Over the logic
+they are 1.2 um wide, one VDD and one VSS strap every 37.8 um (half the TopMetal1 pitch), each on
+a Metal1 rail of its own net, joined to it by single-cut via stacks every 9.6 um and to TopMetal1
+at every crossing. They take about 9% of the Metal5 tracks. In releases 1.0 to 2.0 the Metal5
+straps cross only the SRAMs' Metal4 supply pins, and the rails over the logic reach TopMetal1
+through stacked vias alone. The top adds TopMetal1 straps in the band and TopMetal2 straps
+east-west over the whole die, joined to the partitions' TopMetal1 pins.
 
 The static drop limit is 3% per rail. Because the drops of the two levels add, it is split into
 2.0% inside a partition and 1.0% in the top's grid (24 mV and 12 mV of a 1.2 V supply). The
@@ -900,6 +933,14 @@ subtracted from a stale pedestal instead of seeding a new one.
 **Scan.** In shift ``scan_en`` is high, which opens every gate, the new ones included, so every
 gated flop takes each scan_clk edge and the chains shift through it. In capture ``scan_en`` is low
 and each gate follows its functional enable.
+
+In release 2.1 the scan_shift mode times ``scan_en`` as an input on scan_clk, 16 ns at the top and
+the partition's 19.4 ns shift budget at the partition, into every scan enable and clock-gate test
+enable, instead of holding it at 1. The mode therefore also checks every flop's functional data
+input on scan_clk. Its wire to the test enables of the clock mux's gates A and B, whose clocks
+reach no register in shift, is bounded to one shift period. func_a and func_b hold ``scan_en`` at 0.
+The flow builds a buffer tree on it at each level, and the top's balance stage repairs its hold
+in shift.
 
 
 Size
