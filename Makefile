@@ -209,7 +209,8 @@ early-fraser_roi: views-roi_partition
 
 # Layout pictures for the documents, drawn by OpenROAD and cut down to a small palette
 OPENROAD ?= openroad
-pictures: doc/images/roi_partition.png doc/images/fraser_roi.png doc/images/fraser_roi_eco.png doc/images/fraser_roi_lp.png
+pictures: doc/images/roi_partition.png doc/images/fraser_roi.png doc/images/fraser_roi_eco.png doc/images/fraser_roi_lp.png \
+	doc/images/fraser_roi_r21.png
 doc/images/%.png: $(BUILD)/%/finish.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=$* PICTURE_WIDTH=1200 PICTURE_FILE=$(BUILD)/$*/picture.png \
 	$(OPENROAD) -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || (tail -20 $(BUILD)/$*/picture.log; exit 1)

@@ -16,6 +16,9 @@ if {$level eq "fraser_roi"} {
 if {$level eq "fraser_roi_lp"} {
     read_lef $build/roi_partition_lp/roi_partition_lp.lef
 }
+if {$level eq "fraser_roi_r21"} {
+    read_lef $build/roi_partition_r21/roi_partition_r21.lef
+}
 read_def $build/$level/final.def
 
 # Cells, macros and signal wires; the supply grid would hide the logic
