@@ -376,6 +376,17 @@ $(R21_SRC)/applied.sig: $(BUILD)/r21/sources.sig
 	cp -r r21/rtl r21/tb r21/model $(R21_SRC)/
 	cp $< $@
 
+# Release 2.0's partition with every module renamed, as the reference of release 2.1's partition
+# comparison bench
+R21_REFERENCE = $(BUILD)/r21/reference
+.PHONY: r21-reference
+r21-reference: $(R21_REFERENCE)/copied.sig
+$(R21_REFERENCE)/copied.sig: $(LP_SRC)/applied.sig scripts/reference_copy.py
+	rm -rf $(R21_REFERENCE)
+	python3 scripts/reference_copy.py --suffix _r20 --out $(R21_REFERENCE) \
+	  --keep 'RM_IHPSG13_*' --keep 'sg13g2_*' $(LP_SRC)/rtl/common $(LP_SRC)/rtl/partition
+	cp $< $@
+
 # Release 2.1's expected outputs of the main bench's cases, from its model
 .PHONY: r21-expected r21-expected-check
 r21-expected: r21-sources
@@ -399,7 +410,7 @@ check-r21: check-roi_partition_r21 check-fraser_roi_r21
 check-roi_partition_r21 check-fraser_roi_r21: check-%: $(BUILD)/%/place.def
 	python3 scripts/check_floorplan.py $* --build $(BUILD)
 
-signoff-roi_partition_r21: r21-partition r21-sources
+signoff-roi_partition_r21: r21-partition r21-sources r21-reference
 	$(SIGNOFF) run signoff/roi_partition_r21.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/roi_partition_r21
 # The repaired top's power counts its partitions at their own sign-off run's figure
 signoff-fraser_roi_r21: r21 r21-sources

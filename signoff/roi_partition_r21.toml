@@ -89,6 +89,14 @@ files = ["$build/r21/src/rtl/top/apb_regs.sv",
 plusargs = ["+test=coinc_time", "+test=relock", "+test=lock_in_step", "+test=round_start", "+test=order_error",
             "+test=irq_presetn"]
 
+# Release 2.1's partition against release 2.0's (make r21-reference), cycle by cycle on random inputs
+# without the stray adc_sof and count steps on which the two differ by design, with late ADC
+# samples, long pulses, read-back, mid-run resets and every clock gate's phase checked
+[[extra_bench]]
+top = "partition_compare_tb"
+files = ["$build/r21/reference/*.sv", "r21/tb/partition_compare_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+12", "+seed=3"]
+
 # The build folder, so that a trial build can be judged with -D build=FOLDER
 [vars]
 build = "build"
