@@ -93,7 +93,7 @@ step compare_top make compare-top
 
 # release 2.1: lock, design and the testbenches on its sources, with coverage and mutants. It is
 # not cycle for cycle release 2.0, so it has no comparison bench.
-step r21_sources make r21-sources
+step r21_sources make r21-sources r21-reference
 step bench_top_r21 signoff_partial "$out/bench_top_r21" run signoff/fraser_roi_r21.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_top_r21"
 step bench_partition_r21 signoff_partial "$out/bench_partition_r21" run signoff/roi_partition_r21.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_partition_r21"
 
