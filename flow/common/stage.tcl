@@ -121,6 +121,9 @@ set clock_buffer_sizes {}
 set clock_slew_aim 0.2
 set clock_sizing_leaves 0
 set clock_port_chains {}
+set clock_repeater_nets {}
+set clock_repeater_reach 1000.0
+set clock_repeater_cell sg13g2_buf_8
 set clock_gate_reach {}
 set clock_port_buffer sg13g2_buf_8
 set keep_clock_tree 0
@@ -142,8 +145,37 @@ proc shape_clock_tree {} {
     if {[llength $clock_buffer_sizes]} {
         size_clock_buffers $clock_buffer_sizes $clock_slew_aim $::clock_sizing_leaves
     }
+    if {[llength $::clock_repeater_nets]} {
+        repeat_clock_wires $::clock_repeater_nets $::clock_repeater_reach $::clock_repeater_cell
+    }
     detailed_placement
     if {$::keep_clock_tree} { hold_clock_tree }
+}
+
+# Each load of the named clock nets that lies further than reach (um) from the net's driver gets a
+# buffer of its own halfway along, so that the long wire is split in two.
+proc repeat_clock_wires {nets reach cell} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "clock repeaters: no net $name" }
+        lassign [[$net getFirstOutput] getAvgXY] found x y
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            lassign [$term getAvgXY] found load_x load_y
+            if {[microns [expr {abs($load_x - $x) + abs($load_y - $y)}]] <= $reach} continue
+            set load [$term getInst]
+            regsub -all {[^A-Za-z0-9_]+} [$load getName] _ base
+            set location [list [microns [expr {($x + $load_x) / 2}]] [microns [expr {($y + $load_y) / 2}]]]
+            set added_buffer [insert_buffer -buffer_cell $cell -net $name \
+                -load_pins [get_pins [$load getName]/[[$term getMTerm] getName]] -location $location \
+                -buffer_name ${base}_repeater -net_name ${base}_repeater]
+            [[[$block findInst [get_full_name $added_buffer]] findITerm X] getNet] setSigType CLOCK
+            incr added
+        }
+    }
+    puts "clock repeaters: $added"
 }
 
 # A clock port that is data in other modes reaches its muxes through the port buffer and repeaters

@@ -23,8 +23,25 @@ foreach name $clock_cells {
 }
 
 # Placement
+# A level that sets strip_logic 0 keeps global placement out of the south strip, which is meant
+# for the ADC port buffers and their hold cells, inserted later. The blockage goes once the cells
+# are legal.
+set strip_blockages {}
+if {!$strip_logic} {
+    foreach row [$block getRows] {
+        set bounds [$row getBBox]
+        if {[$bounds yMax] > [dbu $south_strip]} continue
+        set blockage [odb::dbBlockage_create $block [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]
+        $blockage setSoft
+        lappend strip_blockages $blockage
+    }
+    puts "south strip: [llength $strip_blockages] rows blocked at global placement"
+}
 global_placement -timing_driven -density $place_density
 detailed_placement
+foreach blockage $strip_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 estimate_parasitics -placement
 report_stage $level place

@@ -51,6 +51,7 @@ set tm2_strap_offset 20.0
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
 set place_density 0.50
+set strip_logic 1
 set partition_libs [dict create slow $partition_lib fast ${partition_view}_fast.lib]
 
 # Routed stages

@@ -23,3 +23,16 @@ set block_libs $partition_libs
 # 300 um from the test mux, so a buffer beside the cells drives the tree. That keeps the tree's
 # slew under the 0.4 ns clock-network limit at slow.
 set balance_driver sg13g2_buf_8
+
+# Placement
+# With release 2.1's larger map the global placer put 46 of its window-state flops and their
+# select logic into the south strip, 1.2 mm from the band, and each such flop's gated clock branch
+# then ran 0.88 ns of slew and 0.94 ns of skew. The strip is kept for the ADC port cells.
+set strip_logic 0
+
+# Clock tree
+# The pad trees' roots stand at the west edge and the mux's gates A and B at the band's centre, so
+# the root net of clk_a ran 2.1 mm to the leaf buffer beside gate A, with 0.42 ns of slew at slow at
+# that buffer's input. Each root net's loads further than 1 mm away get a buffer halfway.
+set clock_repeater_nets {clknet_0_clk_a clknet_0_clk_b}
+
