@@ -148,7 +148,10 @@ written back after. The prefetched state carries its channel number. A sample wh
 not match (an early ``adc_sof``) is written to the buffer but not filtered, its state is left
 alone, and ``stat_order_err`` pulses. Only that sample is refused. Its channel is 0, and channel
 1 follows two cycles later, too soon for a read of the SRAM, so the filter keeps a copy of channel
-1's state in flops, written with its SRAM words, and reads ahead from channel 2.
+1's state in flops, written with its SRAM words, and reads ahead from channel 2. The copy is read
+only after a channel 1 sample since the last reset has written it, so its reset values are never
+read. Its two words have a clock gate each, so release 2.1's partition has two gates more than
+release 2.0's.
 
 **Hit finder.** A sample is over threshold when y is greater than the threshold. A channel in a
 hit keeps its start period, time over threshold, peak and sum in flops. The first sample below
@@ -169,10 +172,11 @@ fill its 512 words and 64 periods of every channel are kept. Every captured samp
 also when its group is out of step.
 
 Next to the SRAMs, ``slot_valid`` holds one bit per buffered period. The bit of period W
-(index W mod 64) is cleared at phase 0 of W and set at phase 63 only if W was complete. A period
-that was not captured in step, because the samples were idle, the group lost step or the clock
-was being switched, therefore never looks valid, even though its slot still holds a sample of
-some older period.
+(index W mod 64) is cleared at phase 0 of W and set at phase 63 only if W was complete. The lock
+period starts at phase 4, so its bit is not cleared at its start, but it is never complete, and
+the bit is written 0 at its phase 63. A period that was not captured in step, because the samples
+were idle, the group lost step or the clock was being switched, therefore never looks valid, even
+though its slot still holds a sample of some older period.
 
 **Retrieval.** Windows are taken one at a time in order. A window of n words starting at even
 period s reads word i (0 to n-1) at address {channel[3:0], (s[5:1] + i) mod 32}, one read a

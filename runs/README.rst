@@ -56,6 +56,14 @@ Run  Level           Stage reached       WNS (ns)  TNS (ns)  Hold (ns)          
 025  fraser_roi_eco  sign-off, PASS      +0.532    0         +0.136                0         0      826,982
 025  roi_part._lp    sign-off, PASS      +0.465    0         +0.139                0         0      378,761
 025  fraser_roi_lp   sign-off, PASS      +0.589    0         +0.139                0         0      860,951
+026  roi_partition   sign-off, PASS      +0.393    0         +0.071                0         0      386,366
+026  fraser_roi      sign-off, PASS      +0.513    0         +0.135                0         0      772,288
+026  fraser_roi_eco  sign-off, PASS      +0.532    0         +0.136                0         0      826,982
+026  roi_part._lp    sign-off, PASS      +0.465    0         +0.139                0         0      378,761
+026  fraser_roi_lp   sign-off, PASS      +0.589    0         +0.139                0         0      860,951
+026  roi_part._r21   sign-off, PASS      +0.464    0         +0.139                0         0      380,794
+026  fraser_roi_r21  sign-off, first     +0.613    0         +0.121                0         0      905,349
+026  fraser_roi_r21  sign-off, PASS      +0.535    0         +0.118                0         0      897,504
 ===  ==============  ==================  ========  ========  ====================  ========  =====  ==========
 
 Run 007's DRC column is the router's count. Its whole run was stopped during DRC and LVS and gave
@@ -101,4 +109,8 @@ judged in sign-off's timing groups and our own checks. Run 025 is the release bu
 8b8c19d from a clean clone, signed off at commit 1c84498 (which changes benches and a sign-off
 configuration only) with ``make signoff SIGNOFF_FLAGS=--record``: the released levels and the respin partition
 byte-identical to run 022, and the respin top with its mended clock tree, on which our own
-checks pass; it renewed ``runs/signoff.csv``.
+checks pass; it renewed ``runs/signoff.csv``. Run 026 rebuilt the five released levels byte for
+byte on a new machine with ``make`` at commit 054c3dd and signed them off with ``make signoff
+SIGNOFF_FLAGS=--record`` from commit 0b22e65, then laid out release 2.1 (``roi_partition_r21``,
+``fraser_roi_r21``) in the same build folder and signed off both levels in whole runs (the
+partition at d6155fc, the top, laid out again, at 54e8caa); it renewed ``runs/signoff.csv``.

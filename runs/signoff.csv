@@ -44,6 +44,21 @@ fraser_roi_lp,setup_slack_ns,0.588966
 fraser_roi_lp,synth_cells,23286
 fraser_roi_lp,timed_endpoints,55317
 fraser_roi_lp,wire_length_um,3.52374e+06
+fraser_roi_r21,bench_prim_latency_cycles,8
+fraser_roi_r21,bench_wave_words_per_kcycle,1000
+fraser_roi_r21,cell_area_um2,897504
+fraser_roi_r21,core_area_um2,7.54076e+06
+fraser_roi_r21,die_area_um2,7.58897e+06
+fraser_roi_r21,excepted_endpoints,1224
+fraser_roi_r21,exceptions,44
+fraser_roi_r21,hold_slack_ns,0.118127
+fraser_roi_r21,max_delays_ns,58.749
+fraser_roi_r21,period_ns,8.333
+fraser_roi_r21,power_mw,59.283
+fraser_roi_r21,setup_slack_ns,0.534469
+fraser_roi_r21,synth_cells,23891
+fraser_roi_r21,timed_endpoints,65502
+fraser_roi_r21,wire_length_um,3.91709e+06
 roi_partition,bench_prim_latency_cycles,8
 roi_partition,bench_wave_words_per_kcycle,1000
 roi_partition,cell_area_um2,386366
@@ -72,3 +87,17 @@ roi_partition_lp,setup_slack_ns,0.465413
 roi_partition_lp,synth_cells,10688
 roi_partition_lp,timed_endpoints,27252
 roi_partition_lp,wire_length_um,1.12279e+06
+roi_partition_r21,bench_prim_latency_cycles,8
+roi_partition_r21,bench_wave_words_per_kcycle,1000
+roi_partition_r21,cell_area_um2,380794
+roi_partition_r21,core_area_um2,1.42157e+06
+roi_partition_r21,die_area_um2,1.4422e+06
+roi_partition_r21,excepted_endpoints,0
+roi_partition_r21,exceptions,5
+roi_partition_r21,hold_slack_ns,0.139198
+roi_partition_r21,period_ns,8.333
+roi_partition_r21,power_mw,12.2867
+roi_partition_r21,setup_slack_ns,0.463704
+roi_partition_r21,synth_cells,10832
+roi_partition_r21,timed_endpoints,31886
+roi_partition_r21,wire_length_um,1.13202e+06
