@@ -249,32 +249,39 @@ tm2-spacing-eco: eco-layout
 xcheck-eco: eco-sources
 	XCHECK_ROOT=$(ECO_SRC) BUILD=$(BUILD)/eco tools/xcheck.sh
 
-# The same checks of release 2.0: the low-power partition alone and the low-power top with four of
-# them. Their clock networks are held to a slew limit, which the released levels only report.
-LP_PARTITION = roi_partition_lp
-LP_TOP = fraser_roi_lp
+# The same checks of each respin release: its partition alone and its top with four of them, each
+# level read with its release's constraints (constraints/LEVEL plus the suffix; release 2.0 has the
+# released levels'). Their clock networks are held to a slew limit, which the released levels only
+# report.
 LP_CLOCK_SLEW_LIMIT = 0.4
-LP_FLAT = FLAT_TOP=$(LP_TOP) FLAT_PARTITION=$(LP_PARTITION)
-.PHONY: own-checks-lp scan-shift-$(LP_PARTITION) scan-shift-$(LP_TOP) flat-timing-lp clock-tree-lp clock-tree-$(LP_PARTITION)
-.PHONY: tm2-spacing-lp xcheck-lp
-own-checks-lp: scan-shift-$(LP_PARTITION) scan-shift-$(LP_TOP) flat-timing-lp clock-tree-lp clock-tree-$(LP_PARTITION) \
-	tm2-spacing-lp xcheck-lp
-scan-shift-$(LP_PARTITION): $(BUILD)/$(LP_PARTITION)/final.gds
-	SHIFT_OUT=$(BUILD)/scan_shift_lp scripts/scan_shift.sh roi_partition $(BUILD)/$(LP_PARTITION)/final.v
-scan-shift-$(LP_TOP): $(BUILD)/$(LP_TOP)/final.gds $(BUILD)/$(LP_PARTITION)/final.gds
-	SHIFT_OUT=$(BUILD)/scan_shift_lp SHIFT_PARTITION=$(BUILD)/$(LP_PARTITION)/final.v \
-	scripts/scan_shift.sh fraser_roi $(BUILD)/$(LP_TOP)/final.v
-flat-timing-lp: $(BUILD)/$(LP_TOP)/final.gds $(BUILD)/$(LP_PARTITION)/final.gds
-	$(LP_FLAT) FLAT_OUT=$(BUILD)/flat_timing_lp $(STA) -no_splash -exit scripts/flat_timing.tcl
-clock-tree-lp: $(BUILD)/$(LP_TOP)/final.gds $(BUILD)/$(LP_PARTITION)/final.gds
-	$(LP_FLAT) FLAT_OUT=$(BUILD)/clock_tree_lp CLOCK_SLEW_LIMIT=$(LP_CLOCK_SLEW_LIMIT) $(STA) -no_splash -exit scripts/clock_tree.tcl
-clock-tree-$(LP_PARTITION): $(BUILD)/$(LP_PARTITION)/final.gds
-	$(LP_FLAT) FLAT_LEVEL=partition FLAT_OUT=$(BUILD)/clock_tree_$(LP_PARTITION) CLOCK_SLEW_LIMIT=$(LP_CLOCK_SLEW_LIMIT) \
-	$(STA) -no_splash -exit scripts/clock_tree.tcl
-tm2-spacing-lp: $(BUILD)/$(LP_TOP)/final.gds
-	python3 scripts/tm2_spacing.py $(BUILD)/$(LP_TOP)/final.def
-xcheck-lp: lp-sources
-	XCHECK_ROOT=$(LP_SRC) XCHECK_DESIGN=lp/fraser_roi.json BUILD=$(BUILD)/lp tools/xcheck.sh
+
+# $(call respin_checks,RELEASE,SOURCES,CONSTRAINTS_SUFFIX)
+define respin_checks
+.PHONY: own-checks-$(1) scan-shift-roi_partition_$(1) scan-shift-fraser_roi_$(1) flat-timing-$(1) clock-tree-$(1)
+.PHONY: clock-tree-roi_partition_$(1) tm2-spacing-$(1) xcheck-$(1)
+own-checks-$(1): scan-shift-roi_partition_$(1) scan-shift-fraser_roi_$(1) flat-timing-$(1) clock-tree-$(1) \
+	clock-tree-roi_partition_$(1) tm2-spacing-$(1) xcheck-$(1)
+scan-shift-roi_partition_$(1): $(BUILD)/roi_partition_$(1)/final.gds
+	SHIFT_OUT=$(BUILD)/scan_shift_$(1) scripts/scan_shift.sh roi_partition $(BUILD)/roi_partition_$(1)/final.v
+scan-shift-fraser_roi_$(1): $(BUILD)/fraser_roi_$(1)/final.gds $(BUILD)/roi_partition_$(1)/final.gds
+	SHIFT_OUT=$(BUILD)/scan_shift_$(1) SHIFT_PARTITION=$(BUILD)/roi_partition_$(1)/final.v \
+	scripts/scan_shift.sh fraser_roi $(BUILD)/fraser_roi_$(1)/final.v
+flat-timing-$(1): $(BUILD)/fraser_roi_$(1)/final.gds $(BUILD)/roi_partition_$(1)/final.gds
+	FLAT_TOP=fraser_roi_$(1) FLAT_PARTITION=roi_partition_$(1) FLAT_SDC_DIR=constraints/fraser_roi$(3) \
+	FLAT_OUT=$(BUILD)/flat_timing_$(1) $(STA) -no_splash -exit scripts/flat_timing.tcl
+clock-tree-$(1): $(BUILD)/fraser_roi_$(1)/final.gds $(BUILD)/roi_partition_$(1)/final.gds
+	FLAT_TOP=fraser_roi_$(1) FLAT_PARTITION=roi_partition_$(1) FLAT_SDC_DIR=constraints/fraser_roi$(3) \
+	FLAT_OUT=$(BUILD)/clock_tree_$(1) CLOCK_SLEW_LIMIT=$(LP_CLOCK_SLEW_LIMIT) $(STA) -no_splash -exit scripts/clock_tree.tcl
+clock-tree-roi_partition_$(1): $(BUILD)/roi_partition_$(1)/final.gds
+	FLAT_TOP=fraser_roi_$(1) FLAT_PARTITION=roi_partition_$(1) FLAT_LEVEL=partition FLAT_SDC_DIR=constraints/roi_partition$(3) \
+	FLAT_OUT=$(BUILD)/clock_tree_roi_partition_$(1) CLOCK_SLEW_LIMIT=$(LP_CLOCK_SLEW_LIMIT) $(STA) -no_splash -exit scripts/clock_tree.tcl
+tm2-spacing-$(1): $(BUILD)/fraser_roi_$(1)/final.gds
+	python3 scripts/tm2_spacing.py $(BUILD)/fraser_roi_$(1)/final.def
+xcheck-$(1): $(1)-sources
+	XCHECK_ROOT=$(2) XCHECK_DESIGN=$(1)/fraser_roi.json BUILD=$(BUILD)/$(1) tools/xcheck.sh
+endef
+$(eval $(call respin_checks,lp,$(LP_SRC),))
+$(eval $(call respin_checks,r21,$(R21_SRC),_r21))
 
 # Landing checks, the test command of the README
 .PHONY: ci
@@ -321,18 +328,21 @@ $(LP_SRC)/applied.sig: $(BUILD)/lp/sources.sig
 	cp -r lp/rtl $(LP_SRC)/
 	cp $< $@
 
-# Release 1.1's partition and top with every module renamed, as the reference of the respin's
-# comparison benches
-LP_REFERENCE = $(BUILD)/lp/reference
-LP_REFERENCE_SUFFIX = _r11
+# Reference copies for the comparison benches, every module renamed: release 1.1's partition and
+# top for release 2.0's, and release 2.0's partition for release 2.1's
+# $(call reference_rules,FOLDER,SUFFIX,SOURCES,FOLDERS)
+define reference_rules
+$(1)/copied.sig: $(3)/applied.sig scripts/reference_copy.py
+	rm -rf $(1)
+	python3 scripts/reference_copy.py --suffix $(2) --out $(1) \
+	  --keep 'RM_IHPSG13_*' --keep 'sg13g2_*' $(addprefix $(3)/rtl/,$(4))
+	cp $$< $$@
+endef
 
+LP_REFERENCE = $(BUILD)/lp/reference
 .PHONY: lp-reference
 lp-reference: $(LP_REFERENCE)/copied.sig
-$(LP_REFERENCE)/copied.sig: $(ECO_SRC)/applied.sig scripts/reference_copy.py
-	rm -rf $(LP_REFERENCE)
-	python3 scripts/reference_copy.py --suffix $(LP_REFERENCE_SUFFIX) --out $(LP_REFERENCE) \
-	  --keep 'RM_IHPSG13_*' --keep 'sg13g2_*' $(ECO_SRC)/rtl/common $(ECO_SRC)/rtl/partition $(ECO_SRC)/rtl/top
-	cp $< $@
+$(eval $(call reference_rules,$(LP_REFERENCE),_r11,$(ECO_SRC),common partition top))
 
 # Release 2.0's top against release 1.1's, cycle by cycle on random inputs, four seeds. DUT_ROOT
 # points the bench at another copy of release 2.0's sources, for a trial of a fault.
@@ -376,16 +386,10 @@ $(R21_SRC)/applied.sig: $(BUILD)/r21/sources.sig
 	cp -r r21/rtl r21/tb r21/model $(R21_SRC)/
 	cp $< $@
 
-# Release 2.0's partition with every module renamed, as the reference of release 2.1's partition
-# comparison bench
 R21_REFERENCE = $(BUILD)/r21/reference
 .PHONY: r21-reference
 r21-reference: $(R21_REFERENCE)/copied.sig
-$(R21_REFERENCE)/copied.sig: $(LP_SRC)/applied.sig scripts/reference_copy.py
-	rm -rf $(R21_REFERENCE)
-	python3 scripts/reference_copy.py --suffix _r20 --out $(R21_REFERENCE) \
-	  --keep 'RM_IHPSG13_*' --keep 'sg13g2_*' $(LP_SRC)/rtl/common $(LP_SRC)/rtl/partition
-	cp $< $@
+$(eval $(call reference_rules,$(R21_REFERENCE),_r20,$(LP_SRC),common partition))
 
 # Release 2.1's expected outputs of the main bench's cases, from its model
 .PHONY: r21-expected r21-expected-check
@@ -415,29 +419,3 @@ signoff-roi_partition_r21: r21-partition r21-sources r21-reference
 # The repaired top's power counts its partitions at their own sign-off run's figure
 signoff-fraser_roi_r21: r21 r21-sources
 	$(SIGNOFF) run signoff/fraser_roi_r21.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/fraser_roi_r21
-
-# Our own checks of release 2.1, as of release 2.0, each level read with its own constraints
-R21_PARTITION = roi_partition_r21
-R21_TOP = fraser_roi_r21
-R21_FLAT = FLAT_TOP=$(R21_TOP) FLAT_PARTITION=$(R21_PARTITION)
-.PHONY: own-checks-r21 scan-shift-$(R21_PARTITION) scan-shift-$(R21_TOP) flat-timing-r21 clock-tree-r21
-.PHONY: clock-tree-$(R21_PARTITION) tm2-spacing-r21 xcheck-r21
-own-checks-r21: scan-shift-$(R21_PARTITION) scan-shift-$(R21_TOP) flat-timing-r21 clock-tree-r21 clock-tree-$(R21_PARTITION) \
-	tm2-spacing-r21 xcheck-r21
-scan-shift-$(R21_PARTITION): $(BUILD)/$(R21_PARTITION)/final.gds
-	SHIFT_OUT=$(BUILD)/scan_shift_r21 scripts/scan_shift.sh roi_partition $(BUILD)/$(R21_PARTITION)/final.v
-scan-shift-$(R21_TOP): $(BUILD)/$(R21_TOP)/final.gds $(BUILD)/$(R21_PARTITION)/final.gds
-	SHIFT_OUT=$(BUILD)/scan_shift_r21 SHIFT_PARTITION=$(BUILD)/$(R21_PARTITION)/final.v \
-	scripts/scan_shift.sh fraser_roi $(BUILD)/$(R21_TOP)/final.v
-flat-timing-r21: $(BUILD)/$(R21_TOP)/final.gds $(BUILD)/$(R21_PARTITION)/final.gds
-	$(R21_FLAT) FLAT_SDC_DIR=constraints/$(R21_TOP) FLAT_OUT=$(BUILD)/flat_timing_r21 $(STA) -no_splash -exit scripts/flat_timing.tcl
-clock-tree-r21: $(BUILD)/$(R21_TOP)/final.gds $(BUILD)/$(R21_PARTITION)/final.gds
-	$(R21_FLAT) FLAT_SDC_DIR=constraints/$(R21_TOP) FLAT_OUT=$(BUILD)/clock_tree_r21 CLOCK_SLEW_LIMIT=$(LP_CLOCK_SLEW_LIMIT) \
-	$(STA) -no_splash -exit scripts/clock_tree.tcl
-clock-tree-$(R21_PARTITION): $(BUILD)/$(R21_PARTITION)/final.gds
-	$(R21_FLAT) FLAT_LEVEL=partition FLAT_SDC_DIR=constraints/$(R21_PARTITION) FLAT_OUT=$(BUILD)/clock_tree_$(R21_PARTITION) \
-	CLOCK_SLEW_LIMIT=$(LP_CLOCK_SLEW_LIMIT) $(STA) -no_splash -exit scripts/clock_tree.tcl
-tm2-spacing-r21: $(BUILD)/$(R21_TOP)/final.gds
-	python3 scripts/tm2_spacing.py $(BUILD)/$(R21_TOP)/final.def
-xcheck-r21: r21-sources
-	XCHECK_ROOT=$(R21_SRC) XCHECK_DESIGN=r21/fraser_roi.json BUILD=$(BUILD)/r21 tools/xcheck.sh
