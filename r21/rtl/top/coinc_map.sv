@@ -2,8 +2,9 @@
 // into the map, and in the next cycle a round loads the coincidence bits of the column T periods
 // old and judges channels k and k+64 in its k-th cycle. Runs of coincident flags on one channel grow
 // a window of whole period pairs, from PRE before the first flag to POST after the last and at most
-// 32 periods, which is sent out as a descriptor when it closes. Each lane keeps its 64 window states
-// in addressed entries that hold the start and the last flag as low bits of their periods.
+// 32 periods, which is sent out as a descriptor when it closes. At a relock, where a round is cut
+// short or a strobe never comes, the next round judges the entries that missed a period twice, so
+// that every period is judged once for every channel.
 module coinc_map #(
     parameter int MAP_DEPTH = 12
 ) (
@@ -35,18 +36,40 @@ module coinc_map #(
     localparam int GROUP_ROWS = 16;
     localparam int LANE = 64;
 
-    // Between two judgements of an entry the judged period moves by -4 to +7 (a change of T, a
-    // strobe skipped at a relock, a round cut short). An open window's start then lies 6 periods
-    // after to 37 before the judged period and its last flag 5 after to 22 before, so 7 low bits
-    // compared as signed differences place both.
+    // Between two judgements of an entry the judged period moves by -4 to +6 (a change of T). An
+    // open window's start then lies 6 periods after to 37 before the judged period and its last
+    // flag 5 after to 22 before, so 7 low bits compared as signed differences place both.
     localparam int PW = 7;
 
+    typedef struct packed {
+        logic          open;
+        logic [PW-1:1] start;
+        logic [PW-1:0] last;
+    } entry_t;
+
+    typedef struct packed {
+        entry_t        state;
+        logic          issue;
+        logic [15:0]   start;
+        logic [3:0]    words;
+    } judgement_t;
+
+    logic [2:0]         time_live;
     logic [2:0]         time_radius;
+    logic [1:0]         radius;
+    logic [3:0]         pre;
     logic [COLUMNS-1:0] column_used;
     logic [127:0]       flag_at [COLUMNS];
     logic [127:0]       row_any;
     logic [127:0]       center;
     logic [127:0]       coincident;
+
+    // skipped strobes
+    logic        count_stepped;
+    logic        strobe_seen;
+    logic        skip_shift;
+    logic        skip_load;
+    logic        map_shift;
 
     // round control
     logic        pending;
@@ -54,6 +77,22 @@ module coinc_map #(
     logic [5:0]  index;
     logic        round_last;
     logic        round_start;
+    logic        mid_round;
+    logic        cutting;
+    logic        load;
+    logic        hold;
+    logic        load_bank;
+
+    // rounds judged twice
+    logic        skip_waiting;
+    logic        twice;
+    logic [5:0]  twice_from;
+    logic        twice_here;
+
+    // COINC of the last load
+    logic [2:0]  held_time;
+    logic [1:0]  held_radius;
+    logic [3:0]  held_pre;
 
     // round set-up
     logic [2:0]    lsb_seen;
@@ -70,24 +109,31 @@ module coinc_map #(
     logic          far_from_first;
     logic [PW-1:1] first_period;
 
-    // per-round values
+    // per-round values, the earlier round's in step 0 and the running round's in step 1
     logic [15:0]   round_judged;
     logic [PW-1:1] round_open;
+    logic          round_bank;
+    logic [15:0]   earlier_judged;
+    logic [PW-1:1] earlier_open;
+    logic          earlier_bank;
+    logic [15:0]   step_judged [2];
+    logic [PW-1:1] step_open [2];
+    logic [1:0]    step_bank;
 
-    // per-cycle values of the round, shared by both lanes
-    logic [PW-1:0] judged_low;
-    logic [PW-1:0] open_low;
-    logic [PW-1:0] full_bound;
-    logic [PW-1:0] end_bound;
-    logic [PW-1:0] judged_post;
-    logic          end_at_judged;
-    logic [PW-1:0] open_extent;
-    logic [8:0]    judged_up;
-    logic [8:0]    judged_up_dec;
-    logic [8:0]    judged_up_inc;
+    // per-cycle values of each step, shared by both lanes
+    logic [PW-1:0] judged_low [2];
+    logic [PW-1:0] open_low [2];
+    logic [PW-1:0] full_bound [2];
+    logic [PW-1:0] end_bound [2];
+    logic [PW-1:0] judged_post [2];
+    logic [1:0]    end_at_judged;
+    logic [PW-1:0] open_extent [2];
+    logic [8:0]    judged_up [2];
+    logic [8:0]    judged_up_dec [2];
+    logic [8:0]    judged_up_inc [2];
 
     // lanes
-    logic [1:0][LANE-1:0] coinc_bits;
+    logic [1:0][LANE-1:0] bank_bits [2];
     logic [1:0][LANE-1:0] held_open;
     logic [PW-1:1]        held_start [2][LANE];
     logic [PW-1:0]        held_last [2][LANE];
@@ -98,11 +144,45 @@ module coinc_map #(
     logic [15:0]          window_start [2];
     logic [3:0]           window_words [2];
 
-    assign time_radius = (cfg_time > 3'(MAX_TIME)) ? 3'(MAX_TIME) : cfg_time;
+    // COINC: R, T and PRE are held at a load that catches up a lost round, so that its two periods
+    // follow each other
+    assign time_live = (cfg_time > 3'(MAX_TIME)) ? 3'(MAX_TIME) : cfg_time;
+    assign time_radius = hold ? held_time : time_live;
+    assign radius = hold ? held_radius : cfg_radius;
+    assign pre = hold ? held_pre : cfg_pre;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held_time <= 3'd0;
+            held_radius <= 2'd0;
+            held_pre <= 4'd0;
+        end else if (load) begin
+            held_time <= time_radius;
+            held_radius <= radius;
+            held_pre <= pre;
+        end
+    end
 
     always_comb begin
         for (int a = 0; a < COLUMNS; a++) begin
             column_used[a] = (a <= 2 * int'(time_radius));
+        end
+    end
+
+    // Skipped strobes. A realign before phase 16 leaves a period without its strobe. Two cycles after
+    // each step of the count, when the strobe of a realign at phase 15 or 16 has come, a period whose
+    // strobe has not come gets a column of zeros, since such a period is never complete.
+    assign count_stepped = lsb_seen[1] ^ lsb_seen[2];
+    assign skip_shift = count_stepped && !strobe_seen && !hit_strobe;
+    assign map_shift = hit_strobe || skip_shift;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            strobe_seen <= 1'b0;
+            skip_load <= 1'b0;
+        end else begin
+            strobe_seen <= hit_strobe || (strobe_seen && !count_stepped);
+            skip_load <= skip_shift;
         end
     end
 
@@ -113,7 +193,7 @@ module coinc_map #(
 
         clock_gate u_map_gate (
             .clk         (clk),
-            .enable      (hit_strobe),
+            .enable      (map_shift),
             .test_enable (scan_en),
             .gclk        (map_clk)
         );
@@ -125,7 +205,8 @@ module coinc_map #(
                 end
             end else begin
                 // a masked channel's flag is stored as 0
-                column[0] <= hit_flags[g*GROUP_ROWS +: GROUP_ROWS] & ~(cfg_mask[g*GROUP_ROWS +: GROUP_ROWS] & {GROUP_ROWS{cfg_mask_on}});
+                column[0] <= hit_flags[g*GROUP_ROWS +: GROUP_ROWS] & ~(cfg_mask[g*GROUP_ROWS +: GROUP_ROWS] & {GROUP_ROWS{cfg_mask_on}})
+                             & {GROUP_ROWS{!skip_shift}};
                 for (int a = 1; a < COLUMNS; a++) begin
                     column[a] <= column[a-1];
                 end
@@ -159,12 +240,12 @@ module coinc_map #(
 
         for (genvar d = 1; d <= 3; d++) begin : distance
             if (c - d >= 0) begin : has_below
-                assign below[d-1] = row_any[c-d] & (cfg_radius >= 2'(d));
+                assign below[d-1] = row_any[c-d] & (radius >= 2'(d));
             end else begin : no_below
                 assign below[d-1] = 1'b0;
             end
             if (c + d <= 127) begin : has_above
-                assign above[d-1] = row_any[c+d] & (cfg_radius >= 2'(d));
+                assign above[d-1] = row_any[c+d] & (radius >= 2'(d));
             end else begin : no_above
                 assign above[d-1] = 1'b0;
             end
@@ -173,18 +254,22 @@ module coinc_map #(
         assign coincident[c] = center[c] & (|below | |above);
     end
 
-    // Rounds. A round starts in the cycle after its strobe, also while the last one still runs;
-    // the entries that the cut round has not reached are judged in the new one, against its period.
+    // Rounds. A round starts in the cycle after its strobe, also while the last one still runs,
+    // which happens only at a relock. Whether a round is running and past its last cycle is kept in
+    // a flop of its own, so that the choice of COINC at a round start does not wait for the index.
     assign round_start = pending;
     assign round_last = active && (index == 6'd63);
+    assign cutting = round_start && mid_round;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending <= 1'b0;
             active <= 1'b0;
             index <= 6'd0;
+            mid_round <= 1'b0;
         end else begin
             pending <= hit_strobe;
+            mid_round <= round_start || (active && (index < 6'd62));
             if (round_start) begin
                 active <= 1'b1;
             end else if (round_last) begin
@@ -198,9 +283,60 @@ module coinc_map #(
         end
     end
 
+    // Loads of the coincidence bits. A skipped strobe's column is loaded into the free bank while
+    // the last round still runs, as the earlier of the next round's two periods.
+    assign load = round_start || skip_load;
+    assign hold = skip_load || cutting || (round_start && skip_waiting);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_bank <= 1'b0;
+        end else if (load) begin
+            load_bank <= !load_bank;
+        end
+    end
+
+    // Rounds judged twice. A cut round leaves its period to the entries from the one it was judging
+    // on, a skipped strobe its period to all entries.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skip_waiting <= 1'b0;
+            twice <= 1'b0;
+            twice_from <= 6'd0;
+        end else begin
+            if (skip_load) begin
+                skip_waiting <= 1'b1;
+            end else if (round_start) begin
+                skip_waiting <= 1'b0;
+            end
+            if (round_start) begin
+                twice <= cutting || skip_waiting;
+            end else if (round_last) begin
+                twice <= 1'b0;
+            end
+            if (cutting) begin
+                twice_from <= index + 6'd1;
+            end else if (round_start) begin
+                twice_from <= 6'd0;
+            end
+        end
+    end
+
+    assign twice_here = twice && (index >= twice_from);
+
+    // round bookkeeping
+    always @(posedge clk) begin
+        if (rst_n && !scan_en) begin
+            mid_round_kept: assert (mid_round == (active && (index != 6'd63)));
+            loads_apart: assert (!(round_start && skip_load));
+            one_round_lost: assert (!(cutting && skip_waiting));
+        end
+    end
+
     // The strobe's flags belong to the period before the one the count showed three cycles before
     // the round start. Only a realign can step the count in those cycles, and it steps it once, so
-    // the low bit of the count then tells whether it has stepped.
+    // the low bit of the count then tells whether it has stepped. A skipped strobe's column is one
+    // period older.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lsb_seen <= 3'd0;
@@ -210,7 +346,7 @@ module coinc_map #(
     end
 
     assign stepped = period[0] ^ lsb_seen[2];
-    assign lead = 4'd1 + {3'd0, stepped} + {1'b0, time_radius};
+    assign lead = 4'd1 + {3'd0, stepped} + {3'd0, skip_load} + {1'b0, time_radius};
     assign judged_next = period - {12'd0, lead};
 
     // F, the lock period after reset rounded up to even
@@ -224,11 +360,11 @@ module coinc_map #(
     // before F, which holds while j - F < PRE. Far from F the clip is off for good, so that the
     // count's wrap cannot bring it back. Both are taken from the count itself, not from j, to keep
     // the path from T short.
-    assign lead_pre = {1'b0, lead} + {1'b0, cfg_pre};
+    assign lead_pre = {1'b0, lead} + {1'b0, pre};
     assign pre_start = period[PW-1:1] - {2'd0, lead_pre[4:1]} - {5'd0, lead_pre[0] && !period[0]};
     assign period_from_first = period[PW-1:0] - {first_period, 1'b0};
     assign judged_from_first = period_from_first - {3'd0, lead};
-    assign before_first = judged_from_first[PW-1] || (judged_from_first[PW-2:0] < {2'd0, cfg_pre});
+    assign before_first = judged_from_first[PW-1] || (judged_from_first[PW-2:0] < {2'd0, pre});
 
     always_comb begin
         if (first_seen && !far_from_first && before_first) begin
@@ -247,7 +383,7 @@ module coinc_map #(
                 first_seen <= 1'b1;
             end
             // 48 to 63 periods after F, a band that no step of the judged period jumps over
-            if (round_start && first_seen && !judged_from_first[PW-1] && (judged_from_first[5:4] == 2'b11)) begin
+            if (load && first_seen && !judged_from_first[PW-1] && (judged_from_first[5:4] == 2'b11)) begin
                 far_from_first <= 1'b1;
             end
         end
@@ -258,42 +394,67 @@ module coinc_map #(
         if (round_start) begin
             round_judged <= judged_next;
             round_open <= open_next;
+            round_bank <= load_bank;
         end
     end
 
-    // bounds of the judged period j, against which the entries are compared
-    assign judged_low = round_judged[PW-1:0];
-    assign open_low = {round_open, 1'b0};
-    assign full_bound = judged_low - PW'(31);
-    assign judged_post = judged_low + {{(PW-4){1'b0}}, cfg_post};
-    // j >= (last + POST) | 1 holds when last <= j - POST - 1 for even j, j - POST for odd j
-    assign end_bound = judged_low - {{(PW-4){1'b0}}, cfg_post} - {{(PW-1){1'b0}}, !judged_low[0]};
-    assign end_at_judged = (cfg_post == 4'd0) && judged_low[0];
-    assign open_extent = judged_post - open_low;
-    assign judged_up = round_judged[15:PW];
-    assign judged_up_dec = judged_up - 9'd1;
-    assign judged_up_inc = judged_up + 9'd1;
-
-    // Coincidence bits, clock gated per group of 16 channels. They are loaded at the round start
-    // and then only read, because the map may shift before the last entry of the round is judged.
-    for (genvar g = 0; g < GROUPS; g++) begin : bits_group
-        localparam int L = g / 4;
-        localparam int BASE = (g % 4) * GROUP_ROWS;
-        logic                  bits_clk;
-        logic [GROUP_ROWS-1:0] bits;
-
-        clock_gate u_bits_gate (
-            .clk         (clk),
-            .enable      (round_start),
-            .test_enable (scan_en),
-            .gclk        (bits_clk)
-        );
-
-        always_ff @(posedge bits_clk) begin
-            bits <= coincident[L*LANE + BASE +: GROUP_ROWS];
+    always_ff @(posedge clk) begin
+        if (skip_load) begin
+            earlier_judged <= judged_next;
+            earlier_open <= open_next;
+            earlier_bank <= load_bank;
+        end else if (cutting) begin
+            earlier_judged <= round_judged;
+            earlier_open <= round_open;
+            earlier_bank <= round_bank;
         end
+    end
 
-        assign coinc_bits[L][BASE +: GROUP_ROWS] = bits;
+    assign step_judged[0] = earlier_judged;
+    assign step_open[0] = earlier_open;
+    assign step_bank[0] = earlier_bank;
+    assign step_judged[1] = round_judged;
+    assign step_open[1] = round_open;
+    assign step_bank[1] = round_bank;
+
+    // bounds of each step's judged period j, against which the entries are compared
+    for (genvar s = 0; s < 2; s++) begin : bounds
+        assign judged_low[s] = step_judged[s][PW-1:0];
+        assign open_low[s] = {step_open[s], 1'b0};
+        assign full_bound[s] = judged_low[s] - PW'(31);
+        assign judged_post[s] = judged_low[s] + {{(PW-4){1'b0}}, cfg_post};
+        // j >= (last + POST) | 1 holds when last <= j - POST - 1 for even j, j - POST for odd j
+        assign end_bound[s] = judged_low[s] - {{(PW-4){1'b0}}, cfg_post} - {{(PW-1){1'b0}}, !judged_low[s][0]};
+        assign end_at_judged[s] = (cfg_post == 4'd0) && judged_low[s][0];
+        assign open_extent[s] = judged_post[s] - open_low[s];
+        assign judged_up[s] = step_judged[s][15:PW];
+        assign judged_up_dec[s] = judged_up[s] - 9'd1;
+        assign judged_up_inc[s] = judged_up[s] + 9'd1;
+    end
+
+    // Coincidence bits in two banks, clock gated per group of 16 channels. They are loaded at the
+    // round start and then only read, because the map may shift before the last entry of the round
+    // is judged.
+    for (genvar b = 0; b < 2; b++) begin : bank
+        for (genvar g = 0; g < GROUPS; g++) begin : bits_group
+            localparam int L = g / 4;
+            localparam int BASE = (g % 4) * GROUP_ROWS;
+            logic                  bits_clk;
+            logic [GROUP_ROWS-1:0] bits;
+
+            clock_gate u_bits_gate (
+                .clk         (clk),
+                .enable      (load && (load_bank == 1'(b))),
+                .test_enable (scan_en),
+                .gclk        (bits_clk)
+            );
+
+            always_ff @(posedge bits_clk) begin
+                bits <= coincident[L*LANE + BASE +: GROUP_ROWS];
+            end
+
+            assign bank_bits[b][L][BASE +: GROUP_ROWS] = bits;
+        end
     end
 
     // window entries, one clock gate per entry index for both lanes
@@ -330,14 +491,16 @@ module coinc_map #(
         end
     end
 
-    // judge entry k of each lane, selected by the registered index
-    for (genvar l = 0; l < 2; l++) begin : judge
-        logic          coinc;
-        logic          was_open;
-        logic [PW-1:0] was_start;
-        logic [PW-1:0] was_last;
+    // Judge entry k of each lane, selected by the registered index, in two steps. Step 0 judges the
+    // earlier round's period where this round judges twice, and passes the state on unchanged
+    // elsewhere. Both periods follow each other and windows close only on odd periods, so at most
+    // one step closes a window. After a change of T the earlier period can close one on an even
+    // period, and step 1 then keeps open a window that it would close, until its next judgement.
+    function automatic judgement_t judge_entry(input int s, input logic coinc, input entry_t was, input logic keep_open);
+        judgement_t    result;
         logic          opening;
         logic          is_open;
+        logic [PW-1:0] was_start;
         logic [PW-1:0] since_last;
         logic [PW-1:0] to_full;
         logic [PW-1:0] to_end;
@@ -353,54 +516,78 @@ module coinc_map #(
         logic          start_below;
         logic          start_above;
 
-        assign coinc = coinc_bits[l][index];
-        assign was_open = held_open[l][index];
-        assign was_start = {held_start[l][index], 1'b0};
-        assign was_last = held_last[l][index];
-
-        assign opening = coinc && !was_open;
-        assign is_open = coinc || was_open;
+        was_start = {was.start, 1'b0};
+        opening = coinc && !was.open;
+        is_open = coinc || was.open;
 
         // signed distances from the entry's periods
-        assign since_last = judged_low - was_last;
-        assign to_full = full_bound - was_start;
-        assign to_end = end_bound - was_last;
+        since_last = judged_low[s] - was.last;
+        to_full = full_bound[s] - was_start;
+        to_end = end_bound[s] - was.last;
 
         // A flag judged at or after the last one becomes the last; one before it, after T has
         // grown, leaves it.
-        assign take_last = coinc && !(was_open && since_last[PW-1]);
+        take_last = coinc && !(was.open && since_last[PW-1]);
 
         // full at j >= start + 31, ended at j >= (last + POST) | 1
-        assign full = was_open && !to_full[PW-1];
-        assign ended = take_last ? end_at_judged : !to_end[PW-1];
-        assign close = is_open && (full || ended);
+        full = was.open && !to_full[PW-1];
+        ended = take_last ? end_at_judged[s] : !to_end[PW-1];
+        close = is_open && (full || ended) && !keep_open;
 
         // window length in periods minus one, from its start to the last flag plus POST
-        assign extent_flag = judged_post - was_start;
-        assign extent_held = was_last + {{(PW-4){1'b0}}, cfg_post} - was_start;
-        assign extent = opening ? open_extent : (take_last ? extent_flag : extent_held);
-        assign reopen = !extent[PW-1] && extent[5];
+        extent_flag = judged_post[s] - was_start;
+        extent_held = was.last + {{(PW-4){1'b0}}, cfg_post} - was_start;
+        extent = opening ? open_extent[s] : (take_last ? extent_flag : extent_held);
+        reopen = !extent[PW-1] && extent[5];
 
         // A window that would end before its start is dropped without a descriptor: one from a
         // flag in the odd first period with POST = 0, or one reopened before POST fell.
-        assign issue[l] = close && !extent[PW-1];
-
-        assign window_words[l] = reopen ? 4'd15 : extent[4:1];
+        result.issue = close && !extent[PW-1];
+        result.words = reopen ? 4'd15 : extent[4:1];
 
         // A full window that has not reached last+POST goes on as a new window 32 periods later.
-        assign next_open[l] = is_open && (!close || reopen);
-        assign next_start[l] = opening ? round_open : (held_start[l][index] + {1'b0, full, 4'd0});
-        assign next_last[l] = take_last ? judged_low : was_last;
+        result.state.open = is_open && (!close || reopen);
+        result.state.start = opening ? step_open[s] : (was.start + {1'b0, full, 4'd0});
+        result.state.last = take_last ? judged_low[s] : was.last;
 
         // Start period. A start lies from 37 periods below j to 6 above, so its quarter of the
-        // 128-period block is at most two below j's and one above, which tells whether it sits in
-        // the block below j's, j's own or the one above.
-        assign start_low = opening ? open_low : was_start;
-        assign start_below = ((judged_low[6:5] == 2'd0) && start_low[6])
-                          || ((judged_low[6:5] == 2'd1) && (start_low[6:5] == 2'd3));
-        assign start_above = (judged_low[6:5] == 2'd3) && (start_low[6:5] == 2'd0);
-        assign window_start[l][PW-1:0] = start_low;
-        assign window_start[l][15:PW] = start_below ? judged_up_dec : (start_above ? judged_up_inc : judged_up);
+        // 128-period block is at most two below j's and one above, which tells whether it sits
+        // in the block below j's, j's own or the one above.
+        start_low = opening ? open_low[s] : was_start;
+        start_below = ((judged_low[s][6:5] == 2'd0) && start_low[6])
+                   || ((judged_low[s][6:5] == 2'd1) && (start_low[6:5] == 2'd3));
+        start_above = (judged_low[s][6:5] == 2'd3) && (start_low[6:5] == 2'd0);
+        result.start[PW-1:0] = start_low;
+        result.start[15:PW] = start_below ? judged_up_dec[s] : (start_above ? judged_up_inc[s] : judged_up[s]);
+        return result;
+    endfunction
+
+    for (genvar l = 0; l < 2; l++) begin : judge
+        entry_t     held;
+        logic       coinc_earlier;
+        logic       coinc_running;
+        judgement_t earlier;
+        judgement_t running;
+        logic       issue_earlier;
+
+        assign held.open = held_open[l][index];
+        assign held.start = held_start[l][index];
+        assign held.last = held_last[l][index];
+        assign coinc_earlier = step_bank[0] ? bank_bits[1][l][index] : bank_bits[0][l][index];
+        assign coinc_running = step_bank[1] ? bank_bits[1][l][index] : bank_bits[0][l][index];
+
+        always_comb begin
+            earlier = judge_entry(0, coinc_earlier, held, 1'b0);
+            issue_earlier = twice_here && earlier.issue;
+            running = judge_entry(1, coinc_running, twice_here ? earlier.state : held, issue_earlier);
+        end
+
+        assign next_open[l] = running.state.open;
+        assign next_start[l] = running.state.start;
+        assign next_last[l] = running.state.last;
+        assign issue[l] = issue_earlier || running.issue;
+        assign window_start[l] = issue_earlier ? earlier.start : running.start;
+        assign window_words[l] = issue_earlier ? earlier.words : running.words;
     end
 
     // descriptors, channel k before k+64
