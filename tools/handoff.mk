@@ -18,26 +18,37 @@ HANDOFF_BLOCK_LEFS_roi_partition_lp =
 HANDOFF_BLOCK_LEFS_fraser_roi_lp = $(HANDOFF)/roi_partition_lp/roi_partition_lp.lef
 HANDOFF_BLOCK_LIBS_roi_partition_lp =
 HANDOFF_BLOCK_LIBS_fraser_roi_lp = $(HANDOFF)/roi_partition_lp/roi_partition_lp_$(1)_$(2).lib
+HANDOFF_BLOCK_LEFS_roi_partition_r21 =
+HANDOFF_BLOCK_LEFS_fraser_roi_r21 = $(HANDOFF)/roi_partition_r21/roi_partition_r21.lef
+HANDOFF_BLOCK_LIBS_roi_partition_r21 =
+HANDOFF_BLOCK_LIBS_fraser_roi_r21 = $(HANDOFF)/roi_partition_r21/roi_partition_r21_$(1)_$(2).lib
 
 # The partition set that a top's sessions read
 HANDOFF_PARTITION_fraser_roi = roi_partition
 HANDOFF_PARTITION_fraser_roi_eco = roi_partition
 HANDOFF_PARTITION_fraser_roi_lp = roi_partition_lp
+HANDOFF_PARTITION_fraser_roi_r21 = roi_partition_r21
 
-# Settings files of each level, in order: a release 2.0 level's come after its release's
+# Settings files of each level, in order: a release 2.0 level's come after its release's. A
+# release 2.1 level's own file reads release 2.0's again, which sets the same values.
 HANDOFF_SETTINGS_roi_partition = flow/roi_partition/setup.tcl
 HANDOFF_SETTINGS_fraser_roi = flow/fraser_roi/setup.tcl
 HANDOFF_SETTINGS_fraser_roi_eco = flow/fraser_roi_eco/setup.tcl
 HANDOFF_SETTINGS_roi_partition_lp = flow/roi_partition/setup.tcl flow/roi_partition_lp/setup.tcl
 HANDOFF_SETTINGS_fraser_roi_lp = flow/fraser_roi/setup.tcl flow/fraser_roi_lp/setup.tcl
+HANDOFF_SETTINGS_roi_partition_r21 = flow/roi_partition/setup.tcl flow/roi_partition_lp/setup.tcl flow/roi_partition_r21/setup.tcl
+HANDOFF_SETTINGS_fraser_roi_r21 = flow/fraser_roi/setup.tcl flow/fraser_roi_lp/setup.tcl flow/fraser_roi_r21/setup.tcl
 
-# Constraints of each level's modes: the ECO top and release 2.0 keep the released levels'
+# Constraints of each level's modes: the ECO top and release 2.0 keep the released levels', and
+# release 2.1 has its own
 HANDOFF_CONSTRAINTS_roi_partition = constraints/roi_partition
 HANDOFF_CONSTRAINTS_fraser_roi = constraints/fraser_roi
 HANDOFF_CONSTRAINTS_fraser_roi_eco = constraints/fraser_roi
 HANDOFF_CONSTRAINTS_roi_partition_lp = constraints/roi_partition
 HANDOFF_CONSTRAINTS_fraser_roi_lp = constraints/fraser_roi
-HANDOFF_LEVELS = roi_partition fraser_roi fraser_roi_eco roi_partition_lp fraser_roi_lp
+HANDOFF_CONSTRAINTS_roi_partition_r21 = constraints/roi_partition_r21
+HANDOFF_CONSTRAINTS_fraser_roi_r21 = constraints/fraser_roi_r21
+HANDOFF_LEVELS = roi_partition fraser_roi fraser_roi_eco roi_partition_lp fraser_roi_lp roi_partition_r21 fraser_roi_r21
 
 # $(call handoff_session,LEVEL,SCRIPT,LOG,OUTPUTS,VARIABLES,TOOL)
 # The old outputs go first, and a session that fails drops its sig too, so that make runs it again.
