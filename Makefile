@@ -288,22 +288,21 @@ $(eval $(call respin_checks,r21,$(R21_SRC),_r21))
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off, partition first, since the top reads its run, then our own checks. Every step
-# runs even when one before it fails, so that one make signoff reports every miss.
+# Whole sign-off, then our own checks, SIGNOFF_JOBS runs side by side. Each top's run waits for
+# its partition's, since it reads that run, and is left out when the partition's run fails. Every
+# other run goes on when one fails, so that one make signoff reports every miss.
+SIGNOFF_JOBS ?= 2
+SIGNOFF_LEVELS = roi_partition fraser_roi fraser_roi_eco roi_partition_lp fraser_roi_lp roi_partition_r21 fraser_roi_r21
 signoff:
 	status=0; \
-	$(MAKE) signoff-roi_partition || status=1; \
-	$(MAKE) signoff-fraser_roi || status=1; \
-	$(MAKE) signoff-fraser_roi_eco || status=1; \
-	$(MAKE) signoff-roi_partition_lp || status=1; \
-	$(MAKE) signoff-fraser_roi_lp || status=1; \
-	$(MAKE) signoff-roi_partition_r21 || status=1; \
-	$(MAKE) signoff-fraser_roi_r21 || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) -k own-checks-eco || status=1; \
-	$(MAKE) -k own-checks-lp || status=1; \
-	$(MAKE) -k own-checks-r21 || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=target SIGNOFF_WHOLE=1 $(addprefix signoff-,$(SIGNOFF_LEVELS)) || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=target own-checks own-checks-eco own-checks-lp own-checks-r21 || status=1; \
 	exit $$status
+ifdef SIGNOFF_WHOLE
+signoff-fraser_roi signoff-fraser_roi_eco: | signoff-roi_partition
+signoff-fraser_roi_lp: | signoff-roi_partition_lp
+signoff-fraser_roi_r21: | signoff-roi_partition_r21
+endif
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: gds-% views-%
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*

@@ -18,13 +18,16 @@ SESSION_END = "handoff timing: session ended"
 SESSION_TIMEOUT_S = 3600
 
 # Each level's set folder, with the module it holds and the partition set that a top reads: the
-# released levels, the channel-mask ECO top of release 1.1 and the low-power levels of release 2.0
+# released levels, the channel-mask ECO top of release 1.1, the low-power levels of release 2.0 and
+# the repaired levels of release 2.1
 LEVELS = {
     "roi_partition": ("roi_partition", None),
     "fraser_roi": ("fraser_roi", "roi_partition"),
     "fraser_roi_eco": ("fraser_roi", "roi_partition"),
     "roi_partition_lp": ("roi_partition", None),
     "fraser_roi_lp": ("fraser_roi", "roi_partition_lp"),
+    "roi_partition_r21": ("roi_partition", None),
+    "fraser_roi_r21": ("fraser_roi", "roi_partition_r21"),
 }
 MODES = {"func_a": ("clk_a", 8.333), "func_b": ("clk_b", 10.416), "scan_shift": ("scan_clk", 40.0)}
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
