@@ -258,7 +258,9 @@ never counts, so a lone hit on one channel, however long, opens no window.
 
 A new COINC value takes effect at a round start within one period of reaching the core, POST
 possibly from the middle of a round. A round keeps one value of R, T and PRE, and open windows keep
-their periods across a change.
+their periods across a change. The round that catches up a period at a relock (see the window
+state below) keeps the values of the round before it, so a value that reaches the core then takes
+effect one round later.
 
 R ranges from 0 to 3, with R = 0 turning windows off. T ranges from 0 to 7 and is clamped to
 (``MAP_DEPTH`` - 2) / 2, so that every flag the test needs is still in the map and every stored
@@ -291,16 +293,33 @@ cycles. Lane 0 takes channels 0 to 63 and lane 1 channels 64 to 127, so cycle k 
 channels k and k+64. Each lane keeps the window states of its 64 channels, each an open bit and the
 start and the last coincident period as the low 7 bits of their period numbers. The judge compares
 them with the judged period as signed differences. Between two judgements of one entry the judged
-period can move by -4 to +7 periods (a change of T, a strobe skipped or a round cut short at a
-relock), so an open window's start lies within 37 periods below and 6 above the judged period, and
-7 bits place it. The window closes once the judged period is at or past its end, so a judged period
+period can move by -4 to +6 periods (a change of T), so an open window's start lies within 37
+periods below and 6 above the judged period, and 7 bits place it. The window closes once the judged period is at or past its end, so a judged period
 that jumps over the end still closes it. In release 2.0 the states are 5-bit offsets from the next
 period to be judged, advanced by one every round.
 
-A round starts in the cycle after every strobe. A strobe that arrives while a round still runs,
-which happens only at a lock, cuts that round short, and the entries that it has not reached are
-judged in the new round against the new period. The judged period, R, T and PRE are taken together
-at the round start.
+A round starts in the cycle after every strobe. The judged period, R, T and PRE are taken together
+at the round start. A relock can take one round from the judge, in one of two ways. A realign
+after phase 16 brings the strobe of the realigned count about 12 cycles after the realign, while
+the last round still runs, and the new round cuts that round short. A realign before phase 16
+leaves its period without a strobe. Two cycles after each step of the count, a period whose strobe
+has not come gets a column of zeros in the map, since such a period is never complete, and the
+coincidence bits of the column that its round would judge are loaded then, while the last round
+still runs. In both cases the next round judges each entry that the earlier round has not reached
+twice, first against the earlier round's period and coincidence bits and then against its own, so
+every stored period is judged once for every channel under its own period number. That round keeps
+the R, T and PRE of the earlier one, so its two periods follow each other.
+
+For example, with T = 4 the strobe at phase 16 of period 20 starts the round that judges period 15.
+If the timer realigns at phase 39, the strobe of the realigned period 21 starts the next round after
+entry 35 of the first, and that round judges entries 36 to 63 for period 15 and then for period 16,
+and entries 0 to 35 for period 16 alone.
+
+Windows close only on odd periods, so at most one of an entry's two judgements in a round closes a
+window. Only after a change of T at the start of the round that a relock cuts short can the first
+close one on an even period. A window that the second would then close stays open until its next
+judgement, one round later, and closes there with the same start and end unless a coincident flag
+of that period extends it.
 
 In release 1.1 each lane's coincidence bits and window states are 64-entry rings that shift once in
 every cycle of a round. The judge reads the head, and the new state enters at the tail, so after 64
@@ -315,7 +334,8 @@ only in cycle k, so each entry is clocked once a round instead of 64 times. The 
 cycle the state that the ring would have brought to its head, so the windows do not change.
 
 The coincidence bits are still loaded at the round start, not taken from the map as each channel
-is judged. Strobes come 64 cycles apart and a round starts the cycle after its strobe, so the next
+is judged. They are kept in two banks, and each load writes the bank that the running round does
+not read. Strobes come 64 cycles apart and a round starts the cycle after its strobe, so the next
 strobe shifts the map at the end of the cycle that judges entry 62, and entry 63 would otherwise be
 judged against the next column.
 
