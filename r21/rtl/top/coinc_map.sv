@@ -3,8 +3,8 @@
 // old and judges channels k and k+64 in its k-th cycle. Runs of coincident flags on one channel grow
 // a window of whole period pairs, from PRE before the first flag to POST after the last and at most
 // 32 periods, which is sent out as a descriptor when it closes. At a relock, where a round is cut
-// short or a strobe never comes, the next round judges the entries that missed a period twice, so
-// that every period is judged once for every channel.
+// short or a strobe never comes, later rounds judge the entries that missed a period twice, so that
+// every period is judged once for every channel.
 module coinc_map #(
     parameter int MAP_DEPTH = 12
 ) (
@@ -88,6 +88,13 @@ module coinc_map #(
     logic        twice;
     logic [5:0]  twice_from;
     logic        twice_here;
+    logic        both_lost;
+    logic        tail_behind;
+    logic [5:0]  tail_from;
+    logic        tail_waiting;
+    logic        in_tail;
+    logic [1:0]  tail_slot;
+    logic [1:0][2:0] tail_bits;
 
     // COINC of the last load
     logic [2:0]  held_time;
@@ -109,28 +116,30 @@ module coinc_map #(
     logic          far_from_first;
     logic [PW-1:1] first_period;
 
-    // per-round values, the earlier round's in step 0 and the running round's in step 1
+    // Values of the periods that a round judges: the running round's own, the earlier one that it
+    // catches up, and the period of a round cut short at the same relock
     logic [15:0]   round_judged;
     logic [PW-1:1] round_open;
     logic          round_bank;
     logic [15:0]   earlier_judged;
     logic [PW-1:1] earlier_open;
     logic          earlier_bank;
-    logic [15:0]   step_judged [2];
-    logic [PW-1:1] step_open [2];
-    logic [1:0]    step_bank;
+    logic [15:0]   cut_judged;
+    logic [PW-1:1] cut_open;
+    logic [15:0]   source_judged [3];
+    logic [PW-1:1] source_open [3];
 
-    // per-cycle values of each step, shared by both lanes
-    logic [PW-1:0] judged_low [2];
-    logic [PW-1:0] open_low [2];
-    logic [PW-1:0] full_bound [2];
-    logic [PW-1:0] end_bound [2];
-    logic [PW-1:0] judged_post [2];
-    logic [1:0]    end_at_judged;
-    logic [PW-1:0] open_extent [2];
-    logic [8:0]    judged_up [2];
-    logic [8:0]    judged_up_dec [2];
-    logic [8:0]    judged_up_inc [2];
+    // per-cycle values of each period, shared by both lanes
+    logic [PW-1:0] judged_low [3];
+    logic [PW-1:0] open_low [3];
+    logic [PW-1:0] full_bound [3];
+    logic [PW-1:0] end_bound [3];
+    logic [PW-1:0] judged_post [3];
+    logic [2:0]    end_at_judged;
+    logic [PW-1:0] open_extent [3];
+    logic [8:0]    judged_up [3];
+    logic [8:0]    judged_up_dec [3];
+    logic [8:0]    judged_up_inc [3];
 
     // lanes
     logic [1:0][LANE-1:0] bank_bits [2];
@@ -286,7 +295,7 @@ module coinc_map #(
     // Loads of the coincidence bits. A skipped strobe's column is loaded into the free bank while
     // the last round still runs, as the earlier of the next round's two periods.
     assign load = round_start || skip_load;
-    assign hold = skip_load || cutting || (round_start && skip_waiting);
+    assign hold = skip_load || cutting || (round_start && (skip_waiting || tail_waiting));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -297,12 +306,20 @@ module coinc_map #(
     end
 
     // Rounds judged twice. A cut round leaves its period to the entries from the one it was judging
-    // on, a skipped strobe its period to all entries.
+    // on, a skipped strobe its period to all entries. A realign in the first three cycles of a
+    // period does both, and cuts the round only after entry 60. The next round then judges the cut
+    // round's last entries for the cut round's and the skipped strobe's periods, and the round
+    // after it catches up those entries' remaining period.
+    assign both_lost = cutting && skip_waiting;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             skip_waiting <= 1'b0;
             twice <= 1'b0;
             twice_from <= 6'd0;
+            tail_behind <= 1'b0;
+            tail_from <= 6'd0;
+            tail_waiting <= 1'b0;
         end else begin
             if (skip_load) begin
                 skip_waiting <= 1'b1;
@@ -310,26 +327,35 @@ module coinc_map #(
                 skip_waiting <= 1'b0;
             end
             if (round_start) begin
-                twice <= cutting || skip_waiting;
+                twice <= cutting || skip_waiting || tail_waiting;
+                tail_behind <= both_lost;
+                tail_waiting <= both_lost;
             end else if (round_last) begin
                 twice <= 1'b0;
+                tail_behind <= 1'b0;
             end
-            if (cutting) begin
+            if (both_lost) begin
+                twice_from <= 6'd0;
+                tail_from <= index + 6'd1;
+            end else if (cutting) begin
                 twice_from <= index + 6'd1;
             end else if (round_start) begin
-                twice_from <= 6'd0;
+                twice_from <= tail_waiting ? tail_from : 6'd0;
             end
         end
     end
 
     assign twice_here = twice && (index >= twice_from);
+    assign in_tail = tail_behind && (index >= tail_from);
+    assign tail_slot = index[1:0] - 2'd1;
 
     // round bookkeeping
     always @(posedge clk) begin
         if (rst_n && !scan_en) begin
             mid_round_kept: assert (mid_round == (active && (index != 6'd63)));
             loads_apart: assert (!(round_start && skip_load));
-            one_round_lost: assert (!(cutting && skip_waiting));
+            tail_in_reach: assert (!both_lost || (index >= 6'd60));
+            one_loss_a_round: assert (!(round_start && tail_waiting && (cutting || skip_waiting)));
         end
     end
 
@@ -403,31 +429,43 @@ module coinc_map #(
             earlier_judged <= judged_next;
             earlier_open <= open_next;
             earlier_bank <= load_bank;
-        end else if (cutting) begin
+        end else if ((cutting && !skip_waiting) || (round_start && tail_waiting)) begin
             earlier_judged <= round_judged;
             earlier_open <= round_open;
             earlier_bank <= round_bank;
         end
     end
 
-    assign step_judged[0] = earlier_judged;
-    assign step_open[0] = earlier_open;
-    assign step_bank[0] = earlier_bank;
-    assign step_judged[1] = round_judged;
-    assign step_open[1] = round_open;
-    assign step_bank[1] = round_bank;
+    // The cut round's period, and its coincidence bits of entries 61 to 63, before the new round's
+    // load takes their bank
+    always_ff @(posedge clk) begin
+        if (both_lost) begin
+            cut_judged <= round_judged;
+            cut_open <= round_open;
+            for (int l = 0; l < 2; l++) begin
+                tail_bits[l] <= round_bank ? bank_bits[1][l][63:61] : bank_bits[0][l][63:61];
+            end
+        end
+    end
 
-    // bounds of each step's judged period j, against which the entries are compared
-    for (genvar s = 0; s < 2; s++) begin : bounds
-        assign judged_low[s] = step_judged[s][PW-1:0];
-        assign open_low[s] = {step_open[s], 1'b0};
+    assign source_judged[0] = cut_judged;
+    assign source_open[0] = cut_open;
+    assign source_judged[1] = earlier_judged;
+    assign source_open[1] = earlier_open;
+    assign source_judged[2] = round_judged;
+    assign source_open[2] = round_open;
+
+    // bounds of each period j, against which the entries are compared
+    for (genvar s = 0; s < 3; s++) begin : bounds
+        assign judged_low[s] = source_judged[s][PW-1:0];
+        assign open_low[s] = {source_open[s], 1'b0};
         assign full_bound[s] = judged_low[s] - PW'(31);
         assign judged_post[s] = judged_low[s] + {{(PW-4){1'b0}}, cfg_post};
         // j >= (last + POST) | 1 holds when last <= j - POST - 1 for even j, j - POST for odd j
         assign end_bound[s] = judged_low[s] - {{(PW-4){1'b0}}, cfg_post} - {{(PW-1){1'b0}}, !judged_low[s][0]};
         assign end_at_judged[s] = (cfg_post == 4'd0) && judged_low[s][0];
         assign open_extent[s] = judged_post[s] - open_low[s];
-        assign judged_up[s] = step_judged[s][15:PW];
+        assign judged_up[s] = source_judged[s][15:PW];
         assign judged_up_dec[s] = judged_up[s] - 9'd1;
         assign judged_up_inc[s] = judged_up[s] + 9'd1;
     end
@@ -492,11 +530,12 @@ module coinc_map #(
     end
 
     // Judge entry k of each lane, selected by the registered index, in two steps. Step 0 judges the
-    // earlier round's period where this round judges twice, and passes the state on unchanged
-    // elsewhere. Both periods follow each other and windows close only on odd periods, so at most
-    // one step closes a window. After a change of T the earlier period can close one on an even
-    // period, and step 1 then keeps open a window that it would close, until its next judgement.
-    function automatic judgement_t judge_entry(input int s, input logic coinc, input entry_t was, input logic keep_open);
+    // earlier period where this round judges twice, and passes the state on unchanged elsewhere;
+    // step 1 judges the round's own period, or in a tail left behind the earlier one. Both periods
+    // follow each other and windows close only on odd periods, so at most one step closes a window.
+    // After a change of T the earlier period can close one on an even period, and step 1 then keeps
+    // open a window that it would close, until its next judgement.
+    function automatic judgement_t judge_entry(input logic [1:0] s, input logic coinc, input entry_t was, input logic keep_open);
         judgement_t    result;
         logic          opening;
         logic          is_open;
@@ -547,7 +586,7 @@ module coinc_map #(
 
         // A full window that has not reached last+POST goes on as a new window 32 periods later.
         result.state.open = is_open && (!close || reopen);
-        result.state.start = opening ? step_open[s] : (was.start + {1'b0, full, 4'd0});
+        result.state.start = opening ? source_open[s] : (was.start + {1'b0, full, 4'd0});
         result.state.last = take_last ? judged_low[s] : was.last;
 
         // Start period. A start lies from 37 periods below j to 6 above, so its quarter of the
@@ -570,16 +609,21 @@ module coinc_map #(
         judgement_t running;
         logic       issue_earlier;
 
+        logic       coinc_round;
+        logic       coinc_before;
+
         assign held.open = held_open[l][index];
         assign held.start = held_start[l][index];
         assign held.last = held_last[l][index];
-        assign coinc_earlier = step_bank[0] ? bank_bits[1][l][index] : bank_bits[0][l][index];
-        assign coinc_running = step_bank[1] ? bank_bits[1][l][index] : bank_bits[0][l][index];
+        assign coinc_round = round_bank ? bank_bits[1][l][index] : bank_bits[0][l][index];
+        assign coinc_before = earlier_bank ? bank_bits[1][l][index] : bank_bits[0][l][index];
+        assign coinc_earlier = in_tail ? tail_bits[l][tail_slot] : coinc_before;
+        assign coinc_running = in_tail ? coinc_before : coinc_round;
 
         always_comb begin
-            earlier = judge_entry(0, coinc_earlier, held, 1'b0);
+            earlier = judge_entry(in_tail ? 2'd0 : 2'd1, coinc_earlier, held, 1'b0);
             issue_earlier = twice_here && earlier.issue;
-            running = judge_entry(1, coinc_running, twice_here ? earlier.state : held, issue_earlier);
+            running = judge_entry(in_tail ? 2'd1 : 2'd2, coinc_running, twice_here ? earlier.state : held, issue_earlier);
         end
 
         assign next_open[l] = running.state.open;
