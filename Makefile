@@ -385,6 +385,21 @@ $(R21_SRC)/applied.sig: $(BUILD)/r21/sources.sig
 	cp -r r21/rtl r21/tb r21/model $(R21_SRC)/
 	cp $< $@
 
+# Release 2.1 as its top was first signed off, before the map's relock repair: release 2.1's sources
+# with the map of that commit, taken from the repository's history. make r21-released-check runs the
+# repair bench's relock judgement run on it, which must fail. It needs the history, so CI leaves it out.
+R21_RELEASED_COMMIT = 54e8caa
+R21_RELEASED_SRC = $(BUILD)/r21/released
+.PHONY: r21-released-sources r21-released-check
+r21-released-sources: r21-sources
+	rm -rf $(R21_RELEASED_SRC)
+	mkdir -p $(R21_RELEASED_SRC)
+	cp -r $(R21_SRC)/rtl $(R21_SRC)/sim $(R21_RELEASED_SRC)/
+	git show $(R21_RELEASED_COMMIT):r21/rtl/top/coinc_map.sv > $(R21_RELEASED_SRC)/rtl/top/coinc_map.sv
+r21-released-check: r21-released-sources
+	RTL_ROOT=$(R21_RELEASED_SRC) EXPECT=fail TESTS=relock_judge BUILD_DIR=$(BUILD)/repair_bench_r21_released \
+	  bash scripts/run_repair_bench.sh
+
 R21_REFERENCE = $(BUILD)/r21/reference
 .PHONY: r21-reference
 r21-reference: $(R21_REFERENCE)/copied.sig

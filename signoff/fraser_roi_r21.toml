@@ -110,13 +110,13 @@ files = ["build/r21/src/tb/fraser_roi_tb.sv"]
 plusargs = ["+test=mask_track", "+test=mask_burst", "+test=mask_regs +verilator+rand+reset+2 +verilator+seed+6",
             "+test=workload_masked"]
 
-# Release 2.1's own runs at the ports: window periods across COINC changes and relocks, the lock frame,
-# the map's round timing, order errors, and IRQ_STATUS after presetn
+# Release 2.1's own runs at the ports: window periods across COINC changes and relocks, exact windows
+# around a relock, the lock frame, the map's round timing, order errors, and IRQ_STATUS after presetn
 [[extra_bench]]
 top = "repair_tb"
 files = ["r21/tb/repair_tb.sv"]
-plusargs = ["+test=coinc_time", "+test=relock", "+test=lock_in_step", "+test=round_start", "+test=order_error",
-            "+test=irq_presetn"]
+plusargs = ["+test=coinc_time", "+test=relock", "+test=relock_judge", "+test=lock_in_step", "+test=round_start",
+            "+test=order_error", "+test=irq_presetn"]
 
 # The build folder, so that a trial build can be judged with -D build=FOLDER
 [vars]

@@ -4,9 +4,9 @@
 module repair_tb;
 
     localparam int CHANNELS = 128;
-    localparam int MAX_FRAMES = 8192;
-    localparam int MAX_PRIMS = 8192;
-    localparam int MAX_WINDOWS = 4096;
+    localparam int MAX_FRAMES = 16384;
+    localparam int MAX_PRIMS = 16384;
+    localparam int MAX_WINDOWS = 16384;
     localparam int UNKNOWN = -1000000;
 
     localparam logic [11:0] ADDR_ID = 12'h000;
@@ -685,6 +685,153 @@ module repair_tb;
         end
     endtask
 
+    // Exact windows. Where a run sets exact_windows, the windows of an epoch must be those that the
+    // sent flags give under window_coinc, with every period judged once, in order, under its own number.
+    bit          exact_windows = 1'b0;
+    logic [31:0] window_coinc = '0;
+    int          map_depth = 12;
+
+    // depth of the top's map, for the clamp of T
+    initial begin
+        if (!$value$plusargs("map_depth=%d", map_depth)) map_depth = 12;
+    end
+
+    function automatic string window_text(input int channel, input int start, input int words);
+        return $sformatf("channel %0d start %0d end %0d, %0d words", channel, design_period(start),
+                         design_period(start + 2 * words - 1), words);
+    endfunction
+
+    task automatic check_windows();
+        int radius;
+        int time_radius;
+        int pre;
+        int post;
+        int first_start;
+        int flags [CHANNELS][$];
+        int want_channel [$];
+        int want_start [$];
+        int want_words [$];
+        int seen [$];
+        bit want_done [$];
+
+        radius = int'(window_coinc[1:0]);
+        time_radius = int'(window_coinc[6:4]);
+        if (time_radius > (map_depth - 2) / 2) time_radius = (map_depth - 2) / 2;
+        pre = int'(window_coinc[11:8]);
+        post = int'(window_coinc[15:12]);
+        first_start = first_window_period();
+
+        // sent flags by channel
+        foreach (over_flag[key]) begin
+            int channel;
+            int period;
+            channel = int'((key + 64'sh80000000) >>> 32);
+            period = int'(key - (longint'(channel) << 32));
+            if (flag_sent(channel, period)) flags[channel].push_back(period);
+        end
+
+        // coincident flags, then one window state per channel
+        for (int c = 0; c < CHANNELS; c++) begin
+            int  coincident [$];
+            int  next;
+            bit  open;
+            int  start;
+            int  last;
+            for (int i = 0; i < flags[c].size(); i++) begin
+                bit found;
+                found = 1'b0;
+                for (int other = c - radius; other <= c + radius; other++) begin
+                    if (other == c || other < 0 || other >= CHANNELS) continue;
+                    for (int n = 0; n < flags[other].size(); n++)
+                        if (flags[other][n] - flags[c][i] <= time_radius && flags[c][i] - flags[other][n] <= time_radius)
+                            found = 1'b1;
+                end
+                if (found) coincident.push_back(flags[c][i]);
+            end
+            if (coincident.size() == 0) continue;
+            coincident.sort();
+
+            next = 0;
+            open = 1'b0;
+            start = 0;
+            last = 0;
+            for (int j = coincident[0]; open || next < coincident.size(); j++) begin
+                bit flagged;
+                flagged = next < coincident.size() && coincident[next] == j;
+                if (flagged) next++;
+                if (flagged && !open) begin
+                    open = 1'b1;
+                    start = (j - pre) & ~1;
+                    if (start < first_start) start = first_start;
+                end
+                if (flagged) last = j;
+                if (open) begin
+                    int stop;
+                    int covered_end;
+                    stop = (last + post) | 1;
+                    if (j >= stop || j >= start + 31) begin
+                        covered_end = stop < start + 31 ? stop : start + 31;
+                        if (covered_end > start) begin
+                            want_channel.push_back(c);
+                            want_start.push_back(start);
+                            want_words.push_back((covered_end - start + 1) / 2);
+                            want_done.push_back(1'b0);
+                        end
+                        if (stop > start + 31) start += 32;
+                        else open = 1'b0;
+                    end
+                end
+            end
+        end
+
+        // exact matches first
+        for (int i = 0; i < window_count; i++)
+            if (window_epoch[i] == epoch) seen.push_back(i);
+        foreach (want_channel[w]) begin
+            checks++;
+            for (int s = 0; s < seen.size(); s++) begin
+                int i;
+                i = seen[s];
+                if (window_channel[i] == want_channel[w] && window_start[i] == want_start[w] && window_words[i] == want_words[w]) begin
+                    want_done[w] = 1'b1;
+                    seen.delete(s);
+                    break;
+                end
+            end
+        end
+
+        // then a window of the channel over the same periods, or none
+        foreach (want_channel[w]) begin
+            int found;
+            if (want_done[w]) continue;
+            found = -1;
+            for (int s = 0; s < seen.size(); s++) begin
+                int i;
+                i = seen[s];
+                if (found < 0 && window_channel[i] == want_channel[w] && window_start[i] != UNKNOWN
+                    && window_start[i] < want_start[w] + 2 * want_words[w] && want_start[w] < window_start[i] + 2 * window_words[i])
+                    found = s;
+            end
+            if (found < 0) begin
+                fail("window missing", window_text(want_channel[w], want_start[w], want_words[w]));
+            end else begin
+                int i;
+                i = seen[found];
+                fail("window start or length", $sformatf("%s, expected start %0d end %0d, %0d words",
+                                                         window_text(window_channel[i], window_start[i], window_words[i]),
+                                                         design_period(want_start[w]),
+                                                         design_period(want_start[w] + 2 * want_words[w] - 1), want_words[w]));
+                seen.delete(found);
+            end
+        end
+        foreach (seen[s]) begin
+            checks++;
+            fail("window not expected", window_start[seen[s]] == UNKNOWN ? $sformatf("channel %0d", window_channel[seen[s]])
+                                                                         : window_text(window_channel[seen[s]], window_start[seen[s]],
+                                                                                       window_words[seen[s]]));
+        end
+    endtask
+
     // Outputs are watched at the falling edge, where a word shown now moves at the coming edge
     bit prim_hold = 1'b0;
     bit core_running = 1'b0;
@@ -907,6 +1054,7 @@ module repair_tb;
             end
         end
         check_cover();
+        if (exact_windows) check_windows();
         if (in_window) fail("window unfinished", "");
     endtask
 
@@ -1007,6 +1155,65 @@ module repair_tb;
             if (locks != 4) bench_error($sformatf("the frames gave %0d locks after rst_n, 4 planned", locks));
             expect_counters(0);
         end
+        finish_run();
+    endtask
+
+    // One relock after a reset, with coincident pairs in the T + 1 periods before the idle one and one
+    // pair after the lock. Each period's pairs sit on low, middle and high entries of both lanes, so
+    // that a round cut short at any point leaves some of them unjudged. The high pairs step down from
+    // entry 62, which puts the third period's pair at 56, past the cut of the longest move.
+    task automatic relock_pairs(input int time_radius, input int pre, input int post, input int move);
+        int first;
+        int moved;
+        settle_epoch();
+        start_section($sformatf("T %0d, PRE %0d, POST %0d, frames moved by %0d cycles", time_radius, pre, post, move));
+        window_coinc = coinc_word(1, time_radius, pre, post);
+        apb_write(ADDR_COINC, window_coinc);
+        pulse_core_reset();
+        first = plan_frames(release_edge + 80, 6 + time_radius);
+
+        // a lone hit, whose primitive gives the design's count
+        add_hit(43, first + 2, 1, 800);
+
+        for (int i = 0; i <= time_radius; i++) begin
+            int entries [3];
+            entries = '{2 + 3 * i, 24 + 3 * i, 62 - 3 * i};
+            for (int lane = 0; lane < 2; lane++) begin
+                foreach (entries[e]) begin
+                    int channel;
+                    channel = 64 * lane + entries[e];
+                    add_hit(channel, first + 5 + i, 1, 500);
+                    add_hit(channel + 1, first + 5 + i, 1, 500);
+                    want_pair(channel, first + 5 + i, 1, 1'b1);
+                end
+            end
+        end
+
+        // one period idle, then every frame later by the move
+        moved = plan_frames(next_frame_edge() + 64 + move, 10 + time_radius + post);
+        for (int lane = 0; lane < 2; lane++) begin
+            add_hit(64 * lane + 20, moved + 4, 1, 500);
+            add_hit(64 * lane + 21, moved + 4, 1, 500);
+            want_pair(64 * lane + 20, moved + 4, 1, 1'b1);
+        end
+        wait_edge(next_frame_edge() + 200);
+        if (locks != 2) bench_error($sformatf("the frames gave %0d locks after rst_n, 2 planned", locks));
+        expect_counters(0);
+    endtask
+
+    // Moves of 1 to 6 cycles realign the count before the phase 16 strobe, so that period's strobe
+    // never comes. Moves of 14 to 56 realign after it, and the next strobe cuts that round short.
+    // Moves of 58 to 63 realign in the last cycles of a period or the first three of the next, where
+    // a realign both skips a strobe and cuts the round short.
+    task automatic test_relock_judge();
+        int moves [15] = '{1, 4, 6, 14, 20, 26, 36, 44, 56, 58, 59, 60, 61, 62, 63};
+        int pres [3] = '{0, 2, 2};
+        int posts [3] = '{0, 1, 2};
+        exact_windows = 1'b1;
+        power_up(coinc_word(1, 1, 0, 0));
+        for (int time_radius = 1; time_radius <= 5; time_radius++)
+            for (int p = 0; p < 3; p++)
+                foreach (moves[m]) relock_pairs(time_radius, pres[p], posts[p], moves[m]);
         finish_run();
     endtask
 
@@ -1233,6 +1440,7 @@ module repair_tb;
         case (test_name)
             "coinc_time": test_coinc_time();
             "relock": test_relock();
+            "relock_judge": test_relock_judge();
             "lock_in_step": test_lock_in_step();
             "round_start": test_round_start();
             "order_error": test_order_error();
