@@ -288,13 +288,17 @@ $(eval $(call respin_checks,r21,$(R21_SRC),_r21))
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off, then our own checks, SIGNOFF_JOBS runs side by side. Each top's run waits for
+# Whole sign-off, then our own checks, SIGNOFF_JOBS runs side by side. The layouts and sources that
+# the runs read are built first, one step at a time as make builds them. Each top's run waits for
 # its partition's, since it reads that run, and is left out when the partition's run fails. Every
 # other run goes on when one fails, so that one make signoff reports every miss.
 SIGNOFF_JOBS ?= 2
 SIGNOFF_LEVELS = roi_partition fraser_roi fraser_roi_eco roi_partition_lp fraser_roi_lp roi_partition_r21 fraser_roi_r21
+SIGNOFF_INPUTS = gds views eco-layout eco-frozen-check eco-sources lp lp-partition lp-sources lp-reference \
+	r21 r21-partition r21-sources r21-reference
 signoff:
 	status=0; \
+	$(MAKE) $(SIGNOFF_INPUTS) || status=1; \
 	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=target SIGNOFF_WHOLE=1 $(addprefix signoff-,$(SIGNOFF_LEVELS)) || status=1; \
 	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=target own-checks own-checks-eco own-checks-lp own-checks-r21 || status=1; \
 	exit $$status
