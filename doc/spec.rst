@@ -310,6 +310,13 @@ twice, first against the earlier round's period and coincidence bits and then ag
 every stored period is judged once for every channel under its own period number. That round keeps
 the R, T and PRE of the earlier one, so its two periods follow each other.
 
+A realign in the first three cycles of a period does both. Its period has no strobe, and the strobe
+of the realigned count comes before the last round has judged entries 61 to 63, so those entries
+miss two periods. The next round judges them for the cut round's period and then the skipped
+strobe's, and every other entry for the skipped strobe's period and then its own. The round after
+it judges entries 61 to 63 for the previous round's period and then its own, again with the values
+of R, T and PRE kept.
+
 For example, with T = 4 the strobe at phase 16 of period 20 starts the round that judges period 15.
 If the timer realigns at phase 39, the strobe of the realigned period 21 starts the next round after
 entry 35 of the first, and that round judges entries 36 to 63 for period 15 and then for period 16,
