@@ -258,9 +258,9 @@ never counts, so a lone hit on one channel, however long, opens no window.
 
 A new COINC value takes effect at a round start within one period of reaching the core, POST
 possibly from the middle of a round. A round keeps one value of R, T and PRE, and open windows keep
-their periods across a change. The round that catches up a period at a relock (see the window
-state below) keeps the values of the round before it, so a value that reaches the core then takes
-effect one round later.
+their periods across a change. The rounds that catch up a period at a relock (see the window
+state below) keep the values of the round before them, so a value that reaches the core then takes
+effect one or two rounds later.
 
 R ranges from 0 to 3, with R = 0 turning windows off. T ranges from 0 to 7 and is clamped to
 (``MAP_DEPTH`` - 2) / 2, so that every flag the test needs is still in the map and every stored
