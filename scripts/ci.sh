@@ -97,11 +97,12 @@ step r21_sources make r21-sources r21-reference
 step bench_top_r21 signoff_partial "$out/bench_top_r21" run signoff/fraser_roi_r21.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_top_r21"
 step bench_partition_r21 signoff_partial "$out/bench_partition_r21" run signoff/roi_partition_r21.toml --only lock,design,bench,coverage,mutants --out "$out/so_bench_partition_r21"
 
-# release 2.1's model and the expected outputs written from it, and its repair bench on release
-# 2.0's RTL, where every run must fail
+# release 2.1's model and the expected outputs written from it, and the repair bench's runs of the
+# repaired faults on release 2.0's RTL, where every one must fail
 step r21_model python3 -m unittest discover -s build/r21/src/model -p 'test_*.py'
 step r21_expected make r21-expected-check
-step repair_bench_r20 env RTL_ROOT=build/lp/src EXPECT=fail BUILD_DIR="$out/repair_bench_r20" bash scripts/run_repair_bench.sh
+step repair_bench_r20 env RTL_ROOT=build/lp/src EXPECT=fail BUILD_DIR="$out/repair_bench_r20" \
+    TESTS="coinc_time relock relock_judge lock_in_step round_start order_error irq_presetn" bash scripts/run_repair_bench.sh
 
 # clock-switch testbench and the four-state check after reset, on the released and release 2.0's sources
 step clock_switch env BUILD_DIR="$out/clock_switch" bash scripts/run_clk_switch.sh

@@ -70,7 +70,7 @@ echo "run_repair_bench: built in $((SECONDS - start)) s from $rtl_root"
 # Runs from the root, three at a time (TESTS may name some of them). A run that passes must end with
 # BENCH PASS and exit 0, and a run that fails must print BENCH FAIL and exit non-zero. Anything else,
 # a BENCH ERROR of the bench itself included, is unparsed and fails the script.
-read -r -a tests <<< "${TESTS:-coinc_time relock relock_judge lock_in_step round_start order_error irq_presetn}"
+read -r -a tests <<< "${TESTS:-coinc_time relock relock_judge lock_in_step round_start order_error irq_presetn idle_flag}"
 [ "${#tests[@]}" -gt 0 ] || fail "TESTS names no run"
 pids=()
 for test in "${tests[@]}"; do

@@ -111,12 +111,13 @@ plusargs = ["+test=mask_track", "+test=mask_burst", "+test=mask_regs +verilator+
             "+test=workload_masked"]
 
 # Release 2.1's own runs at the ports: window periods across COINC changes and relocks, exact windows
-# around a relock, the lock frame, the map's round timing, order errors, and IRQ_STATUS after presetn
+# around a relock, the lock frame, the map's round timing, order errors, IRQ_STATUS after presetn,
+# and a flag bank across an idle period
 [[extra_bench]]
 top = "repair_tb"
 files = ["r21/tb/repair_tb.sv"]
 plusargs = ["+test=coinc_time", "+test=relock", "+test=relock_judge", "+test=lock_in_step", "+test=round_start",
-            "+test=order_error", "+test=irq_presetn"]
+            "+test=order_error", "+test=irq_presetn", "+test=idle_flag"]
 
 # The build folder, so that a trial build can be judged with -D build=FOLDER
 [vars]

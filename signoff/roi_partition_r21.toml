@@ -68,8 +68,8 @@ names = ["desc_start[0]", "test_mode"]
 reason = "windows start on even periods, so the start's bit 0 is never read; test_mode is a port of every copy for the top's test wiring and has no function inside"
 
 # Release 2.1's own runs at the top's ports, with the top's sources around the partition: window periods
-# across COINC changes and relocks, the lock frame, the map's round timing, order errors, and IRQ_STATUS
-# after presetn
+# across COINC changes and relocks, the lock frame, the map's round timing, order errors, IRQ_STATUS
+# after presetn, and a flag bank across an idle period
 [[extra_bench]]
 top = "repair_tb"
 files = ["$build/r21/src/rtl/top/apb_regs.sv",
@@ -87,7 +87,7 @@ files = ["$build/r21/src/rtl/top/apb_regs.sv",
          "$build/r21/src/rtl/top/status_handshake.sv",
          "r21/tb/repair_tb.sv"]
 plusargs = ["+test=coinc_time", "+test=relock", "+test=lock_in_step", "+test=round_start", "+test=order_error",
-            "+test=irq_presetn"]
+            "+test=irq_presetn", "+test=idle_flag"]
 
 # Release 2.1's partition against release 2.0's (make r21-reference), cycle by cycle on random inputs
 # without the stray adc_sof and count steps on which the two differ by design, with late ADC

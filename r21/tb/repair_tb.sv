@@ -1161,7 +1161,9 @@ module repair_tb;
     // One relock after a reset, with coincident pairs in the T + 1 periods before the idle one and one
     // pair after the lock. Each period's pairs sit on low, middle and high entries of both lanes, so
     // that a round cut short at any point leaves some of them unjudged. The high pairs step down from
-    // entry 62, which puts the third period's pair at 56, past the cut of the longest move.
+    // entry 62, which puts the third period's pair at 56, past the cut of the longest move, and every
+    // period but the first also has a pair on entries 62 and 63, past the cut of a realign in the
+    // first cycles of a period.
     task automatic relock_pairs(input int time_radius, input int pre, input int post, input int move);
         int first;
         int moved;
@@ -1176,8 +1178,8 @@ module repair_tb;
         add_hit(43, first + 2, 1, 800);
 
         for (int i = 0; i <= time_radius; i++) begin
-            int entries [3];
-            entries = '{2 + 3 * i, 24 + 3 * i, 62 - 3 * i};
+            int entries [4];
+            entries = '{2 + 3 * i, 24 + 3 * i, 62 - 3 * i, i == 0 ? 40 : 62};
             for (int lane = 0; lane < 2; lane++) begin
                 foreach (entries[e]) begin
                     int channel;
@@ -1214,6 +1216,29 @@ module repair_tb;
         for (int time_radius = 1; time_radius <= 5; time_radius++)
             for (int p = 0; p < 3; p++)
                 foreach (moves[m]) relock_pairs(time_radius, pres[p], posts[p], moves[m]);
+        finish_run();
+    endtask
+
+    // A hit over threshold in the last sample of a period, one idle period, and a lone flag beside it
+    // in the next one, once in each parity. The first period's flag must not stay in its bank into
+    // the third.
+    task automatic test_idle_flag();
+        exact_windows = 1'b1;
+        window_coinc = coinc_word(1, 0, 0, 0);
+        power_up(window_coinc);
+        for (int parity = 0; parity < 2; parity++) begin
+            int first;
+            int resumed;
+            settle_epoch();
+            start_section($sformatf("one idle period after frame %0d of the lock", 6 + parity));
+            pulse_core_reset();
+            first = plan_frames(release_edge + 80, 7 + parity);
+            for (int g = 0; g < 4; g++) add_hit(32 * g + 31, first + 6 + parity, 1, 800);
+            resumed = plan_frames(next_frame_edge() + 64, 8);
+            for (int g = 0; g < 4; g++) add_hit(32 * g + 30, resumed, 1, 800);
+            wait_edge(next_frame_edge() + 200);
+            expect_counters(0);
+        end
         finish_run();
     endtask
 
@@ -1441,6 +1466,7 @@ module repair_tb;
             "coinc_time": test_coinc_time();
             "relock": test_relock();
             "relock_judge": test_relock_judge();
+            "idle_flag": test_idle_flag();
             "lock_in_step": test_lock_in_step();
             "round_start": test_round_start();
             "order_error": test_order_error();
