@@ -30,9 +30,10 @@ sections below say so, and `Clock gating in release 2.0`_ gives the gates.
 
 Release 2.1 (``roi_partition_r21`` and ``fraser_roi_r21``) is release 2.0 with its function
 repaired where it broke the rules below: windows keep their periods across a change of COINC and
-across a relock, the lock period is never complete, the map's rounds start in the cycle after their
-strobe, only the sample of an order error is refused, and the first snapshot after ``presetn`` sets
-the IRQ_STATUS bits of non-zero counters. Its partition also has Metal5 straps over its logic, and
+across a relock, every stored period is judged once for every channel across a relock, the lock
+period is never complete, the map's rounds start in the cycle after their strobe, only the sample
+of an order error is refused, and the first snapshot after ``presetn`` sets the IRQ_STATUS bits of
+non-zero counters. Its partition also has Metal5 straps over its logic, and
 its scan shift mode times ``scan_en``. The rules in this specification are those of release 2.1.
 Releases 1.0 to 2.0 keep the behaviour that they were signed off with.
 
