@@ -16,7 +16,8 @@ import handoff_timing  # noqa: E402
 
 FAKE_STA = os.path.join(ROOT, "tests", "cases", "handoff_fake_sta.py")
 SRAMS = ("RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist")
-TOPS = {"fraser_roi": "roi_partition", "fraser_roi_eco": "roi_partition", "fraser_roi_lp": "roi_partition_lp"}
+TOPS = {"fraser_roi": "roi_partition", "fraser_roi_eco": "roi_partition", "fraser_roi_lp": "roi_partition_lp",
+        "fraser_roi_r21": "roi_partition_r21"}
 
 
 def mode_sdc(clock):
@@ -99,16 +100,18 @@ class HandoffTiming(unittest.TestCase):
     def test_every_level_passes(self):
         result = self.run_check(*handoff_timing.LEVELS)
         self.assertEqual(result.returncode, 0, result.stdout)
-        self.assertIn("handoff timing: PASS, 8 sessions", result.stdout)
+        self.assertIn("handoff timing: PASS, 11 sessions", result.stdout)
 
     def test_each_top_reads_its_own_partition(self):
-        result = self.run_check("fraser_roi_eco", "fraser_roi_lp")
+        result = self.run_check("fraser_roi_eco", "fraser_roi_lp", "fraser_roi_r21")
         self.assertEqual(result.returncode, 0, result.stdout)
         self.assertEqual(self.sessions(), [
             ("fraser_roi_eco", "fraser_roi", "roi_partition", "liberty", "func_a", "slow"),
             ("fraser_roi_eco", "fraser_roi", "roi_partition", "netlist", "func_a", "slow"),
             ("fraser_roi_lp", "fraser_roi", "roi_partition_lp", "liberty", "func_a", "slow"),
-            ("fraser_roi_lp", "fraser_roi", "roi_partition_lp", "netlist", "func_a", "slow")])
+            ("fraser_roi_lp", "fraser_roi", "roi_partition_lp", "netlist", "func_a", "slow"),
+            ("fraser_roi_r21", "fraser_roi", "roi_partition_r21", "liberty", "func_a", "slow"),
+            ("fraser_roi_r21", "fraser_roi", "roi_partition_r21", "netlist", "func_a", "slow")])
 
     def test_partition_alone(self):
         result = self.run_check("roi_partition_lp")
