@@ -33,6 +33,27 @@ set strip_logic 0
 # Clock tree
 # The pad trees' roots stand at the west edge and the mux's gates A and B at the band's centre, so
 # the root net of clk_a ran 2.1 mm to the leaf buffer beside gate A, with 0.42 ns of slew at slow at
-# that buffer's input. Each root net's loads further than 1 mm away get a buffer halfway.
-set clock_repeater_nets {clknet_0_clk_a clknet_0_clk_b}
+# that buffer's input. Each root net's loads further than 1 mm away get a buffer halfway. The
+# trunk's root net runs 1.19 mm to each half's buffer, and routed around the band's logic it gave
+# 0.42 ns of slew at the left one, so it gets a buffer halfway to each.
+set clock_repeater_nets {clknet_0_clk_a clknet_0_clk_b clk_trunk_root}
+
+# The trunk's nets are kept from repair, which keeps the repeaters' insertion off them too. Release
+# 2.1's repeaters therefore go in with each kept net opened for the insertion and kept again after.
+if {[info procs repeat_kept_clock_wires] eq ""} {
+    rename repeat_clock_wires repeat_kept_clock_wires
+    proc repeat_clock_wires {nets reach cell} {
+        set block [ord::get_db_block]
+        set kept {}
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net isDoNotTouch]} {
+                $net setDoNotTouch 0
+                lappend kept $net
+            }
+        }
+        repeat_kept_clock_wires $nets $reach $cell
+        foreach net $kept { $net setDoNotTouch 1 }
+    }
+}
 
