@@ -441,6 +441,33 @@ belong to the testbench's workload, with every channel busy, and a chip's own tr
 others. The static drop of both levels is judged against the limits of release 1.1.
 
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with its function repaired where it broke the specification
+(*fraser-roi specification*, Overview), with the same ports, registers and register map. Both
+levels are laid out again, as ``roi_partition_r21`` and ``fraser_roi_r21``, on the released
+floorplans and SRAM positions.
+
+What changes for the chip:
+
+- Nothing in software. At the ports, windows keep their periods across a COINC change, a
+  ``presetn`` and a relock, every stored period is judged once for every channel across a relock,
+  the lock period's samples are sent as lost, only the sample of an order error is refused, and
+  the first snapshot after ``presetn`` sets the IRQ_STATUS bits of non-zero counters.
+- The partition has east-west Metal5 straps over its whole outline, 1.2 um wide, one VDD and one
+  VSS every 37.8 um. Its abstract obstructs Metal1 to TopMetal1 over the outline as before, so the
+  top's routing sees no change.
+- In scan shift ``scan_en`` is timed as an input on scan_clk, with the west edge's 16 ns budget at
+  the top, and the hand-off SDC of scan_shift carries it.
+- The timing views are new, from the new layouts and release 2.1's constraints
+  (``constraints/roi_partition_r21/`` and ``constraints/fraser_roi_r21/``).
+
+``make handoff`` writes release 2.1's sets in ``build/handoff/roi_partition_r21/`` and
+``build/handoff/fraser_roi_r21/``, and the top's sessions read ``roi_partition_r21``'s views of
+the same mode and corner. As with release 2.0, a chip replaces the files of both levels together.
+
+
 Checks by level
 ---------------
 
