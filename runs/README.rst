@@ -64,6 +64,14 @@ Run  Level           Stage reached       WNS (ns)  TNS (ns)  Hold (ns)          
 026  roi_part._r21   sign-off, PASS      +0.464    0         +0.139                0         0      380,794
 026  fraser_roi_r21  sign-off, first     +0.613    0         +0.121                0         0      905,349
 026  fraser_roi_r21  sign-off, PASS      +0.535    0         +0.118                0         0      897,504
+027  roi_partition   sign-off, PASS      +0.393    0         +0.071                0         0      386,366
+027  fraser_roi      sign-off, PASS      +0.513    0         +0.135                0         0      772,288
+027  fraser_roi_eco  sign-off, PASS      +0.532    0         +0.136                0         0      826,982
+027  roi_part._lp    sign-off, PASS      +0.465    0         +0.139                0         0      378,761
+027  fraser_roi_lp   sign-off, PASS      +0.589    0         +0.139                0         0      860,951
+027  roi_part._r21   sign-off, PASS      +0.464    0         +0.139                0         0      380,794
+027  fraser_roi_r21  sign-off, rtl fail  +0.478    0         +0.110                0         0      946,683
+027  fraser_roi_r21  sign-off, PASS      +0.492    0         +0.124                0         0      944,205
 ===  ==============  ==================  ========  ========  ====================  ========  =====  ==========
 
 Run 007's DRC column is the router's count. Its whole run was stopped during DRC and LVS and gave
@@ -114,3 +122,9 @@ byte on a new machine with ``make`` at commit 054c3dd and signed them off with `
 SIGNOFF_FLAGS=--record`` from commit 0b22e65, then laid out release 2.1 (``roi_partition_r21``,
 ``fraser_roi_r21``) in the same build folder and signed off both levels in whole runs (the
 partition at d6155fc, the top, laid out again, at 54e8caa); it renewed ``runs/signoff.csv``.
+Run 027 repaired release 2.1's map at a relock and built every level in one clean clone: ``make``
+at commit d0ba2fb (every released DEF and release 2.1's partition byte-identical to run 026) and
+``make signoff SIGNOFF_FLAGS=--record`` at commit 33aae92, which passed six configurations; release
+2.1's top failed its RTL check there and our clock-tree check, and after two mends it was laid out
+again and signed off in a run of its own at commit b3bfc31. It renewed release 2.1's top's rows of
+``runs/signoff.csv``.
