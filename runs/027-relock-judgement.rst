@@ -65,7 +65,8 @@ repaired map                                   passes (about 50 s), with the oth
 =============================================  ======================================================
 
 Before the pairs on entries 62 and 63 were added (below), release 2.1's map failed at 12 of the 15
-moves; with them it also fails at moves 58 to 60 and, at moves 61 to 63, at T = 1. The first lines
+moves; with them it also fails at moves 58 to 60, and in more sections at moves 61 to 63, T = 1
+among them. The first lines
 on release 2.1 (T 1, PRE 0, POST 0, frames moved by 61 cycles)::
 
     ERROR cycle 21260: coincident flag outside every window: channel 62 period 8, neighbour 63
