@@ -200,9 +200,13 @@ memory was short (machine setup, not in the repository). The first run, on the f
 repaired map, was stopped after three hours when the trunk repeaters replaced that layout; one part
 (extra rules 1) had finished, and its report was not kept. The second run, on the final GDS (``ab8c14b03c67026c``, with the partition's
 ``76120a844958ad2e``), started its KLayout parts at 04:19 UTC, four at a time (extra rules 0, 1, 2
-and 4 first). None of them had finished when this release landed, about an hour later, beside the
-top's sign-off and CI; their longest took 9,080 to 13,702 s in runs 016 and 025. Release 2.1's
-final top therefore has no verdict of the whole deck with its extra rules.
+and 4 first), beside the top's sign-off and CI. One part had finished when this release landed::
+
+    extra rules 1 (rule LU.a): 0 markers, 4,330 s (report extra1.lyrdb, no item)
+
+Extra rules 0, 2, 3 and 4, the wells, front end and back end of the main deck, and extra rules 5
+had not; the longest part took 9,080 to 13,702 s in runs 016 and 025. Release 2.1's final top
+therefore has no verdict of the whole deck with its extra rules.
 
 What was not run or checked
 ---------------------------
