@@ -202,7 +202,7 @@ repaired map, was stopped after three hours when the trunk repeaters replaced th
 ``76120a844958ad2e``), started its KLayout parts at 04:19 UTC, four at a time (extra rules 0, 1, 2
 and 4 first), beside the top's sign-off and CI. One part had finished when this release landed::
 
-    extra rules 1 (rule LU.a): 0 markers, 4,330 s (report extra1.lyrdb, no item)
+    extra rules 1 (rule LU.a): 0 markers, 4,311 s (KLayout log: "Rule LU.a: 0 error(s)")
 
 Extra rules 0, 2, 3 and 4, the wells, front end and back end of the main deck, and extra rules 5
 had not; the longest part took 9,080 to 13,702 s in runs 016 and 025. Release 2.1's final top
