@@ -63,19 +63,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after placement"
 
-# The RTL check pairs the map's window entries with the netlist's on its own. The RTL reader keeps the
-# two lanes of an entry's start and last fields as one vector, synthesis names them apart, and the
-# lanes behave alike; in run 027 the check left 117 of those bits in seven entries unpaired, and the
-# descriptors that they feed unproved. Synthesis does not move these registers. Listed here, what
-# they feed rests on the check's random runs; the other 57 entries are paired and proved.
-[[retimed]]
-registers = ["u_map.entry[28].start", "u_map.entry[28].last", "u_map.entry[40].start",
-             "u_map.entry[40].last", "u_map.entry[44].start", "u_map.entry[44].last",
-             "u_map.entry[48].start", "u_map.entry[48].last", "u_map.entry[52].start",
-             "u_map.entry[52].last", "u_map.entry[56].start", "u_map.entry[56].last",
-             "u_map.entry[60].start", "u_map.entry[60].last"]
-reason = "the check does not pair these entries' window fields, whose two lanes the RTL reader joins into one vector while synthesis names them apart; synthesis keeps them in place"
-
 # Each partition's clock pin leads its own registers by the partition's internal tree, which its
 # Liberty view carries in its arcs.
 [[timing.offset]]

@@ -264,7 +264,7 @@ module coinc_map #(
     end
 
     // Rounds. A round starts in the cycle after its strobe, also while the last one still runs,
-    // which happens only at a relock. Whether a round is running and past its last cycle is kept in
+    // which happens only at a relock. Whether a round is running and before its last cycle is kept in
     // a flop of its own, so that the choice of COINC at a round start does not wait for the index.
     assign round_start = pending;
     assign round_last = active && (index == 6'd63);
@@ -499,8 +499,6 @@ module coinc_map #(
     for (genvar k = 0; k < LANE; k++) begin : entry
         logic          entry_clk;
         logic [1:0]    open;
-        logic [PW-1:1] start [2];
-        logic [PW-1:0] last [2];
 
         clock_gate u_entry_gate (
             .clk         (clk),
@@ -517,15 +515,20 @@ module coinc_map #(
             end
         end
 
-        always_ff @(posedge entry_clk) begin
-            start <= next_start;
-            last <= next_last;
-        end
-
+        // Each lane's window fields are plain vectors, not an array, so that their flip-flops
+        // carry the same names in the netlist as in the RTL.
         for (genvar l = 0; l < 2; l++) begin : lane
+            logic [PW-1:1] start;
+            logic [PW-1:0] last;
+
+            always_ff @(posedge entry_clk) begin
+                start <= next_start[l];
+                last <= next_last[l];
+            end
+
             assign held_open[l][k] = open[l];
-            assign held_start[l][k] = start[l];
-            assign held_last[l][k] = last[l];
+            assign held_start[l][k] = start;
+            assign held_last[l][k] = last;
         end
     end
 
