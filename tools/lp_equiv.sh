@@ -2,8 +2,7 @@
 # Equivalence of one unit of release 2.0's top with release 1.1's: gatesyn synthesizes the unit from
 # release 2.0's sources and tools/equiv.sh proves the netlist against release 1.1's RTL.
 # Usage: tools/lp_equiv.sh UNIT [SOURCES]   (UNIT readout_merger or coinc_map; SOURCES, by default
-# build/lp/src, is the folder of release 2.0's sources). EQUIV_GOLDEN names another folder of golden
-# sources than release 1.1's (build/eco/src), and BUILD_NAME the unit's build folder.
+# build/lp/src, is the folder of release 2.0's sources)
 set -euo pipefail
 
 if [ $# -lt 1 ] || [ $# -gt 2 ]; then
@@ -13,7 +12,7 @@ fi
 cd "$(dirname "$0")/.."
 unit=$1
 sources=${2:-build/lp/src}
-golden=${EQUIV_GOLDEN:-build/eco/src}
+golden=build/eco/src
 BUILD=${BUILD:-build}
 
 case $unit in
@@ -31,7 +30,7 @@ for file in $files; do
 done
 
 # Synthesis of the unit
-out=$BUILD/${BUILD_NAME:-lp_equiv/$unit}
+out=$BUILD/lp_equiv/$unit
 rm -rf "$out"
 mkdir -p "$out"
 SYNTH_TOP=$unit SYNTH_OUT=$out SYNTH_THREADS=4 SYNTH_CLOCK=clk SYNTH_UNCERTAINTY=0.25 \
