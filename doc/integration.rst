@@ -462,6 +462,9 @@ What changes for the chip:
   the top, and the hand-off SDC of scan_shift carries it.
 - The timing views are new, from the new layouts and release 2.1's constraints
   (``constraints/roi_partition_r21/`` and ``constraints/fraser_roi_r21/``).
+- In the top's netlist the map's window fields are one vector for each lane: its flops are named
+  ``u_map.entry[K].lane[L].start[B]`` and ``u_map.entry[K].lane[L].last[B]``, where release 2.0
+  has ``u_map.entry[K].start[L][B]`` and ``u_map.entry[K].last[L][B]``.
 
 ``make handoff`` writes release 2.1's sets in ``build/handoff/roi_partition_r21/`` and
 ``build/handoff/fraser_roi_r21/``, and the top's sessions read ``roi_partition_r21``'s views of
