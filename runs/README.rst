@@ -72,6 +72,14 @@ Run  Level           Stage reached       WNS (ns)  TNS (ns)  Hold (ns)          
 027  roi_part._r21   sign-off, PASS      +0.464    0         +0.139                0         0      380,794
 027  fraser_roi_r21  sign-off, rtl fail  +0.478    0         +0.110                0         0      946,683
 027  fraser_roi_r21  sign-off, PASS      +0.492    0         +0.124                0         0      944,205
+028  roi_partition   sign-off, PASS      +0.393    0         +0.071                0         0      386,366
+028  fraser_roi      sign-off, PASS      +0.513    0         +0.135                0         0      772,288
+028  fraser_roi_eco  sign-off, PASS      +0.532    0         +0.136                0         0      826,982
+028  roi_part._lp    sign-off, PASS      +0.465    0         +0.139                0         0      378,761
+028  fraser_roi_lp   sign-off, PASS      +0.589    0         +0.139                0         0      860,951
+028  roi_part._r21   sign-off, PASS      +0.464    0         +0.139                0         0      380,794
+028  fraser_roi_r21  sign-off, PASS      +0.584    0         +0.114                0         0      938,462
+028  fraser_roi_r21  DRC, extra rules    n/a       n/a       n/a                   n/a       0      n/a
 ===  ==============  ==================  ========  ========  ====================  ========  =====  ==========
 
 Run 007's DRC column is the router's count. Its whole run was stopped during DRC and LVS and gave
@@ -128,3 +136,9 @@ at commit d0ba2fb (every released DEF and release 2.1's partition byte-identical
 2.1's top failed its RTL check there and our clock-tree check, and after two mends it was laid out
 again and signed off in a run of its own at commit b3bfc31. It renewed release 2.1's top's rows of
 ``runs/signoff.csv``.
+Run 028 renamed release 2.1's map flops so that the top's RTL check pairs them (commit 288b739)
+and built and signed off every level with one ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+clone at commit ba8dd5a: all seven configurations passed, the released DEFs and release 2.1's
+partition byte-identical to run 027, release 2.1's top laid out again. It renewed release 2.1's
+top's rows of ``runs/signoff.csv``. Its DRC row is the kit's deck with its extra rules over release
+2.1's final top, the partitions read inside.

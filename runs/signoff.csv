@@ -46,19 +46,19 @@ fraser_roi_lp,timed_endpoints,55317
 fraser_roi_lp,wire_length_um,3.52374e+06
 fraser_roi_r21,bench_prim_latency_cycles,8
 fraser_roi_r21,bench_wave_words_per_kcycle,1000
-fraser_roi_r21,cell_area_um2,944205
+fraser_roi_r21,cell_area_um2,938462
 fraser_roi_r21,core_area_um2,7.54076e+06
 fraser_roi_r21,die_area_um2,7.58897e+06
 fraser_roi_r21,excepted_endpoints,1224
 fraser_roi_r21,exceptions,44
-fraser_roi_r21,hold_slack_ns,0.12408
+fraser_roi_r21,hold_slack_ns,0.1141
 fraser_roi_r21,max_delays_ns,58.749
 fraser_roi_r21,period_ns,8.333
-fraser_roi_r21,power_mw,60.4493
-fraser_roi_r21,setup_slack_ns,0.491855
+fraser_roi_r21,power_mw,60.8477
+fraser_roi_r21,setup_slack_ns,0.583965
 fraser_roi_r21,synth_cells,25713
 fraser_roi_r21,timed_endpoints,67055
-fraser_roi_r21,wire_length_um,4.04985e+06
+fraser_roi_r21,wire_length_um,4.04727e+06
 roi_partition,bench_prim_latency_cycles,8
 roi_partition,bench_wave_words_per_kcycle,1000
 roi_partition,cell_area_um2,386366
